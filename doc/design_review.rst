@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed once before design work, from the hand-off sheet and the plan
+alone. The reviewers worked concrete cases through it (ordinary operation, limits, errors
+and mode changes, and the budgets) and reported only faults they could show. Each finding
+below gives its failing case, the fix now in the specification, and the test or run that
+covers it. Bench runs are named as in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``dec_ready`` registered, the output logic acts on the ready of the cycle
+       before: a decision is delivered twice when ready stays high, dropped when ready
+       falls, and overwritten by the next pair's while the next stage stalls.
+     - serious
+     - ``dec_ready`` drives the decision register's hold and the next ``dec_valid``
+       directly. The next search starts only after the decision has been accepted.
+     - run ``test=backpressure``: ready high, toggling every cycle and low for 2,000
+       cycles, every decision checked to arrive exactly once and in order
+   * - R2
+     - A reset of one domain alone leaves the configuration toggles in a state that
+       depends on how many transfers went before: a ring reset can load defaults into
+       the core, a core reset can leave the core waiting for a transfer that never comes.
+     - serious
+     - Alive levels cross both ways. The ring resends every register when the core's
+       alive level rises, and the core stays disarmed until a transfer and a picture start
+       have landed. While the ring is not alive the core takes the toggle as acknowledged
+       without loading.
+     - runs ``test=core_reset`` and ``test=ring_reset``: each reset alone in mid-traffic,
+       after an even and an odd number of transfers, then a transfer in the first cycle
+       after the reset ends
+   * - R3
+     - Framing is counted inside the block, so a width or picture start written at an
+       arbitrary pair, or a core reset in mid-refill, puts the block and the fetch unit out
+       of step for good; without a height the picture end is unknown.
+     - serious
+     - A height register. Width, height and field order are double-buffered and apply at
+       the counted picture boundary; lambda and bias at the next pair. A picture start only
+       arms the first picture after a core reset, and upstream restarts at a picture
+       boundary after it.
+     - runs ``test=ring`` (width change in mid-picture), ``test=core_reset`` (reset in
+       mid-refill) and ``test=workload`` (pictures back to back)
+   * - R4
+     - The respin's tie-break tests ``|frame - (field + bias)| < 8``, but a plain compare
+       leaves no difference bits, so the metal-only change would need a 19-bit subtractor
+       of spare gates.
+     - serious
+     - The signed difference d is a register, and ``dec_data`` carries it saturated, so
+       the change needs only a test of d[18:3] and one multiplexer.
+     - every bench run checks d in ``dec_data`` against the model; the respin's own run
+   * - R5
+     - A status clear written for one bit can erase a flag that was set after the last
+       read, and a poll without writes returns a stale snapshot.
+     - serious
+     - Write-one-to-clear per bit, set wins over clear in the same cycle, snapshot
+       refreshed at every pair and after every clear. Reserved bits are complete sticky
+       cells with a tied set input.
+     - run ``test=ring``: set and clear of one bit together, a clear of one bit while
+       another is set, polling without writes
+   * - R6
+     - A 45 um bank channel needs over 100% of its Metal3 and Metal5 tracks, and a
+       reference beat that lands in two of three channels has no route between them but
+       through the east column.
+     - serious
+     - A 50 um west routing channel carries the refill buses to each channel's west end.
+       Channels are sized at no more than 60% of their tracks, about 60 um.
+     - the first global-route estimate's congestion per channel, in runs/
+   * - R7
+     - With the line memory in the north band, the frame engine's band reached 74%
+       density against 54% in the south band.
+     - serious
+     - A region table in the plan, the stack below centre so both bands have equal free
+       area, transport registers at the channels' east ends, regions resized from the first
+       placement.
+     - the first placement's density per region, in runs/
+   * - R8
+     - Spares inserted after placement are missing from the floorplan, so utilization
+       reads 56% in CI and 58.5% once the spares are in.
+     - serious
+     - Spare groups are fixed instances placed at the floorplan step; the tree and the
+       scan chains still take their flops.
+     - the CI floorplan check reads utilization with the spare groups placed
+   * - R9
+     - The plan's flop count left out about 1,200 pipeline flops, which put area, outline
+       and chain lengths off.
+     - minor
+     - About 5,700 flops, 620,000 um2, chains of about 380 flops, to be replaced by the
+       first synthesis count.
+     - the first synthesis count, in runs/
+   * - R10
+     - The refill scheme was stated two ways, so pair 1 of a row would search columns
+       never written.
+     - minor
+     - Refills are just in time: the gap before pair n carries its two new columns, a row
+       start carries the whole window.
+     - every run with more than one pair in a row checks row starts and steady pairs
+       against the model
+   * - R11
+     - The bottom frame predictor is ready about 23 cycles before the first bottom group
+       closes, not 32.
+     - minor
+     - The plan states the real slack, and an RTL assertion checks every predictor before
+       the group that uses it closes.
+     - that assertion, in every bench run
