@@ -34,8 +34,9 @@ field top     field rows 0 to 15 of parity 0 both reference fields  dx by 5 fiel
 field bottom  field rows 0 to 15 of parity 1 both reference fields  dx by 5 field dy by 2
 ============= ============================== ====================== =====================
 
-The parameter ``CANDIDATES`` (C, 12 to 16, default 16) sets the horizontal range
-``dx = -C/2 .. C/2-1``. Candidate ``k`` (0 to C-1) has ``dx = k - C/2``. The vertical
+The parameter ``CANDIDATES`` (C, 12 to 16) sets the horizontal range
+``dx = -C/2 .. C/2-1``. The block is built with C = 12, the value whose synthesised size
+comes nearest the planned 31,000 cells (runs/, first synthesis count). Candidate ``k`` (0 to C-1) has ``dx = k - C/2``. The vertical
 ranges are fixed: frame ``dy = -4 .. +4`` frame lines, field ``dy = -2 .. +2`` field rows.
 A field macroblock's reference is the field of the same parity (``ref = 0``) or of the
 opposite parity (``ref = 1``), which is also its H.264 reference index.

@@ -1,6 +1,6 @@
 // Frame/field adaptive macroblock-pair decision unit.
 module mbaff #(
-  parameter int CANDIDATES = 16
+  parameter int CANDIDATES = 12
 ) (
   input  logic         clk,
   input  logic         ring_clk,

@@ -1,0 +1,207 @@
+ADRASTEA-MBAFF verification
+===========================
+
+The block is verified at its pins by one self-checking testbench (``tb/mbaff_tb.sv``)
+against a reference model (``model/mbaff_model.py``). Both were written from
+:doc:`specification` and :doc:`interface`, not from the RTL. The model turns a plan of
+pictures and register writes into the exact decision words that the block must deliver,
+and the testbench plays the same plan into ``mbaff`` while acting as the fetch unit, the
+input buffer, the mode-decision stage and the ring controller.
+
+
+Reference model
+---------------
+
+The model works from picture pixels, not from port timing. For every pair it builds the
+32 by 40 reference window and the 16 by 32 current pair, evaluates all groups of the four
+hypotheses in the group order of the period table, and keeps each hypothesis's best with
+the tie rules of the specification (lower candidate index within a group, earlier group
+between groups). Costs use ``se_bits`` and the lambda sampled for that pair.
+
+The predictor keeps the left pair and the row above per picture and follows the
+neighbour table and the five prediction rules of the specification, section Predictor:
+C replaced by D, unavailable neighbours at (0, 0) with reference index -1, vertical
+scaling and reference index scaling between frame and field neighbours, B and C taken
+from A, and the single-match rule ahead of the median. The frame bottom predictor uses
+the frame top best of the same pair.
+
+Picture framing is modelled from the register side. The model keeps the ring registers
+(with the staged ``bias_low``) and the core's holding register. Every write that starts a
+transfer copies the whole set. Width, height and field order are taken when a picture's
+first pair starts, lambda and bias for every pair. A core reset reloads the holding
+register from the ring and restarts the picture number at 0. A ring reset returns the ring
+registers to their reset values and leaves the holding register alone.
+
+``python3 model/mbaff_model.py --check`` runs the model's own checks: ``se_bits`` values,
+predictor cases worked by hand, the tie rules on a flat picture, a global shift of (3, 2)
+frame lines found by all four hypotheses, and one decision word assembled by hand. A
+changed ``se_bits`` was seen to fail it.
+
+
+Pixel source
+------------
+
+Pictures come from a 16-bit seed through 32-bit integer hashing, so the model and the
+testbench compute the same pixels without sharing a file. All arithmetic is modulo 2^32.
+
+::
+
+    mix32(v)      = v ^= v >> 16; v *= 0x7FEB352D; v ^= v >> 15; v *= 0x846CA68B; v ^= v >> 16
+    hash3(a,b,c)  = mix32(a ^ mix32(b ^ mix32(c ^ 0x9E3779B9)))
+    key           = mix32(seed ^ 0xA511E9B3)
+
+``texture(u, v)`` is the base pattern on an unbounded plane. A 16 by 16 tile
+``t = hash3(key, u >> 4, v >> 4)`` (arithmetic shifts) picks a kind from ``t & 3``: flat
+at ``(t >> 8) & 255``, or that base plus ``hash3(key ^ 0x5BD1E995, u, v)`` masked to 7, 31
+or 255, modulo 256. Flat and low-contrast tiles give exact ties and costs in which lambda
+and the bias decide.
+
+The reference picture is ``texture(x, y)``. Pixels outside the picture are extended the
+way the fetch unit does it: columns are clamped to the picture, and a line above or below
+it is replaced by the nearest line of the same field parity.
+
+The current picture moves the texture. Each picture has a background motion and three
+rectangular regions, all drawn from ``hash3(key, ...)``. A region is 16 to 79 pixels wide
+and 16 to 79 lines tall, and half of them are interlaced: their two field parities move
+by different vectors. Region motion is drawn from -10 to +9 pixels and -6 to +6 lines, so
+vectors on the edge of the search range and outside it both occur. A current pixel is
+``texture(x + mx, y + my) + (hash3(key ^ 0x27D4EB2F, x, y) & 3)``, limited to 255, with
+the motion of the last region that contains it. The tables and the exact draw are in
+``Picture`` of the model and in ``load_picture`` of the testbench.
+
+
+Case files
+----------
+
+``python3 model/make_cases.py`` (the ``make cases`` target) writes two files for each run
+into ``tests/cases/``, for the block's 12 candidates. ``--candidates`` selects 14 or 16,
+and a directory argument writes elsewhere. Both files hold one 64-bit hexadecimal word a
+line, readable by ``$readmemh``, under a comment line saying that they are generated.
+
+* ``<run>_plan.hex`` holds the plan. Its words carry the operation in bits 63:56.
+* ``<run>_decisions.hex`` holds the expected decision words in the order they leave the
+  block.
+
+===== ============ ===========================================================================
+code  operation    fields
+===== ============ ===========================================================================
+0x01  picture      seed (15:0), width minus one (23:16), height minus one (29:24), field
+                   order (32)
+0x02  write        register (2:0), value (15:8), pair index in the session (55:24); all
+                   ones for the writes before arming
+0x03  core reset   pair index (31:0), reference beats of that pair accepted first (47:32);
+                   the writes and pictures after it form the next session
+0x04  ring reset   pair index (31:0), reference beats of that pair accepted first (47:32)
+0x0F  end          number of expected decisions (31:0), ``CANDIDATES`` of the model (39:32)
+===== ============ ===========================================================================
+
+Writes at a pair are made once that pair's first reference and current beats have been
+accepted, with both inputs then held idle until the writes have landed. Lambda and bias
+written there apply from that pair on, and width, height and field order from the next
+picture. This removes the crossing's freedom (:doc:`interface`, section Where requests
+meet) from every expected word.
+
+
+Testbench
+---------
+
+The testbench drives and samples every port on the falling edge of its clock, so each
+handshake is decided by values that are stable at the rising edge. ``clk`` takes its
+period from ``+period_ns``, and ``ring_clk`` runs at 40 ns from an odd phase. The bench
+reads the two case files of its run and nothing else, and writes no file.
+
+It checks in every run:
+
+* every decision word against the model, in order, each exactly once, with no decision
+  left over after the plan ends;
+* ``dec_valid`` and ``dec_data`` held while ``dec_ready`` is low;
+* ``ref_ready``, ``cur_ready`` and ``dec_valid`` low throughout a core reset, and both
+  readies low from every core reset until a picture start has been written;
+* ``ring_out`` at 0x00 throughout a ring reset;
+* every ring frame back with its hop count less one, its control byte, and its data
+  unchanged for a write or replaced by the register for a read;
+* a watchdog of 2,500 cycles per expected decision plus 60,000, and a stall watchdog
+  that fails a run after 30,000 cycles without an accepted beat, a decision or a ring
+  frame.
+
+A run ends with ``BENCH PASS`` only when every check passed, and otherwise with
+``BENCH FAIL`` and the reason.
+
+
+Runs
+----
+
+============================= ================================================================= ==========
+run                           what it checks                                                    review
+============================= ================================================================= ==========
+``test=workload``             6 by 4 pairs, inputs always valid, output always ready; prints
+                              ``FIGURE pair_cycles``, the mean cycles between decisions over
+                              the four rows, row starts included; activity for power
+``test=random``, seeds 1 to 3 four pictures of 1 to 6 by 1 to 3 pairs with random lambda,
+                              bias and field order each, a lambda change inside the picture,
+                              the next geometry written at a random pair, random gaps on
+                              both inputs, random ``dec_ready``
+``test=backpressure``         ``dec_ready`` high, then toggling every cycle, then low for       R1
+                              2,000 cycles while a decision is offered, then random, then
+                              toggling; gaps on both inputs; each decision accepted exactly
+                              once and held while not ready
+``test=core_reset``           core resets after 25 of 40 refill beats (an even number of        R2, R3
+                              transfers) and after 60 of 80 (odd, with a picture start in the
+                              last transfer); status bit 0 falls and rises again; beats
+                              offered from the first cycle after the release and not accepted
+                              before a new picture start; the ring's registers sent again, so
+                              the new session runs on them
+``test=ring_reset``           two ring resets in mid-traffic, after an odd and after an even     R2
+                              number of transfers: ``ring_out`` 0x00, a frame in the first ring
+                              cycle after the synchroniser releases, every register back at
+                              its reset value, decisions unchanged (the core keeps its holding
+                              register), status armed again after later search starts; all
+                              registers written again between the two resets
+``test=registers``            reset values, writes and reads of every register, ``height``      R3, R5
+                              and ``control`` read masks, read-only ``status``, ``bias_low``
+                              staged until ``bias_high``, frames for other nodes and a stray
+                              byte passed on, width change in mid-picture applied from the
+                              next picture, a burst of writes merged, a picture start while
+                              armed; status: a clear of ``input starved`` while inputs starve
+                              and of ``output stalled`` while ``dec_ready`` is held low (set
+                              wins), a clear of ``picture done`` beside another set bit,
+                              reserved and read-only bits written, polling without writes
+                              that sees a new stall after the next search start
+``test=widths``               two pictures of 1 by 3 pairs back to back, then one of 256 by 2   R3
+                              pairs; a row start at every pair of the narrow pictures and no
+                              upper-right neighbour there, every line memory entry in use,
+                              first rows of three pictures
+``test=extremes``             lambda 0 and 255 against bias 32767 and -32768, so the            R4
+                              difference saturates at both ends
+============================= ================================================================= ==========
+
+Every run checks the signed difference in bits 45:30 of the decision word, which is the
+fix of finding R4. Finding R11 is held by the RTL's own assertion, which every run
+exercises.
+
+The ten runs take about 6 s together on the RTL (Verilator 5.046, one thread), 4 s of it in
+``test=widths``. ``test=workload`` measures 708 cycles a pair in RTL simulation against the
+specification's limit of 800.
+
+The testbench was seen to fail on changed copies of the RTL, one change at a time:
+``dec_ready`` registered before the output logic (``test=backpressure``), a status clear
+that wins over a set (``test=registers``), the picture width taken from the holding
+register at once (``test=registers``, ``test=widths``, ``test=random``), a wrong saturated
+value of the difference (``test=extremes``), and two changed entries of the neighbour
+table (``test=workload``, ``test=random``, ``test=widths``, ``test=core_reset``,
+``test=registers``).
+
+
+Open points
+-----------
+
+* The testbench runs with the block's ``CANDIDATES`` of 12 only. The model takes the
+  parameter, but no run covers 14 or 16.
+* The specification refreshes the status snapshot "after every applied clear". Whether a
+  transfer with an empty clear mask refreshes it is not stated, so the one status read
+  that depends on it ignores the ``picture done`` bit. The RTL refreshes on every
+  transfer.
+* The core's guard that ignores a request edge caused by a reset is backed up in the ring,
+  which drops its commands after every transfer and keeps the bundle through a ring reset.
+  Removing the guard alone changes nothing at the pins, so no run can catch that change.
+* Scan, clock gating in test mode and gate-level runs are outside this testbench.
