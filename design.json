@@ -64,7 +64,8 @@
       "+test=ring_reset",
       "+test=registers",
       "+test=widths",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=reset_timing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -87,8 +87,8 @@ code  operation    fields
 ===== ============ ===========================================================================
 0x01  picture      seed (15:0), width minus one (23:16), height minus one (29:24), field
                    order (32)
-0x02  write        register (2:0), value (15:8), pair index in the session (55:24); all
-                   ones for the writes before arming
+0x02  write        register (2:0), value (15:8), during the pair's search (16), pair index
+                   in the session (55:24); all ones for the writes before arming
 0x03  core reset   pair index (31:0), reference beats of that pair accepted first (47:32);
                    the writes and pictures after it form the next session
 0x04  ring reset   pair index (31:0), reference beats of that pair accepted first (47:32)
@@ -100,6 +100,11 @@ accepted, with both inputs then held idle until the writes have landed. Lambda a
 written there apply from that pair on, and width, height and field order from the next
 picture. This removes the crossing's freedom (:doc:`interface`, section Where requests
 meet) from every expected word.
+
+A write marked as during the search is made once the pair's refill is complete and the
+previous decision has been accepted, so the pair's search has started, and the next pair's
+beats are held back until it has landed. It lands well inside the 640 search cycles, so the
+model applies it from the next pair on.
 
 
 Testbench
@@ -136,11 +141,15 @@ run                           what it checks                                    
 ============================= ================================================================= ==========
 ``test=workload``             6 by 4 pairs, inputs always valid, output always ready; prints
                               ``FIGURE pair_cycles``, the mean cycles between decisions over
-                              the four rows, row starts included; activity for power
+                              the four rows, row starts included; activity for power; status
+                              polled four times and read as 0x03 (``input starved`` and
+                              ``output stalled`` never set)
 ``test=random``, seeds 1 to 3 four pictures of 1 to 6 by 1 to 3 pairs with random lambda,
                               bias and field order each, a lambda change inside the picture,
-                              the next geometry written at a random pair, random gaps on
-                              both inputs, random ``dec_ready``
+                              a lambda write that lands during the search of one pair of
+                              every picture of two or more pairs (bit 7 inverted, applied from
+                              the next pair), the next geometry written at a random pair,
+                              random gaps on both inputs, random ``dec_ready``
 ``test=backpressure``         ``dec_ready`` high, then toggling every cycle, then low for       R1
                               2,000 cycles while a decision is offered, then random, then
                               toggling; gaps on both inputs; each decision accepted exactly
@@ -173,15 +182,27 @@ run                           what it checks                                    
                               first rows of three pictures
 ``test=extremes``             lambda 0 and 255 against bias 32767 and -32768, so the            R4
                               difference saturates at both ends
+``test=reset_timing``         release of the core reset: ``rst_n`` is released at points of a
+                              fixed phase of both clocks (they realign every 1,880 ns) and
+                              status bit 0 is read in a frame started at the same phase; the
+                              latest release still seen is found by bisection to 1/16 of a
+                              clk period and must lie just ahead of a clk edge from which three
+                              clk edges (two through the reset synchroniser, one to set the
+                              alive flop) precede the ring_clk edge that samples the alive
+                              level. Then, with ``test_mode`` high and ``scan_en`` low, a
+                              2 ns ``rst_n`` pulse between two clk edges is swept over the 16
+                              cycles after the last refill beat of pair (0, 0), each time
+                              after re-arming and a fresh refill; no decision may come from
+                              the dropped searches. A 2 by 2 picture is decided last
 ============================= ================================================================= ==========
 
 Every run checks the signed difference in bits 45:30 of the decision word, which is the
 fix of finding R4. Finding R11 is held by the RTL's own assertion, which every run
 exercises.
 
-The ten runs take about 6 s together on the RTL (Verilator 5.046, one thread), 4 s of it in
-``test=widths``. ``test=workload`` measures 708 cycles a pair in RTL simulation against the
-specification's limit of 800.
+The eleven runs take 6.3 s together on the RTL (Verilator 5.046, one thread, the sign-off
+bench check), 3.8 s of it in ``test=widths``. ``test=workload`` measures 708 cycles a pair in
+RTL simulation against the specification's limit of 800.
 
 The testbench was seen to fail on changed copies of the RTL, one change at a time:
 ``dec_ready`` registered before the output logic (``test=backpressure``), a status clear
@@ -190,6 +211,9 @@ register at once (``test=registers``, ``test=widths``, ``test=random``), a wrong
 value of the difference (``test=extremes``), and two changed entries of the neighbour
 table (``test=workload``, ``test=random``, ``test=widths``, ``test=core_reset``,
 ``test=registers``).
+
+The sign-off mutant check, run on these eleven runs, catches all 30 mutants of its general
+draw and 19 of the 20 in control logic (100% and 95%). The one survivor is listed below.
 
 
 Open points
@@ -204,4 +228,12 @@ Open points
 * The core's guard that ignores a request edge caused by a reset is backed up in the ring,
   which drops its commands after every transfer and keeps the bundle through a ring reset.
   Removing the guard alone changes nothing at the pins, so no run can catch that change.
+* The mutant that lets the predictor pass on every step but the unused code 7 (``step[2]``
+  stuck at 1 in ``mbaff_predictor``) cannot be caught at the pins. The extra passes rewrite
+  only the frame top predictor. Those at steps 0 to 3 are overwritten by step 4 before the
+  first frame group opens, and the later ones recompute it from neighbour registers and a
+  line memory output that hold still until the pair's decision. It stays a survivor.
+* The mutant that takes the reset away from the scheduler's ``started_s1`` is caught only in
+  test mode. In functional mode the reset synchroniser holds the core in reset over at least
+  one clk edge, which clears that flop, so ``test=reset_timing`` uses the test mode bypass.
 * Scan, clock gating in test mode and gate-level runs are outside this testbench.

@@ -69,7 +69,28 @@ def random_run(seed):
         if pairs > 2:
             plan.append(model.op_write(REG_LAMBDA, rng.randrange(256), pair + 1 + rng.randrange(pairs - 1)))
         pair += pairs
-    return plan
+    return plan + search_writes(plan, 2000 + seed)
+
+
+def search_writes(plan, seed):
+    """A lambda write that lands during the search of one pair of every picture of two or more pairs."""
+    rng = random.Random(seed)
+    trace = []
+    model.run_plan(plan + [model.op_end()], trace=trace)
+    taken = {model.decode(word)[3] for word in plan if model.decode(word)[0] == "write"}
+    writes = []
+    pair = 0
+    for word in plan:
+        op = model.decode(word)
+        if op[0] != "picture":
+            continue
+        pairs = op[2] * op[3]
+        choices = [n for n in range(pair, pair + pairs - 1) if n not in taken and n + 1 not in taken]
+        if choices:
+            chosen = rng.choice(choices)
+            writes.append(model.op_write(REG_LAMBDA, trace[chosen]["lambda"] ^ 0x80, chosen, during=True))
+        pair += pairs
+    return writes
 
 
 def backpressure():
@@ -173,6 +194,12 @@ def extremes():
     return plan
 
 
+def reset_timing():
+    plan = setup(7, 30, 2, 2, 1)
+    plan.append(model.op_picture(0x4A11, 2, 2, 1))
+    return plan
+
+
 RUNS = {
     "workload": workload,
     "random_1": lambda: random_run(1),
@@ -184,6 +211,7 @@ RUNS = {
     "registers": registers,
     "widths": widths,
     "extremes": extremes,
+    "reset_timing": reset_timing,
 }
 
 

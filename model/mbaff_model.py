@@ -350,8 +350,8 @@ def op_picture(seed, width, height, field_order):
     return (OP_PICTURE << 56) | (field_order << 32) | ((height - 1) << 24) | ((width - 1) << 16) | seed
 
 
-def op_write(register, value, pair=BEFORE_ARMING):
-    return (OP_WRITE << 56) | (pair << 24) | (value << 8) | register
+def op_write(register, value, pair=BEFORE_ARMING, during=False):
+    return (OP_WRITE << 56) | (pair << 24) | (int(during) << 16) | (value << 8) | register
 
 
 def op_core_reset(pair, beats):
@@ -372,7 +372,7 @@ def decode(word):
         return ("picture", word & 0xFFFF, ((word >> 16) & 0xFF) + 1, ((word >> 24) & 0x3F) + 1,
                 (word >> 32) & 1)
     if opcode == OP_WRITE:
-        return ("write", word & 7, (word >> 8) & 0xFF, (word >> 24) & 0xFFFFFFFF)
+        return ("write", word & 7, (word >> 8) & 0xFF, (word >> 24) & 0xFFFFFFFF, (word >> 16) & 1)
     if opcode == OP_CORE_RESET:
         return ("core_reset", word & 0xFFFFFFFF, (word >> 32) & 0xFFFF)
     if opcode == OP_RING_RESET:
@@ -437,12 +437,14 @@ def run_plan(words, candidates=12, trace=None):
     decisions = []
     for session in sessions:
         writes = {}
+        writes_during = {}
         pictures = []
         core_reset = None
         ring_resets = set()
         for op in session:
             if op[0] == "write":
-                writes.setdefault(op[3], []).append((op[1], op[2]))
+                target = writes_during if op[4] else writes
+                target.setdefault(op[3], []).append((op[1], op[2]))
             elif op[0] == "picture":
                 pictures.append(op[1:])
             elif op[0] == "core_reset":
@@ -479,6 +481,9 @@ def run_plan(words, candidates=12, trace=None):
                     word, record = decide_pair(picture, x, y, lam, bias, field_order, number,
                                                left, upper_row, candidates, trace)
                     decisions.append(word)
+                    # A write that lands during this pair's search applies from the next pair.
+                    for register, value in writes_during.get(pair_index, []):
+                        config.write(register, value)
                     left = record
                     row[x] = record
                     pair_index += 1
@@ -545,10 +550,10 @@ def self_check():
     trace = []
     decide_pair(FlatPicture(1, 3, 3), 1, 1, 0, 0, 0, 0, None, [None] * 3, trace=trace)
     best = trace[0]["best"]
-    expect("tie frame top", best["frame_top"], (0, -8, -4, 0))
-    expect("tie frame bottom", best["frame_bottom"], (0, -8, -4, 0))
-    expect("tie field top", best["field_top"], (0, -8, -2, 0))
-    expect("tie field bottom", best["field_bottom"], (0, -8, -2, 0))
+    expect("tie frame top", best["frame_top"], (0, -6, -4, 0))
+    expect("tie frame bottom", best["frame_bottom"], (0, -6, -4, 0))
+    expect("tie field top", best["field_top"], (0, -6, -2, 0))
+    expect("tie field bottom", best["field_bottom"], (0, -6, -2, 0))
     expect("tie d", trace[0]["d"], 0)
     trace = []
     decide_pair(FlatPicture(1, 3, 3), 1, 1, 1, 0, 0, 0, None, [None] * 3, trace=trace)

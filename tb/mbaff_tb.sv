@@ -55,6 +55,7 @@ module mbaff_tb;
   logic [7:0] ring_in;
   logic [7:0] ring_out;
   logic [15:0] scan_out;
+  logic test_mode;
 
   mbaff dut (
     .clk(clk),
@@ -73,7 +74,7 @@ module mbaff_tb;
     .ring_in(ring_in),
     .ring_out(ring_out),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out)
   );
@@ -116,6 +117,7 @@ module mbaff_tb;
   int write_pair [$];
   int write_register [$];
   int write_value [$];
+  bit write_during [$];
   int ring_reset_pair [$];
   int ring_reset_beats [$];
   int core_reset_pair;
@@ -297,10 +299,13 @@ module mbaff_tb;
   end
 
   // The ring clock starts at an odd phase, so its edges drift against clk.
+  localparam real RING_PERIOD = 40.0;
+  localparam real RING_FIRST_RISE = 33.7;
+
   initial begin
     ring_clk = 1'b0;
-    #13.7;
-    forever #20.0 ring_clk = ~ring_clk;
+    #(RING_FIRST_RISE - RING_PERIOD / 2.0);
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   end
 
   always @(posedge clk)
@@ -525,6 +530,7 @@ module mbaff_tb;
     write_pair.delete();
     write_register.delete();
     write_value.delete();
+    write_during.delete();
     ring_reset_pair.delete();
     ring_reset_beats.delete();
     core_reset_pair = -1;
@@ -545,6 +551,7 @@ module mbaff_tb;
           write_pair.push_back(int'(plan[index][55:24]));
           write_register.push_back(int'(plan[index][2:0]));
           write_value.push_back(int'(plan[index][15:8]));
+          write_during.push_back(plan[index][16]);
         end
         OP_RING_RESET: begin
           ring_reset_pair.push_back(int'(plan[index][31:0]));
@@ -562,9 +569,9 @@ module mbaff_tb;
     end
   endtask
 
-  function automatic bit has_writes(input int pair);
+  function automatic bit has_writes(input int pair, input bit during = 1'b0);
     foreach (write_pair[index])
-      if (write_pair[index] == pair)
+      if (write_pair[index] == pair && write_during[index] == during)
         return 1'b1;
     return 1'b0;
   endfunction
@@ -572,7 +579,7 @@ module mbaff_tb;
   // The writes of the burst pair go out back to back, so the ring merges them into fewer transfers.
   task automatic apply_writes(input int pair);
     foreach (write_pair[index]) begin
-      if (write_pair[index] == pair) begin
+      if (write_pair[index] == pair && !write_during[index]) begin
         if (pair == burst_pair) begin
           ring_acquire();
           ring_write_locked(write_register[index], 8'(write_value[index]));
@@ -584,6 +591,21 @@ module mbaff_tb;
     end
     if (pair == burst_pair)
       repeat (2 * WRITE_SPACING) @(posedge ring_clk);
+  endtask
+
+  // The search of a pair starts once its refill is complete and the previous decision has
+  // been accepted, so the next pair's beats are held back until these writes have landed.
+  task automatic apply_writes_during(input int pair);
+    ref_valid = 1'b0;
+    cur_valid = 1'b0;
+    while (decisions_seen < session_base + pair)
+      @(negedge clk);
+    repeat (10) @(negedge clk);
+    foreach (write_pair[index])
+      if (write_pair[index] == pair && write_during[index])
+        ring_write(write_register[index], 8'(write_value[index]));
+    if (decisions_seen > session_base + pair)
+      error($sformatf("writes meant for the search of pair %0d landed after its decision", pair));
   endtask
 
   // STATUS SEQUENCE
@@ -740,6 +762,8 @@ module mbaff_tb;
 
       // next pair
       if (ref_count == ref_total && cur_count == 64) begin
+        if (has_writes(pair, 1'b1))
+          apply_writes_during(pair);
         pair++;
         ref_count = 0;
         cur_count = 0;
@@ -962,6 +986,7 @@ module mbaff_tb;
     cur_data = '0;
     dec_ready = 1'b1;
     ring_in = 8'h00;
+    test_mode = 1'b0;
     load_files();
     $display("run %s: %0d pictures, %0d decisions expected, cases made for %0d candidates", case_name, picture_total,
              expected_count, plan[plan_length - 1][39:32]);
@@ -983,6 +1008,14 @@ module mbaff_tb;
       fork
         ring_reset_status();
       join_none
+    if (test_name == "workload")
+      fork
+        workload_status();
+      join_none
+    if (test_name == "reset_timing") begin
+      release_timing();
+      short_reset_sweep();
+    end
 
     run_plan();
     wait_decisions(expected_count);
@@ -1026,6 +1059,157 @@ module mbaff_tb;
     ring_read(REG_STATUS, value);
     if (value[1:0] != 2'b11)
       error($sformatf("status after the ring reset and two search starts reads %02h", value));
+  endtask
+
+  // With both inputs always valid and dec_ready always high, no sticky flag may be set.
+  task automatic workload_status();
+    for (int count = 1; count < expected_count - 1; count += 6) begin
+      wait_decisions(count);
+      expect_status(8'h03, $sformatf("after %0d decisions with inputs always valid", count));
+    end
+  endtask
+
+  // RESET TIMING
+
+  // Both clocks come back to the same phase every 1,880 ns (250 clk and 47 ring_clk periods).
+  localparam real JOINT_PERIOD = 1880.0;
+
+  task automatic wait_joint_phase();
+    do
+      @(negedge ring_clk);
+    while ($realtime - JOINT_PERIOD * $floor($realtime / JOINT_PERIOD) > RING_PERIOD);
+  endtask
+
+  real probe_start;
+  real probe_release;
+
+  // Releases rst_n at a time within the joint period and reads status bit 0 in a frame started
+  // at the same point of every joint period.
+  task automatic release_probe(input real moment, output bit alive, output real released);
+    logic [7:0] value;
+    rst_n = 1'b0;
+    start_written = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    ring_acquire();
+    wait_joint_phase();
+    probe_start = JOINT_PERIOD * $floor($realtime / JOINT_PERIOD);
+    fork
+      begin
+        #(probe_start + moment - $realtime);
+        rst_n = 1'b1;
+        probe_release = $realtime;
+      end
+    join_none
+    ring_read_locked(REG_STATUS, value);
+    ring_release();
+    alive = value[0];
+    wait (rst_n);
+    released = probe_release - probe_start;
+    if (verbose)
+      $display("release probe at %0.3f ns of the joint period: status %02h", released, value);
+  endtask
+
+  // The core reset synchroniser is the ring's own design, so the core leaves reset on the second
+  // clk edge after rst_n rises and its alive flop is set on the third. The latest release that
+  // status bit 0 still shows is found by bisection; it must lie just ahead of a clk edge from which
+  // exactly three clk edges come before the ring_clk edge that samples the alive level.
+  task automatic release_timing();
+    real early;
+    real late;
+    real middle;
+    real released;
+    real edge_time;
+    real ring_edge;
+    real half;
+    bit alive;
+    int edges;
+    half = period_ns / 2.0;
+    if (JOINT_PERIOD / period_ns - $floor(JOINT_PERIOD / period_ns + 0.5) > 1.0e-6 ||
+        $floor(JOINT_PERIOD / period_ns + 0.5) - JOINT_PERIOD / period_ns > 1.0e-6)
+      fail($sformatf("release timing needs a clk period that divides %0.0f ns, not %0.3f ns", JOINT_PERIOD, period_ns));
+    wait_core_alive(1'b1);
+    release_probe(80.0, alive, released);
+    if (!alive)
+      error("status bit 0 not set by a release 40 ns ahead of a status read");
+    early = released;
+    release_probe(440.0, alive, released);
+    if (alive)
+      error("status bit 0 set by a release after the status read");
+    late = released;
+    while (late - early > period_ns / 16.0) begin
+      middle = (early + late) / 2.0;
+      // no release on a clk edge
+      edge_time = half + period_ns * $floor((middle - half) / period_ns + 0.5);
+      if (middle - edge_time < 0.05 && edge_time - middle < 0.05)
+        middle = middle + 0.1;
+      release_probe(middle, alive, released);
+      if (alive)
+        early = released;
+      else
+        late = released;
+    end
+    edge_time = half + period_ns * $ceil((early - half) / period_ns);
+    if (edge_time >= late) begin
+      error($sformatf("status bit 0 changes between releases %0.3f and %0.3f ns with no clk edge between", early, late));
+    end else begin
+      ring_edge = RING_FIRST_RISE + RING_PERIOD * $ceil((edge_time - RING_FIRST_RISE) / RING_PERIOD);
+      edges = 0;
+      while (edge_time + edges * period_ns < ring_edge)
+        edges++;
+      $display("release timing: last release seen %0.3f ns, first missed %0.3f ns, %0d clk edges before the sampling ring_clk edge",
+               early, late, edges);
+      if (edges != 3)
+        error($sformatf("core alive level set %0d clk edges after the rst_n release, expected 3", edges));
+    end
+    wait_core_alive(1'b1);
+  endtask
+
+  // In test mode rst_n reaches the core directly, so a pulse between two clk edges resets it
+  // without a clock edge. The pulse is swept over the cycles around the search start of pair (0, 0).
+  task automatic short_reset_sweep();
+    int next;
+    bit last;
+    gather_session(0, next, last);
+    for (int delay = 0; delay < 16; delay++) begin
+      wait_core_alive(1'b1);
+      apply_writes(BEFORE_ARMING);
+      refill_first_pair(session_pictures[0]);
+      test_mode = 1'b1;
+      repeat (delay) @(negedge clk);
+      #(period_ns * 0.1);
+      rst_n = 1'b0;
+      start_written = 1'b0;
+      #(period_ns * 0.25);
+      rst_n = 1'b1;
+      repeat (4) @(negedge clk);
+      test_mode = 1'b0;
+    end
+    repeat (1000) @(negedge clk);
+    if (decisions_seen != 0)
+      error($sformatf("%0d decisions after searches dropped by core resets", decisions_seen));
+  endtask
+
+  task automatic refill_first_pair(input int slot);
+    int ref_count;
+    int cur_count;
+    bit ref_taken;
+    bit cur_taken;
+    ref_count = 0;
+    cur_count = 0;
+    ref_taken = 1'b0;
+    cur_taken = 1'b0;
+    while (ref_count < 80 || cur_count < 64) begin
+      @(negedge clk);
+      ref_count = ref_count + int'(ref_taken);
+      cur_count = cur_count + int'(cur_taken);
+      beats_taken = beats_taken + int'(ref_taken) + int'(cur_taken);
+      ref_valid = ref_count < 80;
+      ref_data = ref_valid ? reference_beat(slot, 0, 0, ref_count) : '0;
+      cur_valid = cur_count < 64;
+      cur_data = cur_valid ? current_beat(slot, 0, 0, cur_count) : '0;
+      ref_taken = ref_valid && ref_ready;
+      cur_taken = cur_valid && cur_ready;
+    end
   endtask
 
   // WATCHDOG
