@@ -1,0 +1,267 @@
+Floorplan, power grid and clocking
+==================================
+
+The block is one flat partition of IHP SG13G2 standard cells around nine SRAMs. Eight
+64x64 banks (784.48 um by 64.36 um strips that block Metal1 to Metal4) form a stack of four
+facing pairs, and the 256x48 line memory sits in the north-east corner. The floorplan is
+built by ``flow/floorplan.tcl`` from queries on the netlist, so every size below follows
+from the synthesized cell area and the settings in ``flow/settings.tcl``.
+
+Figures marked *run P1* come from ``make groute power image`` on the RTL of this revision:
+synthesis, floorplan, scan replacement, power grid, global placement, scan stitching,
+placement repair and a global-route estimate, all at the slow corner with ideal clocks.
+Figures marked *estimate* rest on hand calculation or on vectorless power.
+
+
+Outline
+-------
+
+The die follows from the cell area at a utilization of 56%, counted as standard-cell area
+(spare groups and ties included) over the core less the macro footprints. The cell area is
+measured at the floorplan, after the synthesis buffers are removed, the ties are split to
+one per load and the flops are priced as scan flops, so the spares are counted before any
+cell is placed. Spares depend on the core size and the core on the spares, so the script
+settles both in a few passes.
+
+=============================== ================ =========================================
+quantity                        run P1           derivation
+=============================== ================ =========================================
+cells and ties                  @CELLS@ um2      after buffer removal and tie split
+scan flops (added area)         @SCAN@ um2       @FLOPS@ flops at 14.5 um2 each
+spare groups                    @SPARE@ um2      @GROUPS@ groups (below)
+macros                          474,763 um2      8 x 50,489 + 70,849
+core                            @CORE@ um        (cells / 0.56 + macros), height 1.3 x width
+die                             @DIE@ um         core plus 4.8 um and 3.78 um margins
+utilization                     @UTIL@           measured on the floorplan database
+=============================== ================ =========================================
+
+The core width is snapped to the 0.48 um site and the height to the 3.78 um row. Pins sit on
+the die edge; the block has no ring, because its supply pins are the TopMetal1 straps.
+
+
+Bank stack
+----------
+
+Channel 0 is the top pair and channel 3, which holds the current-pair banks, the bottom
+one. In each pair the lower strip is mirrored (MX) and the upper one upright (R0), so both
+rows of pins face the channel between them; no bank is rotated. Reference bank ``b`` of
+both parities sits in channel ``b``, so the parity swap stays inside the channel.
+
+We size a channel from the wires that run along it. Read data leaves at the east end,
+where 128 read bits and about 24 bank controls (two read addresses, read strobes, the swap
+and the write enables) pass. The write bus enters at the west end and thins out along the
+strip, so the east mouth is the widest cross-section. At 60% of the Metal3 and Metal5
+tracks (0.42 um pitch, two horizontal layers):
+
+.. math::
+
+   h \ge \frac{152 \cdot 0.42\ \mu m}{2 \cdot 0.6} = 53.2\ \mu m
+
+We take 16 rows (60.48 um). The SRAM keep-out (1.92 um) removes the first and the last
+row, which leaves 14 rows for the capture flops, swap muxes, write data and bank
+controls. Back-to-back strips are 7.36 um apart, which makes the pair pitch exactly 52
+rows (196.56 um) so that every channel starts on a row boundary. The gap holds no row, so
+no cell can be placed there. The stack is 778.88 um tall.
+
+The stack starts 50.4 um from the west core edge. This west channel carries the refill
+write buses north and south to the channels' west ends on Metal2 and Metal4: at most 128
+write bits cross any level (two 64-bit words bound for two reference channels), against
+0.6 x 2 x 50.4 / 0.48 = 126 tracks, so the channel is full by design and its congestion is
+watched in the global-route estimate. East of the stack lies the east column, which takes
+the rest of the core width.
+
+The stack is placed below the centre so that the north band, less the line memory and its
+keep-out, has the same free area as the south band:
+
+.. math::
+
+   y_{stack} = \frac{H - h_{stack} - A_{line} / W}{2}
+
+rounded so that a channel starts on a row.
+
+
+Unit placement
+--------------
+
+No vertical routing layer crosses the stack: the strips block Metal1 to Metal4, Metal5 is
+horizontal and TopMetal1 carries supply only. A unit whose cells lie on both sides of the
+stack therefore routes around it. In a first placement without fences the placer split
+the engines across the stack, and the global route overflowed over the strips (see
+Placement runs below). The floorplan therefore fences units by their instance names:
+
+=============================== ==========================================================
+fence                           cells
+=============================== ==========================================================
+north band, west of the east    ``u_frame_engine``
+column's middle (100.8 um past
+the stack), less 8 rows under
+the north pins
+south band, same extent         ``u_field_engine``
+channel 0 to 3                  ``u_channel_0`` to ``u_channel_3``, except the transport
+                                registers
+east of each pair, 100.8 um     the pair's transport registers (``frame_word``,
+wide, the pair's full height    ``field_word``)
+=============================== ==========================================================
+
+Synthesis maps every unit on its own and names its cells before flattening, so each cell
+carries its unit's instance name. The global placer keeps cells without a fence out of the
+fences, so the cost and selection units, the port registers, scheduler, predictor,
+decision and configuration crossings share the west channel, the east column and the east
+ends of the bands. The transport registers feed both engines; held at the pair's east end,
+their nets leave the channel once and climb or descend the east column. The ring node and the north pins' buffers sit in the rows under the
+north edge. Buffers that placement repair drops inside a fence join
+it before legalization.
+
+@REGIONS@
+
+
+Pins
+----
+
+=============== ======== ======== =========================================================
+interface       edge     layer    order
+=============== ======== ======== =========================================================
+reference       west     Metal3   ``ref_valid``, ``ref_ready``, ``ref_data[0]`` to
+                                  ``[127]`` from the top, along channels 0 to 2
+current pair    west     Metal3   ``cur_valid``, ``cur_ready``, ``cur_data[0]`` to ``[63]``
+                                  from the top, along channel 3
+decision        east     Metal3   ``dec_valid``, ``dec_ready``, ``dec_data[0]`` to ``[63]``
+                                  from the top, 2.52 um apart, centred on the stack
+north group     north    Metal2   from the west: ``scan_in[0]`` to ``[15]``, ``scan_en``,
+                                  ``test_mode``, ``rst_n``, ``clk``, ``ring_clk``,
+                                  ``ring_rst_n``, ``ring_in[0]`` to ``[7]``, ``ring_out[0]``
+                                  to ``[7]``, ``scan_out[0]`` to ``[15]``
+=============== ======== ======== =========================================================
+
+The north group spans the north edge from the west channel to 40 um short of the line
+memory, so no pin lies over the macro. Every pin is on a routing track.
+
+
+Spare groups
+------------
+
+A spare group is one ``sg13g2_sdfrbpq_1`` on ``clk`` with its data tied low and its reset
+tied high, and twelve gates (two each of ``nand2``, ``nor2`` and ``inv_2``, and one each of
+``and2``, ``or2``, ``xor2``, ``mux2``, ``a21oi`` and ``o21ai``) with tied inputs. Four ties
+(one high, three low) keep every tie net within the library's fanout limit of eight. The
+groups are placed as fixed instances at the floorplan, in two rows, on a grid of at most
+96 um pitch over the bands, the west channel and every bank channel, and of 68 um (twice
+the density) over the east column, where the decision, status and predictor logic sits.
+The flop joins the clock tree and a scan chain like any other.
+
+=============================== ================ =========================================
+figure                          run P1           target
+=============================== ================ =========================================
+groups                          @GROUPS@
+spare area over cell area       @SHARE@          at least 4%
+farthest row position           @REACH@          within 75 um of a group
+=============================== ================ =========================================
+
+The reach is measured on the rows, every eight sites, so it holds for every cell that can
+be placed. ``scripts/check_floorplan.tcl`` measures both figures.
+
+
+Power grid
+----------
+
+The grid has Metal1 rails (0.44 um) on every row, TopMetal1 straps running north and south,
+and Metal5 straps in macro grids across every SRAM. The supply pins are the TopMetal1 straps.
+TopMetal2 is left to the chip. No Metal5 strap runs over the standard cells: Metal5 is
+parallel to the rails, so it would not feed them, and the channels need its tracks.
+
+Each SRAM has its supplies as upright Metal4 stripes every 11.24 um: ``VDD!`` over the
+lower 38.8 um of the strip, ``VDDARRAY!`` over the upper 18.9 um and ``VSS!`` throughout
+(mirrored in MX). Horizontal Metal5 pairs 2.2 um wide at a 23 um pitch, offset 7 um, place
+three VDD straps at 7, 30 and 53 um and two VSS straps at 18.5 and 41.5 um. These land on
+``VDD!`` and ``VDDARRAY!`` in either orientation and leave about 80% of the Metal5 tracks
+over a strip to signals. Every Metal5 strap meets every TopMetal1 strap above it.
+
+The strap pitch is set by the static drop. The limit is 3% of 1.20 V (36 mV) on each rail.
+Between two TopMetal1 straps of one net a Metal1 rail carries a uniform load, so its drop
+at the midpoint is
+
+.. math::
+
+   V = \frac{J \cdot p_{rail} \cdot r \cdot L^2}{8}
+
+with the current density ``J``, the rail pitch of one net (7.56 um), the rail resistance
+``r`` = 0.135 ohm/sq / 0.44 um = 0.307 ohm/um and the strap pitch ``L`` of one net.
+@POWER@
+
+An SRAM's current reaches its Metal4 pins through the Metal5 straps, which cross a
+TopMetal1 strap every 100.8 um. At 39 pJ a read (the kit's Liberty, typical corner) and a
+read every cycle, a bank draws 4.4 mA. Taken on one Metal5 strap (0.047 ohm/um) and spread
+along 784 um, the drop between feeds is 5.6e-6 A/um x 0.047 ohm/um x 100.8^2 / 8 = 0.3 mV
+(estimate).
+
+The drop is measured against the block's own pins, which signoff takes as ideal sources.
+The chip's TopMetal2 grid feeds those straps only where it crosses them, and its own drop
+comes on top; its share of the 3% is the chip's to budget.
+
+
+Clocking
+--------
+
+========== ======================== ===============================================================
+clock      period                   sinks
+========== ======================== ===============================================================
+``clk``    7.52 ns (func), 40 ns    every core register, the nine SRAMs, nine clock gates
+           (shift)                  (two engines, four channels' capture registers, refill path)
+``ring_clk`` 40 ns                  ring node and the ring side of the crossings
+========== ======================== ===============================================================
+
+Both clocks enter on the north edge. The constraints are ``constraints/func.sdc`` and
+``constraints/shift.sdc``; they share ``constraints/boundary.sdc`` (drivers, loads, 5%
+early and late derates on cells and nets, and the mean clock arrival for port budgets) and
+``constraints/crossings.sdc`` (the two crossing bounds and the asynchronous resets).
+
+The read path sets the period. At the slow corner the SRAM's clock to output is 5.15 to
+5.30 ns over its load range, 5.41 to 5.56 ns with the late derate. Run P1 gives:
+
+@SRAMPATH@
+
+The capture flops are clocked through each channel's clock gate, the SRAM directly from
+``clk``. The clock tree must therefore reach an SRAM's clock pin no later than the capture
+flops on its outputs, or the lateness comes off the margin above.
+
+
+Scan
+----
+
+Synthesis maps every flop to ``sg13g2_dfrbpq_1``. Before the power grid is built (OpenROAD's
+``scan_replace`` crashes on a database with a grid), ``flow/scan.tcl`` swaps them for
+``sg13g2_sdfrbpq_1`` and ties every scan enable to ``scan_en``. After global placement,
+``flow/global_place.tcl`` stitches 16 chains by location: the ``clk`` flops are ordered in
+a serpentine over 40 um bands and cut into chains 0 to 14 of equal length, and chain 15
+takes the ``ring_clk`` flops. A chain never ends on a synchroniser's first stage; such a
+flop moves to the head of its chain. The RTL ties ``scan_out`` low, and the stitch replaces
+those ties.
+
+=============================== ================ =========================================
+figure                          run P1
+=============================== ================ =========================================
+chains 0 to 14                  @CHAINS@
+chain 15 (ring_clk)             @RINGCHAIN@
+=============================== ================ =========================================
+
+
+Placement runs
+--------------
+
+@RUNS@
+
+
+Checks
+------
+
+``make flow-ci`` runs the flow through global placement and ``scripts/check_floorplan.tcl``
+on the floorplan and the globally placed database. The stages themselves stop on an
+unconstrained endpoint (``check_setup``), a constraint that matches nothing (any warning
+while the SDC is read), a macro that is not fixed, not R0 or MX, off the grid, outside the
+core or overlapping another, and a supply pin that is not on its net or a grid that
+``check_power_grid`` rejects. The floorplan check holds the settings (utilization, aspect,
+routing layers) and the databases to the targets: utilization with spares, outline, macro
+orientation and facing, rows and cells clear of the SRAM keep-outs, pin edges and layers,
+supply pins on TopMetal1 and nothing on TopMetal2, spare share and reach, and the 16
+chains with their clocks and lengths. ``make check-floorplan-bad`` shows it rejecting the
+settings in ``tests/cases/floorplan_settings_bad.tcl``.

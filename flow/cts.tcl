@@ -1,0 +1,249 @@
+source flow/load.tcl
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, in one session.
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${sram_bank}_fast_1p32V_m55C.lib \
+    $kit/sg13g2_sram/lib/${sram_line}_fast_1p32V_m55C.lib]
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $build/4_1_stitch.odb
+read_constraints
+set block [ord::get_db_block]
+set_dont_use $place_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# CLOCK TREES
+# Liberty allows a fanout of eight on every net, the tree included, so leaf clusters
+# take at most eight sinks. Each clock gate is the root of its own branch, and the
+# builder taps it early on the trunk by the depth of the branch below it.
+set cluster_size 8
+set cluster_diameter 60
+set buffer_distance 100
+clock_tree_synthesis \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable \
+    -sink_clustering_size $cluster_size \
+    -sink_clustering_max_diameter $cluster_diameter \
+    -macro_clustering_size $cluster_size \
+    -distance_between_buffers $buffer_distance \
+    -repair_clock_nets
+join_fences
+detailed_placement
+
+# CONSTRAINTS ON THE BUILT TREE
+# The port budgets count from the mean clock arrival, so the SDC is read again now that
+# the tree exists.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# SRAM CLOCKS
+# The builder delays the macro branch to the mean register latency, which leaves each
+# SRAM later than some of the flops that capture its read data and takes that time off
+# the read path. Each SRAM clock pin therefore moves up its own branch until it arrives
+# ahead of its earliest capture flop by sram_clock_lead at both corners. A first jump is
+# taken from the arrivals along the branch, and later rounds, each on a fresh timing
+# update, move a pin one buffer further while its own new wire leaves it short.
+set sram_clock_lead {slow 0.1 fast 0.05}
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return ""
+}
+
+proc arrival_at {pin corner} {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop} [$path tag] -> path_corner]} continue
+        if {$path_corner ne $corner} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$found eq "" || $time > $found} {
+            set found $time
+        }
+    }
+    $paths finish
+    if {$found eq ""} {
+        fail "no $corner clock arrival at [get_full_name $pin]"
+    }
+    return $found
+}
+
+proc capture_flops {inst} {
+    set found {}
+    set frontier [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? [$term getNet] : [continue]}}]
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set load [$term getInst]
+                if {[[$load getMaster] isBlock]} continue
+                if {[$load findITerm SCD] ne "NULL"} {
+                    if {[[$term getMTerm] getName] eq "D"} {
+                        dict set found $load 1
+                    }
+                    continue
+                }
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict keys $found]
+}
+
+# The net one buffer up the branch from a pin's net.
+proc parent_net {inst net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+        fail "[$inst getName] cannot be clocked ahead of its capture flops"
+    }
+    return [[[$driver getInst] findITerm A] getNet]
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $sram_bank $sram_line]} continue
+    set captures [lmap flop [capture_flops $inst] {sta::find_pin "[$flop getName]/CLK"}]
+    if {![llength $captures]} {
+        fail "[$inst getName] has no capture flops"
+    }
+    dict set srams $inst $captures
+    dict set levels $inst 0
+}
+for {set round 0} {$round < 8} {incr round} {
+    sta::worst_slack_cmd max
+    set moves {}
+    dict for {inst captures} $srams {
+        set clock_pin [sta::find_pin "[$inst getName]/A_CLK"]
+        set net [[$inst findITerm A_CLK] getNet]
+        set short 0
+        foreach {corner lead} $sram_clock_lead {
+            set earliest [tcl::mathfunc::min {*}[lmap pin $captures {arrival_at $pin $corner}]]
+            set arrival [arrival_at $clock_pin $corner]
+            dict set margin $inst $corner [expr {$earliest - $arrival}]
+            if {$round == 0} {
+                dict set before $inst $corner [expr {$earliest - $arrival}]
+            }
+            if {$arrival > $earliest - $lead} {
+                set short 1
+            }
+        }
+        if {!$short} continue
+        # In the first round the pin jumps to the first net on its branch that is early
+        # enough at the slow corner, judged at the input of the buffer that it feeds.
+        if {$round == 0} {
+            set earliest [tcl::mathfunc::min {*}[lmap pin $captures {arrival_at $pin slow}]]
+            while {1} {
+                set driver [driver_of $net]
+                set net [parent_net $inst $net]
+                dict incr levels $inst
+                set tap [sta::find_pin "[[$driver getInst] getName]/A"]
+                if {[arrival_at $tap slow] <= $earliest - [dict get $sram_clock_lead slow]} break
+            }
+        } else {
+            set net [parent_net $inst $net]
+            dict incr levels $inst
+        }
+        lappend moves [$inst findITerm A_CLK] $net
+    }
+    if {![llength $moves]} break
+    foreach {clock_term net} $moves {
+        $clock_term disconnect
+        $clock_term connect $net
+    }
+    estimate_parasitics -placement
+}
+if {[llength $moves]} {
+    fail "SRAM clocks still short of their lead after $round rounds"
+}
+set fh [open $reports/4_cts_sram_taps.txt w]
+puts $fh [format "%-44s %6s %11s %11s %11s %11s" sram levels slow_before fast_before slow_after fast_after]
+dict for {inst captures} $srams {
+    puts $fh [format "%-44s %6d %11.3f %11.3f %11.3f %11.3f" [$inst getName] [dict get $levels $inst] \
+        [dict get $before $inst slow] [dict get $before $inst fast] [dict get $margin $inst slow] [dict get $margin $inst fast]]
+}
+close $fh
+
+# Delay buffers left without loads by the moves go.
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        set found 1
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+estimate_parasitics -placement
+
+set fh [open $reports/4_cts_before_repair.txt w]
+puts $fh [format "slow setup worst %8.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+puts $fh [format "fast hold  worst %8.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+close $fh
+
+# TIMING REPAIR
+# Setup is repaired to a margin of 0.1 ns: at zero the repair stopped 33 ps short on the
+# reset distribution's recovery paths, and the margin carries it past them.
+set cts_setup_margin 0.1
+set hold_margin 0.03
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+join_fences
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+# REPORTS
+estimate_parasitics -placement
+set fh [open $reports/4_cts_timing.txt w]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {side name} {max setup min hold} {
+        puts $fh [format "%-6s %-6s worst %8.3f ns  total %10.3f ns" $corner $name \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+}
+close $fh
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+    -format full_clock_expanded > $reports/4_cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} \
+    -format full_clock_expanded > $reports/4_cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.txt
+report_clock_skew > $reports/4_cts_skew_tool.txt
+report_design_area > $reports/4_cts_area.txt
+
+set clock_report $reports/4_cts_clocks.txt
+source scripts/clock_report.tcl
+
+check_constrained
+check_macros
+check_supplies
+save_stage 4_cts
+write_verilog $build/4_cts.v

@@ -1,0 +1,71 @@
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+STREAM_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+STREAM_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+CHAINS = $(BUILD)/reports/4_1_stitch_chains.tsv
+
+.PHONY: stitch cts route final gds signoff scan-flush reset-x clock-report project-checks \
+	check-scan-flush-bad check-reset-x-bad check-clock-report-bad
+
+# BACK END
+stitch: $(BUILD)/4_1_stitch.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/4_1_stitch.odb: $(BUILD)/3_place.odb flow/stitch.tcl $(COMMON)
+	$(OPENROAD) flow/stitch.tcl > $(LOGS)/4_1_stitch.log 2>&1 || (tail -20 $(LOGS)/4_1_stitch.log; exit 1)
+	cat $(BUILD)/reports/4_1_stitch_chains.txt
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_stitch.odb flow/cts.tcl scripts/clock_report.tcl $(COMMON)
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
+	cat $(BUILD)/reports/4_cts_timing.txt $(BUILD)/reports/4_cts_clocks.txt
+
+# The route stops after the global route if that overflows.
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl $(COMMON)
+	$(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+	cat $(BUILD)/reports/5_route.txt
+
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl $(COMMON)
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
+	cat $(BUILD)/reports/6_final_timing.txt
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ -rd top=mbaff \
+		-rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+		-rd lefs="$(STREAM_LEFS)" -rd gds_inputs="$(STREAM_GDS)" > $(LOGS)/6_final_gds.log 2>&1 \
+		|| (tail -20 $(LOGS)/6_final_gds.log; rm -f $@; exit 1)
+
+# PROJECT CHECKS ON THE FINAL LAYOUT
+scan-flush: $(BUILD)/6_final.odb $(CHAINS)
+	scripts/scan_flush.sh $(BUILD)/6_final.v $(CHAINS) $(BUILD)/checks/scan_flush
+
+reset-x: $(BUILD)/6_final.odb
+	scripts/reset_x.sh $(BUILD)/6_final.v $(BUILD)/checks/reset_x
+
+clock-report: $(BUILD)/6_final.odb scripts/clock_report.tcl
+	CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_REPORT=$(BUILD)/reports/6_final_clocks.txt \
+		$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/6_final_clocks.log 2>&1 \
+		|| (tail -20 $(LOGS)/6_final_clocks.log; exit 1)
+	cat $(BUILD)/reports/6_final_clocks.txt
+
+project-checks: scan-flush reset-x clock-report
+
+# Each check must reject its bad case: the target passes only if the check fails.
+check-scan-flush-bad: $(BUILD)/6_final.odb $(CHAINS)
+	! scripts/scan_flush.sh $(BUILD)/6_final.v $(CHAINS) $(BUILD)/checks/scan_flush_bad tests/cases/scan_flush_bad.sed
+
+check-reset-x-bad: $(BUILD)/6_final.odb
+	! scripts/reset_x.sh $(BUILD)/6_final.v $(BUILD)/checks/reset_x_bad tests/cases/reset_x_bad.sed
+
+check-clock-report-bad: $(BUILD)/6_final.odb scripts/clock_report.tcl
+	mkdir -p $(BUILD)/checks
+	! CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_REPORT=$(BUILD)/checks/clock_report_bad.txt CLOCK_EDIT=tests/cases/clock_late_sram.tcl \
+		$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_bad.log 2>&1
+
+# SIGN-OFF
+signoff: $(BUILD)/6_final.gds project-checks
+	signoff run signoff/mbaff.toml

@@ -1,0 +1,240 @@
+source flow/settings.tcl
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $threads
+
+# A failing stage leaves its database as failed.odb for inspection, never under the
+# stage's own name.
+proc fail {message} {
+    global build
+    puts stderr "FLOW FAIL: $message"
+    if {[info commands ord::get_db_block] ne "" && [ord::get_db_block] ne "NULL"} {
+        write_db $build/failed.odb
+    }
+    exit 1
+}
+
+# LIBRARIES
+proc read_libraries {{with_lef 1}} {
+    global tech_lef cell_lef sram_lefs slow_libs
+    if {$with_lef} {
+        read_lef $tech_lef
+        read_lef $cell_lef
+        foreach lef $sram_lefs {
+            read_lef $lef
+        }
+    }
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+}
+
+# A constraint that matches nothing is only a warning in OpenSTA, so the log of the read
+# is searched and any warning or error stops the stage.
+proc read_constraints {} {
+    global platform
+    tee -quiet -variable sdc_log {read_sdc constraints/func.sdc}
+    set problems [regexp -all -inline -line -nocase {^.*(warning|error).*$} $sdc_log]
+    if {[llength $problems]} {
+        puts $sdc_log
+        fail "constraints/func.sdc: [lindex $problems 0]"
+    }
+    source $platform/setRC.tcl
+}
+
+proc load_stage {odb} {
+    read_libraries 0
+    read_db $odb
+    read_constraints
+}
+
+# SUPPLY CONNECTIONS
+# global_connect, which pdngen also runs, skips dont-touch instances such as the spare gates.
+proc release_dont_touch {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            lappend held $inst
+            $inst setDoNotTouch 0
+        }
+    }
+    return $held
+}
+
+proc restore_dont_touch {held} {
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+}
+
+proc connect_supplies {} {
+    set held [release_dont_touch]
+    global_connect
+    restore_dont_touch $held
+}
+
+# CHECKS
+proc check_constrained {} {
+    tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+    if {[regexp -nocase {warning|error} $setup_log]} {
+        puts $setup_log
+        fail "check_setup is not clean"
+    }
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            fail "macro $name is not fixed ([$inst getPlacementStatus])"
+        }
+        if {[$inst getOrient] ni {R0 MX}} {
+            fail "macro $name has orientation [$inst getOrient]"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            fail "macro $name lies outside the core"
+        }
+        foreach value [$inst getOrigin] {
+            if {$value % $grid} {
+                fail "macro $name is off the manufacturing grid"
+            }
+        }
+        foreach other $macros {
+            set obox [$other getBBox]
+            if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+                fail "macro $name overlaps [$other getName]"
+            }
+        }
+        lappend macros $inst
+    }
+    if {[llength $macros] != 9} {
+        fail "expected 9 macros, found [llength $macros]"
+    }
+}
+
+proc check_supplies {{scope cells}} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        foreach term [$inst getITerms] {
+            set type [[$term getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$term getNet]
+            if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+                fail "supply pin [$inst getName]/[[$term getMTerm] getName] is not on a $type net"
+            }
+        }
+    }
+    # Until the cells are legalized only the grid and the fixed cells can be judged.
+    set options [expr {$scope eq "grid" ? "-floorplanning" : ""}]
+    foreach net {VDD VSS} {
+        if {[catch {tee -quiet -variable grid_log [list check_power_grid -net $net {*}$options]} message]
+            || [regexp -nocase {warning|error} $grid_log]} {
+            puts $grid_log
+            fail "power grid of $net is not connected: $message"
+        }
+    }
+}
+
+# FLOORPLAN REGIONS
+# Boxes in microns, found from the placed macros: the stack, its channels, the west
+# channel, the east column and the two bands.
+proc floorplan_regions {} {
+    global sram_bank
+    set block [ord::get_db_block]
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_bank} continue
+        set box [$inst getBBox]
+        lappend banks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+    if {[llength $banks] != 8} {
+        fail "expected 8 banks, found [llength $banks]"
+    }
+    set banks [lsort -real -index 1 $banks]
+    set core [$block getCoreArea]
+    lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $value}] x0 y0 x1 y1
+    lassign [lindex $banks 0] stack_x0 stack_y0 stack_x1
+    set stack_y1 [lindex $banks end 3]
+    set regions [list \
+        west_channel [list $x0 $stack_y0 $stack_x0 $stack_y1] \
+        east_column [list $stack_x1 $stack_y0 $x1 $stack_y1] \
+        north_band [list $x0 $stack_y1 $x1 $y1] \
+        south_band [list $x0 $y0 $x1 $stack_y0]]
+    for {set pair 3} {$pair >= 0} {incr pair -1} {
+        set lower [lindex $banks [expr {2 * $pair}]]
+        set upper [lindex $banks [expr {2 * $pair + 1}]]
+        lappend regions channel_[expr {3 - $pair}] [list $stack_x0 [lindex $lower 3] $stack_x1 [lindex $upper 1]]
+    }
+    return $regions
+}
+
+proc region_of {regions x y} {
+    foreach {name box} $regions {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            return $name
+        }
+    }
+    return ""
+}
+
+# Buffers that repair inserts join no fence, and long nets leave some of them, and some
+# port logic, over the bank strips. A cell inside a fence joins it, and one over the stack
+# joins the nearest channel, so the legalizer need not carry it around the stack.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set regions [floorplan_regions]
+    set stack_x0 [lindex [dict get $regions channel_0] 0]
+    set stack_x1 [lindex [dict get $regions channel_0] 2]
+    set stack_y0 [lindex [dict get $regions south_band] 3]
+    set stack_y1 [lindex [dict get $regions north_band] 1]
+    set channels {}
+    foreach region [$block getRegions] {
+        if {[string match channel_* [$region getName]]} {
+            lassign [dict get $regions [$region getName]] x0 y0 x1 y1
+            lappend channels [list [expr {($y0 + $y1) / 2}] [lindex [$region getGroups] 0]]
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        set group ""
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    set group [lindex [$region getGroups] 0]
+                }
+            }
+        }
+        set xu [ord::dbu_to_microns $x]
+        set yu [ord::dbu_to_microns $y]
+        if {$group eq "" && $xu >= $stack_x0 && $xu < $stack_x1 && $yu >= $stack_y0 && $yu < $stack_y1} {
+            set nearest 1e9
+            foreach channel $channels {
+                lassign $channel centre candidate
+                if {abs($yu - $centre) < $nearest} {
+                    set nearest [expr {abs($yu - $centre)}]
+                    set group $candidate
+                }
+            }
+        }
+        if {$group ne ""} {
+            $group addInst $inst
+            incr joined
+        }
+    }
+    puts "join_fences: $joined cells joined a fence"
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+}

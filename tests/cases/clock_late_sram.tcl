@@ -1,0 +1,28 @@
+# One bank is clocked from a buffer behind the leaf of one of its capture flops, so it
+# arrives after that flop.
+set block [ord::get_db_block]
+set bank ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+        set bank $inst
+        break
+    }
+}
+set flop ""
+foreach term [[$bank findITerm "A_DOUT\[0\]"] getNet] {
+    foreach load [$term getITerms] {
+        if {[[$load getMTerm] getName] eq "D"} {
+            set flop [$load getInst]
+        }
+    }
+}
+set leaf [[$flop findITerm CLK] getNet]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] late_sram_clock]
+$buffer setLocation {*}[$flop getLocation]
+$buffer setPlacementStatus PLACED
+[$buffer findITerm A] connect $leaf
+set late [odb::dbNet_create $block late_sram_clock]
+[$buffer findITerm X] connect $late
+[$bank findITerm A_CLK] disconnect
+[$bank findITerm A_CLK] connect $late
+puts "clock_late_sram: [$bank getName] clocked behind [$flop getName]"
