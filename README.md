@@ -9,7 +9,7 @@ kit, built with 12 candidates per engine.
 
 ![placed layout](runs/3_place.png)
 
-Figures are from commit COMMIT_ID and the runs named (records in `runs/`). The design is not
+Figures are from the runs named, on the flow of commit 21ea1c1 (records in `runs/`). The design is not
 signed off: the flow has not yet reached a routed layout.
 
 | target | limit | measured | run |
