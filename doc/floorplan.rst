@@ -10,7 +10,9 @@ from the synthesized cell area and the settings in ``flow/settings.tcl``.
 Figures marked *run P1* come from ``make groute power image`` on the RTL of this revision:
 synthesis, floorplan, scan replacement, power grid, global placement, scan stitching,
 placement repair and a global-route estimate, all at the slow corner with ideal clocks.
-Figures marked *estimate* rest on hand calculation or on vectorless power.
+Synthesis gave 48,929 cells (2,570 of them ABC buffers and 5 ties, so 46,354 logic
+cells), 5,112 flops, 9 clock gates and 9 macros. Figures marked *estimate* rest on hand
+calculation or on vectorless power.
 
 
 Outline
@@ -23,17 +25,18 @@ one per load and the flops are priced as scan flops, so the spares are counted b
 cell is placed. Spares depend on the core size and the core on the spares, so the script
 settles both in a few passes.
 
-=============================== ================ =========================================
-quantity                        run P1           derivation
-=============================== ================ =========================================
-cells and ties                  @CELLS@ um2      after buffer removal and tie split
-scan flops (added area)         @SCAN@ um2       @FLOPS@ flops at 14.5 um2 each
-spare groups                    @SPARE@ um2      @GROUPS@ groups (below)
-macros                          474,763 um2      8 x 50,489 + 70,849
-core                            @CORE@ um        (cells / 0.56 + macros), height 1.3 x width
-die                             @DIE@ um         core plus 4.8 um and 3.78 um margins
-utilization                     @UTIL@           measured on the floorplan database
-=============================== ================ =========================================
+=================== ===================== ============================================
+quantity            run P1                derivation
+=================== ===================== ============================================
+cells and ties      685,569 um2           after buffer removal and the split into
+                                          6,504 ties
+scan flops          74,202 um2            5,112 flops at 14.5 um2 more each
+spare groups        48,181 um2            235 groups (below)
+macros              474,763 um2           8 x 50,489 + 70,849
+core                1214.40 x 1580.04 um  (cells / 0.56 + macros), height 1.3 x width
+die                 1224.00 x 1587.60 um  core plus 4.8 um and 3.78 um margins
+utilization         0.560                 measured on the floorplan database
+=================== ===================== ============================================
 
 The core width is snapped to the 0.48 um site and the height to the 3.78 um row. Pins sit on
 the die edge; the block has no ring, because its supply pins are the TopMetal1 straps.
@@ -108,11 +111,26 @@ carries its unit's instance name. The global placer keeps cells without a fence 
 fences, so the cost and selection units, the port registers, scheduler, predictor,
 decision and configuration crossings share the west channel, the east column and the east
 ends of the bands. The transport registers feed both engines; held at the pair's east end,
-their nets leave the channel once and climb or descend the east column. The ring node and the north pins' buffers sit in the rows under the
-north edge. Buffers that placement repair drops inside a fence join
-it before legalization.
+their nets leave the channel once and climb or descend the east column. The ring node and
+the north pins' buffers sit in the rows under the north edge. Buffers that placement
+repair drops inside a fence, or over the stack, join the fence or the nearest channel
+before legalization.
 
-@REGIONS@
+The table gives the density of each region after placement repair (run P1): cell area at
+the cells' centres over the row area.
+
+=============== =========== ============ ========
+region          rows (um2)  cells (um2)  density
+=============== =========== ============ ========
+west channel    38,157      20,029       52.5%
+east column     294,255     183,224      62.3%
+north band      447,926     269,348      60.1%
+south band      446,881     287,263      64.3%
+channel 0       41,515      20,321       48.9%
+channel 1       41,515      20,089       48.4%
+channel 2       41,515      19,666       47.4%
+channel 3       41,515      19,840       47.8%
+=============== =========== ============ ========
 
 
 Pins
@@ -149,13 +167,13 @@ groups are placed as fixed instances at the floorplan, in two rows, on a grid of
 the density) over the east column, where the decision, status and predictor logic sits.
 The flop joins the clock tree and a scan chain like any other.
 
-=============================== ================ =========================================
-figure                          run P1           target
-=============================== ================ =========================================
-groups                          @GROUPS@
-spare area over cell area       @SHARE@          at least 4%
-farthest row position           @REACH@          within 75 um of a group
-=============================== ================ =========================================
+=========================== ========== ===============================
+figure                      run P1     target
+=========================== ========== ===============================
+groups                      235
+spare area over cell area   5.96%      at least 4%
+farthest row position       68.3 um    within 75 um of a group
+=========================== ========== ===============================
 
 The reach is measured on the rows, every eight sites, so it holds for every cell that can
 be placed. ``scripts/check_floorplan.tcl`` measures both figures.
@@ -186,7 +204,19 @@ at the midpoint is
 
 with the current density ``J``, the rail pitch of one net (7.56 um), the rail resistance
 ``r`` = 0.135 ohm/sq / 0.44 um = 0.307 ohm/um and the strap pitch ``L`` of one net.
-@POWER@
+Run P1's vectorless estimate (``make power``: typical corner, every input toggling in a
+fifth of the cycles, placement parasitics) gives 232 mW in the standard cells and 29 mW in
+the SRAMs, 261 mW in all. Over 1.39 mm2 of rows that is 1.4e-7 A/um2 on average; we allow
+twice that in the engines, so a rail carries 2.1e-6 A/um. Giving the rails a third of the
+budget (12 mV):
+
+.. math::
+
+   L \le \sqrt{\frac{8 \cdot 12\ mV}{2.1 \cdot 10^{-6}\ A/\mu m \cdot 0.307\ \Omega/\mu m}} = 386\ \mu m
+
+We place a VDD and a VSS strap (2.2 um, 4.36 um apart) every 100.8 um, where the rail
+drop is 0.8 mV (estimate). The closer pitch keeps the current of each Metal1-to-TopMetal1
+via stack near 0.2 mA and gives every Metal5 strap over an SRAM a feed every 100.8 um.
 
 An SRAM's current reaches its Metal4 pins through the Metal5 straps, which cross a
 TopMetal1 strap every 100.8 um. At 39 pJ a read (the kit's Liberty, typical corner) and a
@@ -202,13 +232,13 @@ comes on top; its share of the 3% is the chip's to budget.
 Clocking
 --------
 
-========== ======================== ===============================================================
-clock      period                   sinks
-========== ======================== ===============================================================
-``clk``    7.52 ns (func), 40 ns    every core register, the nine SRAMs, nine clock gates
-           (shift)                  (two engines, four channels' capture registers, refill path)
-``ring_clk`` 40 ns                  ring node and the ring side of the crossings
-========== ======================== ===============================================================
+============ ================ ==========================================================
+clock        period           sinks
+============ ================ ==========================================================
+``clk``      7.52 ns (func),  every core register, the nine SRAMs and nine clock gates
+             40 ns (shift)    (two engines, four channels' capture registers, refill)
+``ring_clk`` 40 ns            ring node and the ring side of the crossings
+============ ================ ==========================================================
 
 Both clocks enter on the north edge. The constraints are ``constraints/func.sdc`` and
 ``constraints/shift.sdc``; they share ``constraints/boundary.sdc`` (drivers, loads, 5%
@@ -218,7 +248,20 @@ early and late derates on cells and nets, and the mean clock arrival for port bu
 The read path sets the period. At the slow corner the SRAM's clock to output is 5.15 to
 5.30 ns over its load range, 5.41 to 5.56 ns with the late derate. Run P1 gives:
 
-@SRAMPATH@
+=============================== ============
+item                            run P1 (ns)
+=============================== ============
+period                          7.52
+setup uncertainty               0.20
+SRAM clock to ``A_DOUT``        5.44
+wire to the capture flop        0.00
+capture flop setup              0.34
+slack                           1.54
+=============================== ============
+
+Every capture flop sits against its output pin, so the wire costs nothing before the
+clock tree. The 1.54 ns is the most by which the tree may clock an SRAM later than its
+capture flops.
 
 The capture flops are clocked through each channel's clock gate, the SRAM directly from
 ``clk``. The clock tree must therefore reach an SRAM's clock pin no later than the capture
@@ -237,18 +280,50 @@ takes the ``ring_clk`` flops. A chain never ends on a synchroniser's first stage
 flop moves to the head of its chain. The RTL ties ``scan_out`` low, and the stitch replaces
 those ties.
 
-=============================== ================ =========================================
-figure                          run P1
-=============================== ================ =========================================
-chains 0 to 14                  @CHAINS@
-chain 15 (ring_clk)             @RINGCHAIN@
-=============================== ================ =========================================
+=========================== ===========================
+figure                      run P1
+=========================== ===========================
+chains 0 to 14 (clk)        347 or 348 flops each
+chain 15 (ring_clk)         132 flops
+=========================== ===========================
 
 
 Placement runs
 --------------
 
-@RUNS@
+All runs are at the slow corner with ideal clocks; the overflow is the global-route
+estimate's total. The RTL grew between the first two runs, so their figures compare the
+floorplan, not the logic.
+
+===== ========================================================= ========= ========= ==========
+run   change                                                    WNS (ns)  TNS (ns)  overflow
+===== ========================================================= ========= ========= ==========
+P0    flat synthesis, no fences, layer reserves 0.65/0.5/0.15   +0.465    0         3,917
+P0b   units mapped one by one, engines and channels fenced      -0.067    -0.083    10,085
+P0c   transport registers beside the pairs, a flat 0.3 reserve  -0.357    -0.524    5,820
+P1    north fence around the line memory, repair with a 10%     -0.174    -0.387    2,703
+      slew and capacitance margin
+===== ========================================================= ========= ========= ==========
+
+In P0 the placer put engine logic on both sides of the stack, and 3,022 of the 3,917
+overflowed tracks were vertical wires over the strips. With the engines fenced (P0b) the
+channels' ``frame_word`` and ``field_word`` nets still crossed the strips to reach the
+engines above and below. P0c moved the transport registers to the pairs' east ends, which
+removed those crossings; its north band still overflowed where the frame engine's fence
+covered the line memory. P1 stepped the fence around the memory, and the north band is
+now free of overflow.
+
+The overflow left in P1 lies over the strips (1,756 vertical and 512 horizontal) and in
+the channels (about 300). It comes from nets that reach several channels: the reference
+write data and write address, which one bus carries to all three reference channels, and
+the read addresses from the scheduler to all four. Their buffer trees still cross the
+strips. Splitting such nets by channel at the channel's west or east mouth is the next
+step; it is not done yet.
+
+Setup at the global route's parasitics is much worse than at placement (P1: -4.82 ns) on
+the engines' ``current`` registers, whose nets to the sixteen candidates' lanes route far
+longer than placement estimates. Placement met the stage's target of -0.38 ns; the
+routed figure is open.
 
 
 Checks
