@@ -7,7 +7,7 @@ facing pairs, and the 256x48 line memory sits in the north-east corner. The floo
 built by ``flow/floorplan.tcl`` from queries on the netlist, so every size below follows
 from the synthesized cell area and the settings in ``flow/settings.tcl``.
 
-Figures marked *run P1* come from ``make groute power image`` on the RTL of this revision:
+Figures marked *run P3* come from ``make groute power image`` on the RTL of this revision:
 synthesis, floorplan, scan replacement, power grid, global placement, scan stitching,
 placement repair and a global-route estimate, all at the slow corner with ideal clocks.
 Synthesis gave 48,929 cells (2,570 of them ABC buffers and 5 ties, so 46,354 logic
@@ -26,7 +26,7 @@ cell is placed. Spares depend on the core size and the core on the spares, so th
 settles both in a few passes.
 
 =================== ===================== ============================================
-quantity            run P1                derivation
+quantity            run P3                derivation
 =================== ===================== ============================================
 cells and ties      685,569 um2           after buffer removal and the split into
                                           6,504 ties
@@ -116,7 +116,7 @@ the north pins' buffers sit in the rows under the north edge. Buffers that place
 repair drops inside a fence, or over the stack, join the fence or the nearest channel
 before legalization.
 
-The table gives the density of each region after placement repair (run P1): cell area at
+The table gives the density of each region after placement repair (run P3): cell area at
 the cells' centres over the row area.
 
 =============== =========== ============ ========
@@ -168,7 +168,7 @@ the density) over the east column, where the decision, status and predictor logi
 The flop joins the clock tree and a scan chain like any other.
 
 =========================== ========== ===============================
-figure                      run P1     target
+figure                      run P3     target
 =========================== ========== ===============================
 groups                      235
 spare area over cell area   5.96%      at least 4%
@@ -204,7 +204,7 @@ at the midpoint is
 
 with the current density ``J``, the rail pitch of one net (7.56 um), the rail resistance
 ``r`` = 0.135 ohm/sq / 0.44 um = 0.307 ohm/um and the strap pitch ``L`` of one net.
-Run P1's vectorless estimate (``make power``: typical corner, every input toggling in a
+Run P3's vectorless estimate (``make power``: typical corner, every input toggling in a
 fifth of the cycles, placement parasitics) gives 232 mW in the standard cells and 29 mW in
 the SRAMs, 261 mW in all. Over 1.39 mm2 of rows that is 1.4e-7 A/um2 on average; we allow
 twice that in the engines, so a rail carries 2.1e-6 A/um. Giving the rails a third of the
@@ -246,10 +246,10 @@ early and late derates on cells and nets, and the mean clock arrival for port bu
 ``constraints/crossings.sdc`` (the two crossing bounds and the asynchronous resets).
 
 The read path sets the period. At the slow corner the SRAM's clock to output is 5.15 to
-5.30 ns over its load range, 5.41 to 5.56 ns with the late derate. Run P1 gives:
+5.30 ns over its load range, 5.41 to 5.56 ns with the late derate. Run P3 gives:
 
 =============================== ============
-item                            run P1 (ns)
+item                            run P3 (ns)
 =============================== ============
 period                          7.52
 setup uncertainty               0.20
@@ -281,7 +281,7 @@ flop moves to the head of its chain. The RTL ties ``scan_out`` low, and the stit
 those ties.
 
 =========================== ===========================
-figure                      run P1
+figure                      run P3
 =========================== ===========================
 chains 0 to 14 (clk)        347 or 348 flops each
 chain 15 (ring_clk)         132 flops
@@ -299,28 +299,28 @@ floorplan, not the logic.
 run   change                                                    WNS (ns)  TNS (ns)  overflow
 ===== ========================================================= ========= ========= ==========
 P0    flat synthesis, no fences, layer reserves 0.65/0.5/0.15   +0.465    0         3,917
-P0b   units mapped one by one, engines and channels fenced      -0.067    -0.083    10,085
-P0c   transport registers beside the pairs, a flat 0.3 reserve  -0.357    -0.524    5,820
-P1    north fence around the line memory, repair with a 10%     -0.174    -0.387    2,703
+P1    units mapped one by one, engines and channels fenced      -0.067    -0.083    10,085
+P2    transport registers beside the pairs, a flat 0.3 reserve  -0.357    -0.524    5,820
+P3    north fence around the line memory, repair with a 10%     -0.174    -0.387    2,703
       slew and capacitance margin
 ===== ========================================================= ========= ========= ==========
 
 In P0 the placer put engine logic on both sides of the stack, and 3,022 of the 3,917
-overflowed tracks were vertical wires over the strips. With the engines fenced (P0b) the
+overflowed tracks were vertical wires over the strips. With the engines fenced (P1) the
 channels' ``frame_word`` and ``field_word`` nets still crossed the strips to reach the
-engines above and below. P0c moved the transport registers to the pairs' east ends, which
+engines above and below. P2 moved the transport registers to the pairs' east ends, which
 removed those crossings; its north band still overflowed where the frame engine's fence
-covered the line memory. P1 stepped the fence around the memory, and the north band is
+covered the line memory. P3 stepped the fence around the memory, and the north band is
 now free of overflow.
 
-The overflow left in P1 lies over the strips (1,756 vertical and 512 horizontal) and in
+The overflow left in P3 lies over the strips (1,756 vertical and 512 horizontal) and in
 the channels (about 300). It comes from nets that reach several channels: the reference
 write data and write address, which one bus carries to all three reference channels, and
 the read addresses from the scheduler to all four. Their buffer trees still cross the
 strips. Splitting such nets by channel at the channel's west or east mouth is the next
 step; it is not done yet.
 
-Setup at the global route's parasitics is much worse than at placement (P1: -4.82 ns) on
+Setup at the global route's parasitics is much worse than at placement (P3: -4.82 ns) on
 the engines' ``current`` registers, whose nets to the sixteen candidates' lanes route far
 longer than placement estimates. Placement met the stage's target of -0.38 ns; the
 routed figure is open.

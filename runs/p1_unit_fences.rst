@@ -2,7 +2,10 @@ P1: unit fences
 ===============
 
 Each engine was fenced to its band (west of a line 100.8 um past the stack) and each
-channel's logic to its channel, with a mouth 60 um into the east column.
+channel's logic to its channel, with a mouth 60 um into the east column. Synthesis now maps
+each unit on its own, so that every cell keeps its unit's name for the fences; the RTL had
+also grown (the selection and decision units were finished), so this run compares
+floorplans, not logic.
 
 =================== ========== ==========
 figure              P0         P1

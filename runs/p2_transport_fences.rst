@@ -2,7 +2,9 @@ P2: transport registers at the channels' east ends
 ==================================================
 
 The transport registers of each channel got their own fence, 100.8 um wide, east of the
-pair and as tall as the pair.
+pair and as tall as the pair. The global-route layer adjustments went from 0.65, 0.5, 0.15
+and 0.15 (Metal2 to Metal5) to a flat 0.3, so that the estimate reads the channels' Metal3
+at the same reserve as the other layers.
 
 =================== ========== ========== ==========
 figure              P0         P1         P2

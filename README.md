@@ -14,7 +14,7 @@ signed off: the flow has not yet reached a routed layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.52 ns, setup slack >= 0 | -0.357 ns after placement (ideal clocks); +0.036 ns after the clock tree on an earlier placement | P2, C0 |
+| core clock, slow corner | 7.52 ns, setup slack >= 0 | -0.174 ns after placement (ideal clocks); +0.036 ns after the clock tree on an earlier placement | P3, C0 |
 | hold, fast corner | slack >= 0 with 0.05 ns uncertainty | +0.015 ns after the clock tree (estimated parasitics) | C0 |
 | throughput | at most 800 cycles a pair | 708 cycles a pair | bench `test=workload` |
 | decision latency | at most 8 cycles after the last accumulation | 7 cycles, held by an RTL assertion in every run | bench |
@@ -22,7 +22,7 @@ signed off: the flow has not yet reached a routed layout.
 | utilization | 56% with spares | 55.95% at the floorplan | CI floorplan check |
 | outline | height 1.3 x width | 1,224.00 x 1,587.60 um die, core aspect 1.301 | CI floorplan check |
 | spares | at least 4% of cell area, every cell within 75 um | 235 groups, 5.96%, every row position within 68.3 um | CI floorplan check |
-| routing | Metal1 to Metal5, no overflow | 5,820 overflow in the global-route estimate | P2 |
+| routing | Metal1 to Metal5, no overflow | 2,703 overflow in the global-route estimate | P3 |
 | static IR drop | 3% per rail | not measured yet | |
 | DRC, LVS | clean | not reached | |
 | function | bench, mutants, coverage | 11 runs pass; mutants 30 of 30 and 19 of 20 caught; coverage passes | signoff `--only` runs |
@@ -41,11 +41,12 @@ Closed:
 
 Open:
 
-- Routing overflow in the global-route estimate (5,820 in run P2), concentrated in the
-  north-east corner of the frame engine's band and over the bank strips. Detailed routing,
-  GDS and the full sign-off wait for it.
-- Placement setup slack of -0.357 ns in the frame engine's absolute-difference stage
-  (run P2), within 5% of the period but not met.
+- Routing overflow in the global-route estimate (2,703 in run P3), over the bank strips
+  and in the bank channels, which are narrower than their wire count needs. Detailed
+  routing, GDS and the full sign-off wait for it.
+- Placement setup slack of -0.174 ns in the frame engine's absolute-difference stage
+  (run P3), within 5% of the period but not met; setup on global-route parasitics reads
+  -4.82 ns and is not diagnosed yet.
 - One mutant survives (a predictor pass whose result is rewritten before use); it is
   listed in `doc/verification.rst`.
 - Not run yet: gate-level simulation, equivalence, IR drop, DRC, LVS and the whole-design
