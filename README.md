@@ -42,8 +42,10 @@ Closed:
 Open:
 
 - Routing overflow in the global-route estimate (2,703 in run P3), over the bank strips
-  and in the bank channels, which are narrower than their wire count needs. Detailed
-  routing, GDS and the full sign-off wait for it.
+  and in the bank channels, which carry more wires along their length than their tracks
+  hold. Taller channels (P4) starved the engines' bands, and moving the input logic to a
+  wider west channel (P5) made it worse; the wires still have to be taken out of the
+  channels. Detailed routing, GDS and the full sign-off wait for it.
 - Placement setup slack of -0.174 ns in the frame engine's absolute-difference stage
   (run P3), within 5% of the period but not met; setup on global-route parasitics reads
   -4.82 ns and is not diagnosed yet.
