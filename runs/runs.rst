@@ -25,3 +25,5 @@ Hold is the worst of both corners. Records: :doc:`s0_synthesis_count`,
 :doc:`p2_transport_fences`, :doc:`p3_line_memory_fence`, :doc:`p4_taller_channels`,
 :doc:`p5_west_channel_fence`. P4 and P5 were run on copies of the flow with the settings
 their records give; the committed flow is that of P3.
+
+``3_place.png`` is the placed layout of run P3, written by ``make image`` (``flow/image.py``).
