@@ -91,4 +91,21 @@ cases-check:
 	python3 model/make_cases.py $(CASES_TMP) > /dev/null
 	for file in $(CASES_TMP)/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 
+# CONFIGURATION CASES
+# config-cases-bad passes only when the script fails case 1b on a copy of the crossing
+# whose ring resends its reset values after its own reset.
+CONFIG_BAD = tests/cases/config_sync_bad_resend.sv
+
+.PHONY: config-cases config-cases-bad
+
+config-cases:
+	scripts/config_cases.sh
+
+config-cases-bad:
+	mkdir -p build/tb_cfg
+	if scripts/config_cases.sh $(CONFIG_BAD) > build/tb_cfg/bad_summary.txt; then \
+		cat build/tb_cfg/bad_summary.txt; echo "FAIL the script passed $(CONFIG_BAD)"; exit 1; fi
+	grep '^config case' build/tb_cfg/bad_summary.txt
+	grep -q '^config case 1b: FAIL' build/tb_cfg/bad_summary.txt
+
 include flow/late.mk

@@ -65,7 +65,8 @@
       "+test=registers",
       "+test=widths",
       "+test=extremes",
-      "+test=reset_timing"
+      "+test=reset_timing",
+      "+test=config"
     ]
   },
   "spec": "doc/specification.rst",

@@ -110,3 +110,82 @@ covers it. Bench runs are named as in :doc:`verification`.
      - The plan states the real slack, and an RTL assertion checks every predictor before
        the group that uses it closes.
      - that assertion, in every bench run
+
+Second review: resets and the configuration crossing
+----------------------------------------------------
+
+A second review, again from the hand-off sheet and the plan alone, worked resets and ring
+writes through the configuration crossing cycle by cycle. Its four cases are settled in
+:doc:`specification` (sections Configuration, Picture start and arming, Core reset alone
+and Ring reset alone) and in :doc:`interface`. The unit bench of the crossing
+(``make config-cases``) holds each case under the same number, and the last column gives
+the result before and after the RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 26 18 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - (a) A core reset of one clk cycle keeps the core's alive level low for less than
+       a ring_clk period, so the ring may see no fall and resend nothing. The core keeps
+       its reset values until the next write. (b) After a ring reset alone, the ring's
+       copy of the core alive level rises as at power-up, which would send the ring's
+       reset values to a running core.
+     - serious
+     - A core level, config needed, is set by the core reset and cleared only by an
+       applied transfer. The ring resends while it sees the level high, never on an edge
+       and never because of its own reset.
+     - ``config_sync_tb`` case 1a: one-cycle core resets at 48 points of both clock phases, half with
+       the ring's first stage resolving late, and 20-cycle resets; case 1b: ring resets
+       at 24 points
+     - fixed. Before the fix, 83 of 96 one-cycle resets got no resend; case (b) passed.
+       Now both pass, and the worst resend comes 7 ring cycles after the release
+   * - S2
+     - A ring reset clears the request and the ring's alive level together, but their
+       synchronisers may resolve a core cycle apart. If the core sees the request change
+       first, it takes the edge as a transfer. A cleared bundle would load zeros (width
+       0). The RTL's bundle keeps its values, but a status clear that it carries is
+       applied a second time, and a flag set in between is lost.
+     - serious
+     - The core applies a request only after three core cycles in which it has seen the
+       ring alive, and otherwise acknowledges it without applying it. The bundle carries
+       no reset.
+     - ``config_sync_tb`` case 2: ring resets at rest, with a transfer in flight and just after an
+       applied clear, each without skew, with the alive level late and with the request
+       late
+     - fixed. Before the fix, the clear was applied twice in 7 of 36 trials at each of
+       two ring_clk phases (no cleared or mixed set was loaded). Now case 2 passes
+   * - S3
+     - Width lands just before the counted picture boundary and height just after it, so
+       one picture is counted at the new width and the old height, and every later
+       boundary stays early until a core reset.
+     - serious
+     - A commit bit (control bit 2) copies width, height and field order into the ring's
+       committed geometry, which alone is sent. The core takes the three together at the
+       first picture whose refill begins after the commit has landed.
+     - ``config_sync_tb`` case 3; run ``test=config``: width written before a picture boundary,
+       height and the commit after it
+     - fixed. Before the fix, ``test=config`` failed from the middle picture's third
+       pair on. Now case 3 and ``test=config`` pass
+   * - S4
+     - A picture start written during a core reset, or before the ring has seen the core
+       alive again, is dropped and the readies stay low. A start that is kept and resent
+       instead would arm the core by itself after a later core reset in mid-picture.
+     - serious
+     - The start is a pending command in the ring. It is kept through a core reset,
+       keeps a transfer due and is done only when its transfer closes with config needed
+       low.
+       The core arms only once it sees the start no longer pending, so no beat is taken
+       under a start that could be sent again. Control bit 1 reads the pending start and
+       status bit 1 the armed state.
+     - ``config_sync_tb`` case 4: a start during a core reset and around its release, no replay after
+       one-cycle and long core resets, a core reset racing a start
+     - fixed. Before the fix, the start was lost in all 8 trials during a reset and in 7
+       of 16 around the release. Now case 4 passes, and the worst arming comes 16 ring
+       cycles after the start or the release

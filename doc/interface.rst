@@ -112,12 +112,19 @@ event                           seen at the pins
 =============================== ==================================================================
 rst_n low                       ref_ready, cur_ready and dec_valid low from the next clk edge
                                 (asynchronous clear of their flops), until the block is armed
-                                again. A decision held at that moment is lost.
-ring_rst_n low                  ring_out 0x00 until the reset is released; registers return to
-                                their reset values; the core goes on with its configuration
-rst_n released                  status bit 0 reads 1 within about 6 ring cycles; the ring sends
-                                its registers to the core again. The block accepts beats only
-                                after a picture start written after the release has landed
+                                again. A decision held at that moment is lost. The ring keeps
+                                its registers and a pending picture start (control bit 1 reads 1)
+ring_rst_n low                  ring_out 0x00 until the reset is released; registers and the
+                                committed geometry return to their reset values and pending
+                                commands are dropped; the core goes on with its configuration and
+                                stays armed
+rst_n released                  status bit 0 reads 1 within about 6 ring cycles. The ring sends
+                                its registers to the core again after a reset of any length, one
+                                clk cycle included, and they have landed within 12 ring cycles.
+                                The block accepts beats only once armed: a picture start pending
+                                at the release arms it within 20 ring cycles, one written later
+                                within 20 ring cycles of its write, and status bit 1 reads 1
+                                within 8 ring cycles after that
 ring_rst_n released             the node passes and answers frames from the first ring cycle after
                                 its synchroniser has released it (two ring_clk edges)
 =============================== ==================================================================
@@ -133,16 +140,40 @@ refill write against a bank read              cannot happen: readies are high on
 ref and cur beats of one pair in any order    both are accepted; the search starts when both are complete
 a ring write and a pair boundary              the write lands in the core's holding register in some cycle
                                               t; lambda and bias apply to every pair whose search starts
-                                              after t, width, height and field order to every picture whose
-                                              first refill begins after t. Which pair is first is free
-                                              within the crossing's latency (up to about 4 ring cycles)
+                                              after t. Which pair is first is free within the crossing's
+                                              latency (up to about 4 ring cycles)
+a commit and a picture boundary               the commit lands in some cycle t; width, height and field
+                                              order apply together to every picture whose first refill
+                                              begins after t. Which picture is first is free within the
+                                              same latency
+width or height written, no commit yet        the core keeps its geometry; the registers read back the
+                                              written values
+width written before a picture boundary,      neither applies to any picture until a commit; the first
+height after it                               picture after the commit takes both
+a core reset with width written, not          the resend carries the committed geometry, not the written
+committed                                     width
 status clear and a set of the same bit in     the bit stays set (set wins)
 the same core cycle
 status clear of one bit while another is set  only the written bits clear
 two writes before the first has crossed       merged: the core sees the latest values, and both commands
                                               (picture start, clear masks ORed)
 bias_low written, bias_high not yet           the core keeps the old bias until bias_high is written
-picture start while armed                     no effect
+picture start while armed                     no effect; the start is done once its transfer closes
+picture start written during a core reset     kept pending (control bit 1 reads 1) and sent with the
+                                              resend; the block arms
+picture start written while the resend is in  sent in that transfer or the next; the block arms
+flight
+core reset while a picture start is in flight the start stays pending unless the ring had closed its
+                                              transfer before the reset, and then arms the block after the
+                                              resend. A block that was armed by it before the reset is not
+                                              armed by it again
+core reset after a picture start has armed    the start is not sent again; the block stays disarmed until a
+the block                                     new start is written
+ring reset with a transfer in flight          the core applies the transfer whole or not at all; it never
+                                              loads the ring's reset values and never applies a command
+                                              twice
+ring reset with a picture start or status     the commands are dropped
+clear pending
 decision offered, dec_ready low               dec_valid and dec_data hold; the next search waits
 dec_ready high in the cycle dec_valid rises   the decision is accepted in that cycle
 beat in the first cycle after rst_n release   not accepted: ref_ready and cur_ready stay low until armed

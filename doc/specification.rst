@@ -387,16 +387,21 @@ accepted: x counts to W-1, then y counts to H-1, then the picture ends and the n
 is (0, 0) of the next picture. A pair with x = 0 is a row start (80 reference beats). The
 search and the decision carry the position of their pair with them.
 
-The picture width W (1 to 256 pairs), height H (1 to 64 pair rows) and field order are
-double-buffered: the values in the core's holding register are copied to the active set
-when the refill of pair (0, 0) of a picture begins, so a change written in mid-picture
-applies from the next picture. Lambda and field bias are copied when a pair's search
-starts. The picture number (modulo 16) counts pictures since the core reset, from 0.
+The picture width W (1 to 256 pairs), height H (1 to 64 pair rows) and field order make
+up the picture *geometry*, which changes only as a whole. Writes to width, height and the
+field order bit change the ring's registers and nothing else. A control write with the
+commit bit set copies all three into the ring's committed geometry, taking the field order
+from that same write, and transfers carry only the committed geometry. The core copies the
+geometry it holds to the active set when the refill of pair (0, 0) of a picture begins. A
+commit therefore applies from the first picture whose first refill begins after the
+transfer carrying it has landed, and no picture runs on part of a new geometry. Lambda and
+field bias need no commit and are copied when a pair's search starts. The picture number
+(modulo 16) counts pictures since the core reset, from 0.
 
-After a core reset the block does nothing until it is *armed*: a configuration transfer
-carrying a picture start command must land after the reset. The fetch unit and the input
-buffer restart at a picture boundary, so the first beats after the reset are those of
-pair (0, 0). A picture start that lands while the block is armed has no effect.
+After a core reset the block does nothing until a picture start has *armed* it
+(:ref:`picture-start`). The fetch unit and the input buffer restart at a picture boundary,
+so the first beats after the reset are those of pair (0, 0). A picture start that lands
+while the block is armed has no effect.
 
 
 Register ring
@@ -432,21 +437,31 @@ idx name         access reset   meaning
 1   bias_low     RW     0x00    field bias bits 7:0, staged: takes effect with the next
                                 write of bias_high
 2   bias_high    RW     0x00    field bias bits 15:8 (signed 16 bits in all)
-3   width        RW     0x77    picture width in pairs, minus one (0x77 is 120 pairs)
+3   width        RW     0x77    picture width in pairs, minus one (0x77 is 120 pairs),
+                                applied with the next commit
 4   height       RW     0x21    picture height in pair rows, minus one, bits 5:0
-                                (0x21 is 34 rows); bits 7:6 read 0
-5   control      RW     0x00    bit 0: field order (0 top field first); bit 1: picture
-                                start, write 1 to arm, reads 0; bits 7:2 read 0
+                                (0x21 is 34 rows), applied with the next commit;
+                                bits 7:6 read 0
+5   control      RW     0x00    bit 0: field order (0 top field first), applied with
+                                the next commit; bit 1: picture start, write 1 to
+                                request, reads 1 while a start is pending; bit 2:
+                                commit, write 1 to apply width, height and field order
+                                together, reads 0; bits 7:3 read 0
 6   status       RO     0x00    bit 0: core alive; bit 1: armed; bit 2: picture done;
                                 bit 3: output stalled; bit 4: input starved;
                                 bits 7:5: reserved
 7   status_clear W1C    0x00    writing 1 to a bit clears status bit 2 to 7; reads 0
 === ============ ====== ======= ===========================================================
 
-A read of bias_low returns the staged byte. Status bits 2 to 7 are sticky flags kept in the
-core: picture done is set when the decision of a picture's last pair is accepted; output
-stalled in any cycle with ``dec_valid`` high and ``dec_ready`` low; input starved in any
-cycle in which ``ref_ready`` or ``cur_ready`` is high and its valid is low. Bits 5 to 7 are
+A read of bias_low returns the staged byte, and width, height and the field order bit
+read back as written, committed or not. Picture start and status clear are commands,
+which the ring holds pending until the transfer carrying them is closed
+(:ref:`picture-start`).
+
+Status bits 2 to 7 are sticky flags kept in the core: picture done is set when the
+decision of a picture's last pair is accepted; output stalled in any cycle with
+``dec_valid`` high and ``dec_ready`` low; input starved in any cycle in which
+``ref_ready`` or ``cur_ready`` is high and its valid is low. Bits 5 to 7 are
 complete sticky cells (flop, set, clear) whose set input is a kept tie low, reserved for a
 later stepping. Bit 1 (armed) comes from the core's snapshot; bit 0 is the ring's own
 synchronised copy of the core's alive level.
@@ -461,31 +476,73 @@ Clock-domain crossings
 Configuration
 ~~~~~~~~~~~~~
 
-The ring keeps the registers. A write to lambda, bias_high, width, height or control, a
-picture start, a status clear, or the core's return from reset, marks a transfer as due.
-A transfer copies the whole set (lambda, bias, width, height, field order, the picture
-start command and the clear mask, 46 bits) into a held bundle and toggles a request level.
-The core synchronises the request in two stages, and on a change loads the bundle into its
-holding register, applies the commands, and toggles its acknowledge, which the ring
-synchronises back. The ring starts no transfer while one is in flight (request differs
-from the synchronised acknowledge); writes in the meantime are merged into the next one
-(commands are ORed, values are the latest). The bundle is stable from one core period
-before the request changes until the acknowledge returns.
+The ring keeps the registers, the committed geometry and the pending commands (picture
+start and the status clear mask). A write to lambda, bias_high, width, height, control or
+status_clear marks a transfer as due. So does a pending command, and so does the core's
+*config needed* level for as long as the ring sees it high. A transfer copies lambda,
+bias, the committed geometry and the pending commands (46 bits) into a held bundle and
+toggles a request level. The ring starts no transfer while one is in flight, while it sees
+the core's alive level low, or in the first two ring cycles after its own alive flop is
+set. Writes in the meantime are merged into the next transfer (commands are ORed, values
+are the latest).
+
+The core synchronises the request in two stages. When it sees the request differ from its
+acknowledge, it waits three core cycles, then loads the bundle into its holding register,
+applies the commands and toggles its acknowledge. It does so only if it has seen the
+ring's alive level high in each of those cycles, and otherwise takes the request as
+acknowledged without applying anything. Two synchronisers whose inputs change on one edge
+can resolve a core cycle apart in either order, and this wait keeps a request edge made by
+a ring reset from being applied (:ref:`ring-reset-alone`). The bundle's flops carry no
+reset and hold still from one ring cycle before the request changes until the transfer is
+closed, so the core applies a whole bundle or none of it.
+
+The ring closes a transfer once it sees the acknowledge equal to its request and then sees
+config needed low in each of the next two ring cycles. The transfer's commands are then
+done. If it sees config needed high in that time, the core has been reset since it took
+the transfer, and the commands return to pending and travel with the next transfer. A
+command is therefore done only when the core has applied it and no core reset has followed
+before the ring closed the transfer.
+
+The core's config needed level is set by the core reset, whatever its length, and cleared
+when the core applies a transfer. Every transfer carries the whole set, so the first
+transfer that the core applies after a reset restores its copy of the ring's registers.
+
+.. _picture-start:
+
+Picture start and arming
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A picture start is a command held in the ring. Writing 1 to control bit 1 makes it
+pending, and it stays pending until the transfer carrying it is closed, so control bit 1
+reads 1 from the write until then. A pending start is kept through a core reset. A start
+written before a core reset and not yet done, one written during the reset, and one
+written while the resend is in flight all arm the core after the resend. Once done, a
+start is never sent again: later transfers and resends carry none, and a core reset leaves
+the core disarmed until a new start is written. A ring reset drops a pending start.
+
+The ring's start pending level (a start pending or carried by the transfer in flight)
+reaches the core through its own synchroniser. The core is armed once it has applied a
+start and then sees that level low. It raises its readies only while armed, so it never
+accepts a beat under a start that the ring could still send again. A start applied while
+the core is armed has no effect. Status bit 1 shows the armed state.
 
 Status
 ~~~~~~
 
 The core keeps a status snapshot (armed and the six sticky bits), refreshed at every
-pair's search start and after every applied clear, and sends it by a second
-request-acknowledge pair, core to ring. A refresh that comes while a status transfer is
-in flight is sent once it ends.
+pair's search start, after every applied transfer and whenever the armed state changes,
+and sends it by a second request-acknowledge pair, core to ring. A refresh that comes
+while a status transfer is in flight is sent once it ends. A change of the armed state
+reaches status bit 1 within 8 ring cycles, counted from the release when a core reset made
+it.
 
 Alive levels
 ~~~~~~~~~~~~
 
 Each domain has an alive flop, set by the first clock edge after its reset is released
 and cleared by its reset. Each alive level reaches the other domain through a two-stage
-synchroniser. Every single-bit crossing uses ``mbaff_sync``, and every multi-bit crossing
+synchroniser, and so do the core's config needed level and the ring's start pending
+level. Every single-bit crossing uses ``mbaff_sync``, and every multi-bit crossing
 is a held bundle qualified by a synchronised toggle.
 
 In timing, each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
@@ -504,28 +561,49 @@ reset, and ``ring_out`` is 0x00 during a ring reset.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-The core drops everything in flight: beats, searches and a decision not yet accepted. The
-ring keeps its registers. When the core's alive level reaches the ring, the ring marks a
-transfer as due and sends the whole set again. The core keeps its readies low until a
-transfer has landed and a picture start has armed it. Software therefore writes a picture
-start after a core reset, once status bit 0 shows the core alive. Any transfer that was in
-flight when the reset came is taken as acknowledged without loading.
+The core drops everything in flight: beats, searches and a decision not yet accepted. Its
+holding register returns to the reset values, it is disarmed, and its config needed level
+is set. The ring keeps its registers and its pending commands. A transfer that was in
+flight when the reset came is taken as acknowledged without being applied, because the
+core ignores a request change that it sees before it has seen the ring alive for a cycle,
+and its commands return to pending. The core's synchronisers for the ring's alive level
+and for the request are of equal length and reset together, so this holds for every
+request that was in flight.
+
+The ring sends the whole set again while it sees config needed high. The level stays set
+until a transfer has landed, so a reset of any length, down to one clk cycle, leads to a
+full resend, whether or not the ring saw the core's alive level fall. The core holds the
+ring's registers within 12 ring cycles of the release. It keeps its readies low until it
+is armed. A start pending at the release arms it within 20 ring cycles of the release, and
+a start written later arms it within 20 ring cycles of its write. A start that the ring
+closed before the reset is not sent again, so software writes a new one after every core
+reset, at any time from the reset's assertion on.
+
+.. _ring-reset-alone:
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-The ring's registers return to their reset values and its pending commands are dropped.
-The core keeps its holding register and goes on with the picture. While the ring's alive
-level is low in the core, the core ignores the request level and copies it into its
-acknowledge (taking any toggle as acknowledged without loading); it compares them again
-only from the cycle after the ring's alive level has been seen high. The ring starts no
-transfer in the first two ring cycles after its alive flop is set, so the core has seen
-the ring alive before any new request. The core's holding register then differs from the
-ring's registers until software writes them.
+The ring's registers, its committed geometry and its pending commands return to their
+reset values, and a transfer in flight is abandoned. The core keeps its holding register
+and its armed state and goes on with the picture.
 
-The core's synchroniser for the ring's alive level and for the request are of equal length
-and reset together, so after a core reset the same rule applies: a request that was in
-flight is taken as acknowledged.
+The ring sends nothing because of its own reset. It starts a transfer only on a write or
+while it sees config needed high, and its synchroniser for that level reads 0 until it has
+sampled the core again. The ring reset clears the request and the ring's alive level
+together, and the core may see the request change a core cycle before it sees the ring's
+alive level fall. The three-cycle wait before a request is applied covers this. The core
+therefore applies a transfer that the ring reset catches either whole, with the values and
+commands written before the reset, or not at all, and never loads the ring's reset values
+or applies a command twice.
+
+While the ring's alive level is low in the core, the core ignores the request and copies
+it into its acknowledge. It compares them again only from the cycle after it has seen the
+ring alive. The ring starts no transfer in the first two ring cycles after its alive flop
+is set, so the core has seen the ring alive before any new request. The core's holding
+register then differs from the ring's registers until software writes them, a new
+geometry with a commit as usual. When both domains are reset, as at power-up, the core
+receives the ring's reset values.
 
 
 Modes, scan and clock gating

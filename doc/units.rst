@@ -20,7 +20,33 @@ cfg_bias            16     u_config_sync     holding register: field bias, signe
 cfg_width_m1        8      u_config_sync     holding register: width in pairs minus one
 cfg_height_m1       6      u_config_sync     holding register: height in pair rows minus one
 cfg_field_order     1      u_config_sync     holding register: field order
-armed               1      u_config_sync     a picture start has landed since the core reset
+armed               1      u_config_sync     a picture start applied since the core reset is no
+                                             longer pending in the ring
+=================== ====== ================= =====================================================
+
+Ring node to the crossings
+--------------------------
+
+These run between ``u_ring`` and ``u_config_sync`` on ``ring_clk`` and are cleared by the
+ring reset. The registers are levels, and the commands are one-cycle pulses in the cycle of
+the write's data byte. The geometry that the ring passes on is the committed one, while
+reads of width, height and control return the written values.
+
+=================== ====== ================= =====================================================
+signal              width  from              meaning
+=================== ====== ================= =====================================================
+reg_lambda          8      u_ring            lambda register
+reg_bias            16     u_ring            field bias, updated by the write of bias_high
+commit_width_m1     8      u_ring            committed width in pairs minus one
+commit_height_m1    6      u_ring            committed height in pair rows minus one
+commit_field_order  1      u_ring            committed field order
+reg_written         1      u_ring            write of lambda, bias_high, width, height, control
+                                             or status_clear, which makes a transfer due
+cmd_picture_start   1      u_ring            control written with bit 1 set
+cmd_status_clear    6      u_ring            status_clear written, its bits 7:2
+start_pending       1      u_config_sync     a start is pending or in the transfer in flight,
+                                             read back as control bit 1
+ring_status         8      u_config_sync     status register as read
 =================== ====== ================= =====================================================
 
 Pair start

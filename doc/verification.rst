@@ -194,13 +194,16 @@ run                           what it checks                                    
                               cycles after the last refill beat of pair (0, 0), each time
                               after re-arming and a fresh refill; no decision may come from
                               the dropped searches. A 2 by 2 picture is decided last
+``test=config``               width written just before a counted picture boundary, height     S3
+                              and the commit just after it; every decision is checked, so a
+                              picture framed on part of the new geometry fails
 ============================= ================================================================= ==========
 
 Every run checks the signed difference in bits 45:30 of the decision word, which is the
 fix of finding R4. Finding R11 is held by the RTL's own assertion, which every run
 exercises.
 
-The eleven runs take 6.3 s together on the RTL (Verilator 5.046, one thread, the sign-off
+The twelve runs take about 8 s together on the RTL (Verilator 5.046, one thread, the sign-off
 bench check), 3.8 s of it in ``test=widths``. ``test=workload`` measures 708 cycles a pair in
 RTL simulation against the specification's limit of 800.
 
@@ -212,8 +215,16 @@ value of the difference (``test=extremes``), and two changed entries of the neig
 table (``test=workload``, ``test=random``, ``test=widths``, ``test=core_reset``,
 ``test=registers``).
 
-The sign-off mutant check, run on these eleven runs, catches all 30 mutants of its general
-draw and 19 of the 20 in control logic (100% and 95%). The one survivor is listed below.
+The sign-off mutant check, run on these twelve runs, catches all 30 mutants of its general
+draw and 17 of the 20 in control logic (100% and 85%). The three survivors are listed below.
+
+The configuration crossing has a unit testbench of its own (``tb/config_sync_tb.sv``, run
+by ``make config-cases`` in CI). It drives ring frames into the ring node and the crossing
+with both clocks free-running, sweeps resets over the phases of both clocks, and models a
+synchroniser that resolves one cycle late by holding its first stage for one cycle. Its
+cases 1a to 4 are those of the second review in :doc:`design_review`. ``make
+config-cases-bad`` shows the script failing case 1b on a copy of the crossing whose ring
+marks a transfer due after its own reset.
 
 
 Open points
@@ -221,13 +232,15 @@ Open points
 
 * The testbench runs with the block's ``CANDIDATES`` of 12 only. The model takes the
   parameter, but no run covers 14 or 16.
-* The specification refreshes the status snapshot "after every applied clear". Whether a
-  transfer with an empty clear mask refreshes it is not stated, so the one status read
-  that depends on it ignores the ``picture done`` bit. The RTL refreshes on every
-  transfer.
-* The core's guard that ignores a request edge caused by a reset is backed up in the ring,
-  which drops its commands after every transfer and keeps the bundle through a ring reset.
-  Removing the guard alone changes nothing at the pins, so no run can catch that change.
+* The status read in ``test=registers`` that follows a transfer with an empty clear mask
+  still ignores the ``picture done`` bit, although the specification now refreshes the
+  snapshot after every applied transfer.
+* The core waits three cycles with the ring seen alive before it applies a request. The
+  mutant that shortens the wait to two cycles survives: the unit testbench models a
+  synchroniser skew of one cycle only, and with it a two-cycle wait behaves the same.
+* The mutant that takes the reset away from the ring's alive flop survives the top-level
+  runs. The unit testbench catches it in case 2, but the sign-off mutant check runs only
+  the top-level testbench.
 * The mutant that lets the predictor pass on every step but the unused code 7 (``step[2]``
   stuck at 1 in ``mbaff_predictor``) cannot be caught at the pins. The extra passes rewrite
   only the frame top predictor. Those at steps 0 to 3 are overwritten by step 4 before the

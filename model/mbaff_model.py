@@ -382,13 +382,28 @@ def decode(word):
     raise ValueError("unknown plan word %016x" % word)
 
 
+GEOMETRY = ("width", "height", "field_order")
+CONTROL_START = 0x02
+CONTROL_COMMIT = 0x04
+
+
 class Configuration:
-    """Ring registers and the core's holding register."""
+    """Ring registers, the ring's committed geometry and the core's holding register.
+
+    Width, height and field order reach the core only through a commit (control bit 2),
+    which copies all three, the field order of the same write included, at once.
+    """
 
     def __init__(self):
         self.ring = dict(RESET_VALUES)
+        self.committed = {name: RESET_VALUES[name] for name in GEOMETRY}
         self.holding = dict(RESET_VALUES)
         self.start = False
+
+    def sent(self):
+        bundle = dict(self.ring)
+        bundle.update(self.committed)
+        return bundle
 
     def write(self, register, value):
         ring = self.ring
@@ -405,17 +420,20 @@ class Configuration:
             ring["height"] = value & 0x3F
         elif register == REG_CONTROL:
             ring["field_order"] = value & 1
-            if value & 2:
+            if value & CONTROL_COMMIT:
+                self.committed = {name: ring[name] for name in GEOMETRY}
+            if value & CONTROL_START:
                 self.start = True
         elif register == REG_STATUS:
             return
-        self.holding = dict(ring)
+        self.holding = self.sent()
 
     def ring_reset(self):
         self.ring = dict(RESET_VALUES)
+        self.committed = {name: RESET_VALUES[name] for name in GEOMETRY}
 
     def core_reset(self):
-        self.holding = dict(self.ring)
+        self.holding = self.sent()
         self.start = False
 
 
@@ -573,6 +591,19 @@ def self_check():
     # decision word fields
     word = decision_word(1, (-8, -2, 1), (7, 2, 0), 1, 1, -40000, 255, 63, 17)
     expect("word", "%016x" % word, "1fffe0000839c609")
+
+    # geometry only through a commit, lambda at once
+    config = Configuration()
+    config.write(REG_WIDTH, 44)
+    config.write(REG_HEIGHT, 17)
+    config.write(REG_LAMBDA, 9)
+    expect("uncommitted", (config.holding["width"], config.holding["height"], config.holding["lambda"]),
+           (0x77, 0x21, 9))
+    config.write(REG_CONTROL, 1 | CONTROL_COMMIT)
+    expect("committed", tuple(config.holding[name] for name in GEOMETRY), (44, 17, 1))
+    config.write(REG_WIDTH, 3)
+    config.core_reset()
+    expect("resend after a core reset", config.holding["width"], 44)
 
     for failure in failures:
         print("FAIL " + failure)

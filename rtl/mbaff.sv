@@ -79,12 +79,13 @@ module mbaff #(
   // CONFIGURATION
   logic [7:0]  reg_lambda;
   logic [15:0] reg_bias;
-  logic [7:0]  reg_width_m1;
-  logic [5:0]  reg_height_m1;
-  logic        reg_field_order;
+  logic [7:0]  commit_width_m1;
+  logic [5:0]  commit_height_m1;
+  logic        commit_field_order;
   logic        reg_written;
   logic        cmd_picture_start;
   logic [5:0]  cmd_status_clear;
+  logic        start_pending;
   logic [7:0]  ring_status;
   logic [7:0]  cfg_lambda;
   logic [15:0] cfg_bias;
@@ -97,45 +98,47 @@ module mbaff #(
   logic        ev_picture_done;
 
   mbaff_ring u_ring (
-    .ring_clk          (ring_clk),
-    .ring_rst_n        (ring_rst_sync_n),
-    .ring_in           (ring_in),
-    .ring_out          (ring_out),
-    .ring_status       (ring_status),
-    .reg_lambda        (reg_lambda),
-    .reg_bias          (reg_bias),
-    .reg_width_m1      (reg_width_m1),
-    .reg_height_m1     (reg_height_m1),
-    .reg_field_order   (reg_field_order),
-    .reg_written       (reg_written),
-    .cmd_picture_start (cmd_picture_start),
-    .cmd_status_clear  (cmd_status_clear)
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_sync_n),
+    .ring_in            (ring_in),
+    .ring_out           (ring_out),
+    .ring_status        (ring_status),
+    .start_pending      (start_pending),
+    .reg_lambda         (reg_lambda),
+    .reg_bias           (reg_bias),
+    .commit_width_m1    (commit_width_m1),
+    .commit_height_m1   (commit_height_m1),
+    .commit_field_order (commit_field_order),
+    .reg_written        (reg_written),
+    .cmd_picture_start  (cmd_picture_start),
+    .cmd_status_clear   (cmd_status_clear)
   );
 
   mbaff_config_sync u_config_sync (
-    .ring_clk          (ring_clk),
-    .ring_rst_n        (ring_rst_sync_n),
-    .reg_lambda        (reg_lambda),
-    .reg_bias          (reg_bias),
-    .reg_width_m1      (reg_width_m1),
-    .reg_height_m1     (reg_height_m1),
-    .reg_field_order   (reg_field_order),
-    .reg_written       (reg_written),
-    .cmd_picture_start (cmd_picture_start),
-    .cmd_status_clear  (cmd_status_clear),
-    .ring_status       (ring_status),
-    .clk               (clk),
-    .core_rst_n        (core_rst_n),
-    .search_start      (search_start),
-    .ev_picture_done   (ev_picture_done),
-    .ev_output_stall   (ev_output_stall),
-    .ev_input_starved  (ev_input_starved),
-    .cfg_lambda        (cfg_lambda),
-    .cfg_bias          (cfg_bias),
-    .cfg_width_m1      (cfg_width_m1),
-    .cfg_height_m1     (cfg_height_m1),
-    .cfg_field_order   (cfg_field_order),
-    .armed             (armed)
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_sync_n),
+    .reg_lambda         (reg_lambda),
+    .reg_bias           (reg_bias),
+    .commit_width_m1    (commit_width_m1),
+    .commit_height_m1   (commit_height_m1),
+    .commit_field_order (commit_field_order),
+    .reg_written        (reg_written),
+    .cmd_picture_start  (cmd_picture_start),
+    .cmd_status_clear   (cmd_status_clear),
+    .start_pending      (start_pending),
+    .ring_status        (ring_status),
+    .clk                (clk),
+    .core_rst_n         (core_rst_n),
+    .search_start       (search_start),
+    .ev_picture_done    (ev_picture_done),
+    .ev_output_stall    (ev_output_stall),
+    .ev_input_starved   (ev_input_starved),
+    .cfg_lambda         (cfg_lambda),
+    .cfg_bias           (cfg_bias),
+    .cfg_width_m1       (cfg_width_m1),
+    .cfg_height_m1      (cfg_height_m1),
+    .cfg_field_order    (cfg_field_order),
+    .armed              (armed)
   );
 
   // REFILL

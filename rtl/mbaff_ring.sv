@@ -5,11 +5,12 @@ module mbaff_ring (
   input  logic [7:0]  ring_in,
   output logic [7:0]  ring_out,
   input  logic [7:0]  ring_status,
+  input  logic        start_pending,
   output logic [7:0]  reg_lambda,
   output logic [15:0] reg_bias,
-  output logic [7:0]  reg_width_m1,
-  output logic [5:0]  reg_height_m1,
-  output logic        reg_field_order,
+  output logic [7:0]  commit_width_m1,
+  output logic [5:0]  commit_height_m1,
+  output logic        commit_field_order,
   output logic        reg_written,
   output logic        cmd_picture_start,
   output logic [5:0]  cmd_status_clear
@@ -30,6 +31,9 @@ module mbaff_ring (
   logic [1:0] position;     // byte index of ring_in, 0 between frames
   logic       addressed;
   logic [7:0] bias_low;     // staged until bias_high is written
+  logic [7:0] width_m1;     // written geometry, sent only once committed
+  logic [5:0] height_m1;
+  logic       field_order;
   logic [7:0] read_value;
   logic [7:0] out_next;
 
@@ -58,11 +62,13 @@ module mbaff_ring (
   logic       write_hit;
   logic       read_hit;
   logic [2:0] index;
+  logic       commit;
 
   assign index = ring_out[2:0];
   assign data_hit = (position == 2'd3) && addressed;
   assign write_hit = data_hit && ring_out[7];
   assign read_hit = data_hit && !ring_out[7];
+  assign commit = write_hit && (index == CONTROL) && ring_in[2];
 
   // READ
   always_comb begin
@@ -70,9 +76,9 @@ module mbaff_ring (
       LAMBDA:    read_value = reg_lambda;
       BIAS_LOW:  read_value = bias_low;
       BIAS_HIGH: read_value = reg_bias[15:8];
-      WIDTH:     read_value = reg_width_m1;
-      HEIGHT:    read_value = {2'b00, reg_height_m1};
-      CONTROL:   read_value = {7'd0, reg_field_order};
+      WIDTH:     read_value = width_m1;
+      HEIGHT:    read_value = {2'b00, height_m1};
+      CONTROL:   read_value = {6'd0, start_pending, field_order};
       STATUS:    read_value = ring_status;
       default:   read_value = 8'h00;
     endcase
@@ -103,19 +109,34 @@ module mbaff_ring (
       reg_lambda <= 8'h04;
       bias_low <= 8'h00;
       reg_bias <= 16'h0000;
-      reg_width_m1 <= 8'h77;
-      reg_height_m1 <= 6'h21;
-      reg_field_order <= 1'b0;
+      width_m1 <= 8'h77;
+      height_m1 <= 6'h21;
+      field_order <= 1'b0;
     end else if (write_hit) begin
       case (index)
         LAMBDA:    reg_lambda <= ring_in;
         BIAS_LOW:  bias_low <= ring_in;
         BIAS_HIGH: reg_bias <= {ring_in, bias_low};
-        WIDTH:     reg_width_m1 <= ring_in;
-        HEIGHT:    reg_height_m1 <= ring_in[5:0];
-        CONTROL:   reg_field_order <= ring_in[0];
+        WIDTH:     width_m1 <= ring_in;
+        HEIGHT:    height_m1 <= ring_in[5:0];
+        CONTROL:   field_order <= ring_in[0];
         default:   ;
       endcase
+    end
+  end
+
+  // COMMITTED GEOMETRY
+  // The field order comes from the commit's own byte, as the register takes it in the
+  // same edge.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      commit_width_m1 <= 8'h77;
+      commit_height_m1 <= 6'h21;
+      commit_field_order <= 1'b0;
+    end else if (commit) begin
+      commit_width_m1 <= width_m1;
+      commit_height_m1 <= height_m1;
+      commit_field_order <= ring_in[0];
     end
   end
 

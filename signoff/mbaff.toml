@@ -55,18 +55,20 @@ reason = "test mode takes both resets straight from their pins, past the synchro
 scheme = "synchroniser"
 from = [
     "u_config_sync.core_alive",
+    "u_config_sync.config_needed",
     "u_config_sync.config_ack",
     "u_config_sync.status_request",
     "u_config_sync.ring_alive",
     "u_config_sync.config_request",
+    "u_config_sync.start_pending",
     "u_config_sync.status_ack",
 ]
-reason = "alive levels and the request and acknowledge toggles of both transfers, each through mbaff_sync"
+reason = "alive levels, the core's config needed level, the ring's start pending level and the request and acknowledge toggles of both transfers, each through mbaff_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.bundle_*"]
-reason = "configuration bundle, held by the ring until the acknowledge returns and loaded on a change of the synchronised request"
+reason = "configuration bundle, held by the ring from one ring cycle before the request toggles until the transfer closes, and loaded three core cycles after a change of the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
