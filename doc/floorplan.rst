@@ -101,7 +101,8 @@ the stack), less 8 rows under
 the north pins
 south band, same extent         ``u_field_engine``
 channel 0 to 3                  ``u_channel_0`` to ``u_channel_3``, except the transport
-                                registers
+                                registers; channel 3 also the current pair's data register
+                                (``u_cur_in.write_data``), which serves only its banks
 east of each pair, 100.8 um     the pair's transport registers (``frame_word``,
 wide, the pair's full height    ``field_word``)
 =============================== ==========================================================
@@ -112,9 +113,17 @@ fences, so the cost and selection units, the port registers, scheduler, predicto
 decision and configuration crossings share the west channel, the east column and the east
 ends of the bands. The transport registers feed both engines; held at the pair's east end,
 their nets leave the channel once and climb or descend the east column. The ring node and
-the north pins' buffers sit in the rows under the north edge. Buffers that placement
-repair drops inside a fence, or over the stack, join the fence or the nearest channel
-before legalization.
+the north pins' buffers sit in the rows under the north edge.
+
+Buffers that the flow inserts (port, repair and hold buffers) join no fence by
+themselves. One whose neighbours all lie in one fence joins it, and chains of buffers join
+in turn; a bank counts as part of its channel. Any other cell inside a fence joins it, and
+one over the stack joins the nearest channel. A cell outside its fence is then moved to
+the nearest point of the fence, so legalization moves it only a short way. Without the
+first rule, repair buffers of the field engine's nets were legalized into the west
+channel, the nearest free rows, and their nets crossed the bottom strip (runs P3 and P12).
+After the placement timing repair only the cells that it adds, resizes or moves into a
+fence are legalized; the rest stay where they are.
 
 The table gives the density of each region after placement repair (run P3): cell area at
 the cells' centres over the row area.
@@ -140,9 +149,10 @@ Pins
 interface       edge     layer    order
 =============== ======== ======== =========================================================
 reference       west     Metal3   ``ref_valid``, ``ref_ready``, ``ref_data[0]`` to
-                                  ``[127]`` from the top, along channels 0 to 2
+                                  ``[127]`` from the top, 44 pins facing channel 0, 44
+                                  facing channel 1 and 42 facing channel 2
 current pair    west     Metal3   ``cur_valid``, ``cur_ready``, ``cur_data[0]`` to ``[63]``
-                                  from the top, along channel 3
+                                  from the top, facing channel 3
 decision        east     Metal3   ``dec_valid``, ``dec_ready``, ``dec_data[0]`` to ``[63]``
                                   from the top, 2.52 um apart, centred on the stack
 north group     north    Metal2   from the west: ``scan_in[0]`` to ``[15]``, ``scan_en``,
@@ -153,6 +163,10 @@ north group     north    Metal2   from the west: ``scan_in[0]`` to ``[15]``, ``s
 
 The north group spans the north edge from the west channel to 40 um short of the line
 memory, so no pin lies over the macro. Every pin is on a routing track.
+
+The west pins face the channels' mouths only. A pin beside a strip can only be reached
+along the west channel, and in run C1, where the current-pair pins spread over the whole
+lowest pair, the global route took two thirds of their nets across the strip instead.
 
 
 Spare groups
@@ -273,18 +287,31 @@ Scan
 
 Synthesis maps every flop to ``sg13g2_dfrbpq_1``. Before the power grid is built (OpenROAD's
 ``scan_replace`` crashes on a database with a grid), ``flow/scan.tcl`` swaps them for
-``sg13g2_sdfrbpq_1`` and ties every scan enable to ``scan_en``. After global placement,
-``flow/global_place.tcl`` stitches 16 chains by location: the ``clk`` flops are ordered in
-a serpentine over 40 um bands and cut into chains 0 to 14 of equal length, and chain 15
-takes the ``ring_clk`` flops. A chain never ends on a synchroniser's first stage; such a
-flop moves to the head of its chain. The RTL ties ``scan_out`` low, and the stitch replaces
-those ties.
+``sg13g2_sdfrbpq_1`` and ties every scan enable to ``scan_en``. The chains are stitched by
+location twice, after global placement (``flow/global_place.tcl``) and again on the legal
+placement before the clock tree (``flow/stitch.tcl``), by the same rule:
+
+* the ``clk`` flops are sorted by height and cut into chains 0 to 14 of equal length, and
+  chain 15 takes the ``ring_clk`` flops;
+* each chain walks its flops in 10 um bands, eastward and westward in turn, over an even
+  number of bands (its fullest band is split in two where needed), so that it starts and
+  ends at its westmost flops;
+* a chain never ends on a synchroniser's first stage; such a flop moves to the head of
+  its chain;
+* the scan ports' buffers of a chain below the top of the stack move to the west edge at
+  the height of its first and last flop.
+
+The scan pins are on the north edge. A 10 um band never reaches across a strip, so no link
+inside a chain crosses the stack, and the long link from a chain's end to its pin climbs
+the west channel. Before this order (runs P13 and earlier), ``buffer_ports`` left each
+``scan_out`` buffer beside its chain's end in the middle of the die, and those nets crossed
+the strips. The RTL ties ``scan_out`` low, and the stitch replaces those ties.
 
 =========================== ===========================
-figure                      run P3
+figure                      run P17
 =========================== ===========================
-chains 0 to 14 (clk)        347 or 348 flops each
-chain 15 (ring_clk)         132 flops
+chains 0 to 14 (clk)        348 or 349 flops each
+chain 15 (ring_clk)         151 flops
 =========================== ===========================
 
 

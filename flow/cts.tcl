@@ -1,20 +1,6 @@
 source flow/load.tcl
 
-# CORNERS
-# Setup is repaired at the slow corner and hold at the fast one, in one session.
-set fast_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $kit/sg13g2_sram/lib/${sram_bank}_fast_1p32V_m55C.lib \
-    $kit/sg13g2_sram/lib/${sram_line}_fast_1p32V_m55C.lib]
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
-read_db $build/4_1_stitch.odb
-read_constraints
+load_stage_corners $build/4_1_stitch.odb
 set block [ord::get_db_block]
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -211,10 +197,10 @@ close $fh
 # reset distribution's recovery paths, and the margin carries it past them.
 set cts_setup_margin 0.1
 set hold_margin 0.03
+set snapshot [placement_snapshot]
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-join_fences
-detailed_placement
+legalize_changes $snapshot
 optimize_mirroring
 check_placement -verbose
 connect_supplies

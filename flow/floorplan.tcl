@@ -245,6 +245,32 @@ foreach inst [$block getInsts] {
     [dict get $fences $fence] addInst $inst
     dict incr fenced $fence
 }
+# CURRENT DATA REGISTER
+# The current pair's data register serves only channel 3's banks, and its port pins lie
+# along that channel. It joins the channel, so the global placer does not push it out to
+# the east column with the rest of the unfenced logic.
+set channel_3_banks [lmap parity {0 1} {dict get $banks 3 $parity}]
+foreach inst [$block getInsts] {
+    if {[lindex [split [$inst getName] .] 0] ne "u_cur_in"} continue
+    set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}]
+    if {![llength $outputs]} continue
+    set local 1
+    foreach term $outputs {
+        foreach sink [[$term getNet] getITerms] {
+            if {$sink ne $term && [$sink getInst] ni $channel_3_banks} {
+                set local 0
+            }
+        }
+    }
+    if {$local} {
+        [dict get $fences channel_3] addInst $inst
+        dict incr fenced channel_3
+    }
+}
+dict for {name count} $fenced {
+    puts [format "fence %-14s %6d cells" $name $count]
+}
+
 dict for {name group} $fences {
     if {![dict exists $fenced $name]} {
         fail "fence $name holds no cells"
@@ -274,11 +300,18 @@ proc bus {name width} {
     }
     return $bits
 }
-# Reference pins line the three reference channels and current-pair pins the lowest pair.
+# Reference pins face the mouths of the three reference channels and current-pair pins
+# that of channel 3, never a strip, whose cells have no vertical track to reach them.
 set ref_pins [concat ref_valid ref_ready [bus ref_data 128]]
 set cur_pins [concat cur_valid cur_ready [bus cur_data 64]]
-place_edge [lreverse $ref_pins] west [expr {$margin_y + $stack_y + $pair_pitch}] [expr {$margin_y + $stack_top}]
-place_edge [lreverse $cur_pins] west [expr {$margin_y + $stack_y}] [expr {$margin_y + $stack_y + $pair_pitch - $gap}]
+set per_channel [expr {int(ceil([llength $ref_pins] / 3.0))}]
+for {set channel 0} {$channel < 3} {incr channel} {
+    lassign [dict get $channel_box $channel] cx0 cy0 cx1 cy1
+    set names [lrange $ref_pins [expr {$channel * $per_channel}] [expr {($channel + 1) * $per_channel - 1}]]
+    place_edge [lreverse $names] west $cy0 $cy1
+}
+lassign [dict get $channel_box 3] cx0 cy0 cx1 cy1
+place_edge [lreverse $cur_pins] west $cy0 $cy1
 set dec_pins [concat dec_valid dec_ready [bus dec_data 64]]
 set dec_centre [expr {$margin_y + $stack_y + $stack_height / 2.0}]
 set dec_span [expr {[llength $dec_pins] * 2.52}]

@@ -7,7 +7,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # GLOBAL PLACEMENT
 # The timing-driven placer's rebuffering stops on the reset trees (RSZ-2008, wire step
 # options empty). Nets with over 400 sinks are held during global placement and get
-# their buffer trees from repair_design in the next stage.
+# their buffer trees from repair_design in the next stage. The placer keeps none of its
+# own buffering: when it kept it, a change of the port pins alone made it diverge
+# (GPL-0307), and with it the buffering is repair_design's in the next stage.
 set held {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && [llength [$net getITerms]] > 400} {
@@ -15,7 +17,7 @@ foreach net [$block getNets] {
         lappend held $net
     }
 }
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
 foreach net $held {
     $net setDoNotTouch 0
 }
@@ -57,9 +59,9 @@ proc driver_of {net} {
 }
 
 # SCAN STITCHING
-# Chains 0 to 14 share the clk flops in equal parts and chain 15 takes the ring_clk flops.
-# Each domain is ordered in a serpentine over 40 um bands, so every chain is one compact
-# stretch of the die. A synchroniser's first stage never ends a chain: it moves to the front.
+# Chains 0 to 14 take the clk flops in equal numbers by height and chain 15 the ring_clk
+# flops, each run out and back over its 10 um bands as after placement. A
+# synchroniser's first stage never ends a chain: it moves to the front.
 set flops {}
 # Timing-driven placement may have resized scan flops, so they are found by their scan pin.
 foreach inst [$block getInsts] {
@@ -80,25 +82,11 @@ proc first_stage {inst} {
     set reset [[$inst findITerm RESET_B] getNet]
     return [expr {$reset ne "NULL" && [llength [$reset getBTerms]] > 0}]
 }
-proc serpentine {insts} {
-    set keyed {}
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set band [expr {int([ord::dbu_to_microns $y] / 40.0)}]
-        set key [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $band $key $inst]
-    }
-    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-}
 set chains {}
-set ordered [serpentine [dict get $flops clk]]
-set count [llength $ordered]
-for {set chain 0} {$chain < 15} {incr chain} {
-    set first [expr {$chain * $count / 15}]
-    set last [expr {($chain + 1) * $count / 15 - 1}]
-    lappend chains [lrange $ordered $first $last]
+foreach members [chains_by_height [dict get $flops clk] 15] {
+    lappend chains [out_and_back $members 10.0]
 }
-lappend chains [serpentine [dict get $flops ring_clk]]
+lappend chains [out_and_back [dict get $flops ring_clk] 10.0]
 
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set chain 0

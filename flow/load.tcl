@@ -1,4 +1,7 @@
 source flow/settings.tcl
+if {[info exists ::env(FLOW_VARIANT)]} {
+    source $::env(FLOW_VARIANT)
+}
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -45,6 +48,24 @@ proc read_constraints {} {
 
 proc load_stage {odb} {
     read_libraries 0
+    read_db $odb
+    read_constraints
+}
+
+# Setup is repaired at the slow corner and hold at the fast one, in one session.
+proc load_stage_corners {odb} {
+    global kit sram_bank sram_line slow_libs
+    set fast_libs [list \
+        $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $kit/sg13g2_sram/lib/${sram_bank}_fast_1p32V_m55C.lib \
+        $kit/sg13g2_sram/lib/${sram_line}_fast_1p32V_m55C.lib]
+    define_corners slow fast
+    foreach lib $slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner fast $lib
+    }
     read_db $odb
     read_constraints
 }
@@ -185,9 +206,11 @@ proc region_of {regions x y} {
     return ""
 }
 
-# Buffers that repair inserts join no fence, and long nets leave some of them, and some
-# port logic, over the bank strips. A cell inside a fence joins it, and one over the stack
-# joins the nearest channel, so the legalizer need not carry it around the stack.
+# Buffers that repair inserts join no fence, and the legalizer would carry them to the
+# nearest free row, which for a unit fenced in a band may be the far side of the stack.
+# A flow buffer whose neighbours all lie in one fence joins it, passed on along buffer
+# chains. Any other cell inside a fence joins it, and one over the stack joins the
+# nearest channel, so the legalizer need not carry it around the stack.
 proc join_fences {} {
     set block [ord::get_db_block]
     set regions [floorplan_regions]
@@ -202,7 +225,57 @@ proc join_fences {} {
             lappend channels [list [expr {($y0 + $y1) / 2}] [lindex [$region getGroups] 0]]
         }
     }
-    set joined 0
+
+    # BUFFERS BY NEIGHBOURS
+    set buffers {}
+    set is_buffer {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+        if {[string first . [$inst getName]] >= 0} continue
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+        lappend buffers $inst
+        dict set is_buffer $inst 1
+    }
+    # A bank counts as its channel.
+    set macro_group {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![regexp {^u_channel_(\d)\.} [$inst getName] -> channel]} continue
+        dict set macro_group $inst channel_$channel
+    }
+    set by_neighbours 0
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set changed 0
+        foreach inst $buffers {
+            if {[$inst getGroup] ne "NULL"} continue
+            set groups {}
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                foreach other [$net getITerms] {
+                    if {$other eq $term} continue
+                    set neighbour [$other getInst]
+                    set group [$neighbour getGroup]
+                    if {[dict exists $macro_group $neighbour]} {
+                        lappend groups [dict get $macro_group $neighbour]
+                    } elseif {$group ne "NULL"} {
+                        lappend groups [$group getName]
+                    } elseif {![dict exists $is_buffer $neighbour]} {
+                        lappend groups ""
+                    }
+                }
+            }
+            set groups [lsort -unique $groups]
+            if {[llength $groups] == 1 && [lindex $groups 0] ne ""} {
+                [$block findGroup [lindex $groups 0]] addInst $inst
+                incr by_neighbours
+                set changed 1
+            }
+        }
+        if {!$changed} break
+    }
+
+    # CELLS BY LOCATION
+    set by_location 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
         lassign [$inst getLocation] x y
@@ -228,10 +301,117 @@ proc join_fences {} {
         }
         if {$group ne ""} {
             $group addInst $inst
-            incr joined
+            incr by_location
         }
     }
-    puts "join_fences: $joined cells joined a fence"
+
+    # CELLS OUTSIDE THEIR FENCE
+    # Each goes to the nearest point of its fence, so the legalizer's search stays short.
+    set pulled 0
+    foreach inst [$block getInsts] {
+        set group [$inst getGroup]
+        if {$group eq "NULL" || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        set best ""
+        foreach box [[$group getRegion] getBoundaries] {
+            set nx [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+            set ny [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+            set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $nx $ny]
+            }
+        }
+        if {[lindex $best 0] > 0} {
+            $inst setLocation [lindex $best 1] [lindex $best 2]
+            incr pulled
+        }
+    }
+    puts "join_fences: $by_neighbours buffers by their neighbours, $by_location cells by location, $pulled pulled into their fence"
+}
+
+# SCAN ORDER
+# Flops are walked in horizontal bands of band_height, which never reach across a strip.
+# A chain runs east and west on alternate bands and covers an even number of them,
+# splitting its fullest band in two where needed, so that it starts and ends at the west
+# edge and its scan ports' nets climb the west channel instead of crossing the stack.
+proc out_and_back {insts band_height} {
+    set bands {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        dict lappend bands [expr {int([ord::dbu_to_microns $y] / $band_height)}] [list $x $y $inst]
+    }
+    set rows {}
+    foreach band [lsort -integer [dict keys $bands]] {
+        lappend rows [dict get $bands $band]
+    }
+    if {[llength $rows] % 2} {
+        set fullest 0
+        for {set k 1} {$k < [llength $rows]} {incr k} {
+            if {[llength [lindex $rows $k]] > [llength [lindex $rows $fullest]]} {
+                set fullest $k
+            }
+        }
+        set sorted [lsort -integer -index 1 [lindex $rows $fullest]]
+        set half [expr {[llength $sorted] / 2}]
+        set rows [lreplace $rows $fullest $fullest [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    }
+    set order {}
+    set k 0
+    foreach row $rows {
+        set direction [expr {$k % 2 ? "-decreasing" : "-increasing"}]
+        foreach item [lsort -integer $direction -index 0 $row] {
+            lappend order [lindex $item 2]
+        }
+        incr k
+    }
+    return $order
+}
+
+# Flops are cut into chains of equal length in order of height, so each chain holds a
+# stretch of bands that reach across the die.
+proc chains_by_height {insts chains} {
+    set keyed [lmap inst $insts {list [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0] $inst}]
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    set count [llength $ordered]
+    set result {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lappend result [lrange $ordered [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+    }
+    return $result
+}
+
+# LEGALIZING A REPAIR
+# Only the cells that a repair adds, resizes or sends to a fence are legalized after it;
+# the others are locked where they stand.
+proc placement_key {inst} {
+    set group [$inst getGroup]
+    return [list [[$inst getMaster] getName] [expr {$group eq "NULL" ? "" : [$group getName]}]]
+}
+
+proc placement_snapshot {} {
+    set snapshot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [placement_key $inst]
+    }
+    return $snapshot
+}
+
+proc legalize_changes {snapshot} {
+    join_fences
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [placement_key $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 proc save_stage {name} {

@@ -15,17 +15,20 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 connect_supplies
 
-# TIMING REPAIR
+# LEGALIZATION
+# Cells that global placement left outside their fence, beside the line memory, move up
+# to a few hundred microns here, so timing is repaired only on the legal placement.
 join_fences
 detailed_placement
+
+# TIMING REPAIR
+# Moving every cell again after the repair undid it on a few paths (-0.45 ns after a
+# repair to +0.01 ns), so only the cells that it changes are legalized.
+set snapshot [placement_snapshot]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 connect_supplies
-
-# LEGALIZATION
-join_fences
-detailed_placement
-optimize_mirroring
+legalize_changes $snapshot
 check_placement -verbose
 
 # REPORTS

@@ -64,4 +64,7 @@ set setup_margin 0.0
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set top_signal_layer Metal5
-set layer_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+set layer_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set route_threads 12
+set groute_repair 1
+set route_iterations_dirty 12

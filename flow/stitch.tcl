@@ -83,31 +83,15 @@ proc first_stage {inst} {
 }
 
 # CHAIN ORDER
-# Each domain is walked in a serpentine over horizontal bands, so a chain is one compact
-# stretch of the die and each link is a few microns long.
-set band_height 40.0
-proc serpentine {insts} {
-    global band_height
-    set keyed {}
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set band [expr {int([ord::dbu_to_microns $y] / $band_height)}]
-        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
-    }
-    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-}
-
+# Chains 0 to 14 take the clk flops in equal numbers by height, and chain 15 the ring_clk
+# flops. Each chain runs out and back over its 10 um bands.
+set band_height 10.0
 set chain_count 16
-set core_chains [expr {$chain_count - 1}]
-set ordered [serpentine [dict get $flops clk]]
-set count [llength $ordered]
 set chains {}
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $count / $core_chains}]
-    set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    lappend chains [lrange $ordered $first $last]
+foreach members [chains_by_height [dict get $flops clk] [expr {$chain_count - 1}]] {
+    lappend chains [out_and_back $members $band_height]
 }
-lappend chains [serpentine [dict get $flops ring_clk]]
+lappend chains [out_and_back [dict get $flops ring_clk] $band_height]
 
 # A chain must not end on a first synchroniser stage, since the scan output would then
 # be a second load on it. Such a stage moves to the head of its chain.
@@ -205,6 +189,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend links $length
 }
 
+# PORT BUFFERS
+# The scan pins are on the north edge. A chain below the top of the stack has its port
+# buffers moved to the west edge at the height of its first and last flop, so that each
+# long link, now from the west edge to the pin, climbs the west channel instead of
+# crossing the strips, which have no vertical track.
+set stack_top [lindex [dict get [floorplan_regions] north_band] 1]
+set west_edge [[$block getCoreArea] xMin]
+proc move_west {inst flop} {
+    global west_edge
+    lassign [$flop getLocation] x y
+    $inst setLocation $west_edge $y
+}
+set moved_buffers 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set head [driver_of [[[lindex $members 0] findITerm SCD] getNet]]
+    set tail [driver_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    foreach {term flop} [list $head [lindex $members 0] $tail [lindex $members end]] {
+        if {$term eq "" || ![is_buffer [$term getInst]]} continue
+        lassign [$flop getLocation] x y
+        if {[ord::dbu_to_microns $y] < $stack_top} {
+            move_west [$term getInst] $flop
+            incr moved_buffers
+        }
+    }
+}
+
 # CLEAN UP
 # Buffers that served the old chain links now drive nothing, and nets without pins go.
 set removed 0
@@ -253,6 +264,7 @@ puts $fh [format "%-22s %d .. %d" clk_chain_length [tcl::mathfunc::min {*}$lengt
 puts $fh [format "%-22s %d" first_stages_rotated $rotated]
 puts $fh [format "%-22s %d" enables_moved $enables_moved]
 puts $fh [format "%-22s %d" buffers_removed $removed]
+puts $fh [format "%-22s %d" port_buffers_moved $moved_buffers]
 puts $fh "lockup_latches         0 (every chain stays on one clock port; gated branches share its tree)"
 close $fh
 

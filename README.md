@@ -78,7 +78,7 @@ Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`. `.ci/run` installs what Debia
 ## Test command
 
 ```
-signoff run signoff/mbaff.toml --only lock,design,bench,mutants
+signoff run signoff/mbaff.toml --only lock,design,bench,mutants,coverage
 ```
 
 CI (`.ci/run`) runs it, checks that the committed cases equal the model's output, runs the
