@@ -218,6 +218,12 @@ table (``test=workload``, ``test=random``, ``test=widths``, ``test=core_reset``,
 The sign-off mutant check, run on these twelve runs, catches all 30 mutants of its general
 draw and 17 of the 20 in control logic (100% and 85%). The three survivors are listed below.
 
+Both resets rise and fall again within the first nanosecond of every run, before any
+clock edge, and the reset checks start at that edge. A gate-level flop keeps its random
+power-up state until its asynchronous reset has an edge, and with the resets held low from
+time zero every gate-level run of the sign-off check failed at 0 ns (0 of 24 items on the
+synthesized netlist); with the edge all 24 pass.
+
 The configuration crossing has a unit testbench of its own (``tb/config_sync_tb.sv``, run
 by ``make config-cases`` in CI). It drives ring frames into the ring node and the crossing
 with both clocks free-running, sweeps resets over the phases of both clocks, and models a

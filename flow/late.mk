@@ -24,9 +24,13 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_1_stitch.odb flow/cts.tcl scripts/clock_report.tc
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
 	cat $(BUILD)/reports/4_cts_timing.txt $(BUILD)/reports/4_cts_clocks.txt
 
-# The route stops after the global route if that overflows.
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl $(COMMON)
+# The route stops after the global route if that overflows, unless ALLOW_OVERFLOW=1.
+$(BUILD)/5_1_groute.odb: $(BUILD)/4_cts.odb flow/route.tcl $(COMMON)
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+	cat $(BUILD)/reports/5_1_groute.txt
+
+$(BUILD)/5_route.odb: $(BUILD)/5_1_groute.odb flow/droute.tcl $(COMMON)
+	$(OPENROAD) flow/droute.tcl > $(LOGS)/5_2_droute.log 2>&1 || (tail -20 $(LOGS)/5_2_droute.log; exit 1)
 	cat $(BUILD)/reports/5_route.txt
 
 $(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl $(COMMON)

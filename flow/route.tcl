@@ -87,13 +87,11 @@ set fh [open $reports/5_1_groute.txt w]
 puts $fh [format "%-18s %d" overflow $overflow]
 close $fh
 # A first pass may go on with an overflow (ALLOW_OVERFLOW=1), so that every later check
-# runs and lists its failures. Its detailed route then stops after route_iterations_dirty
-# rounds and keeps its violations.
+# runs and lists its failures.
 set dirty [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW) eq "1"}]
 if {$overflow > 0 && !$dirty} {
     fail "global route overflows by $overflow tracks, see $congestion"
 }
-set route_iterations [expr {$overflow > 0 ? $route_iterations_dirty : 64}]
 
 # FENCES
 # Placement is final, so the fences go. A diode beside a pin in a fence, such as the line
@@ -110,7 +108,14 @@ foreach region [$block getRegions] {
 
 # ANTENNAS
 # The diodes are legalized where they are inserted and their nets rerouted globally.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# In a first pass with an overflow the rerouting after each round must accept the
+# congestion, or it searches for a clean route for each of thousands of nets (one round
+# had not ended after 25 minutes).
+if {$overflow > 0} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
+} else {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+}
 check_placement -verbose
 connect_supplies
 
@@ -120,25 +125,6 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
 check_placement -verbose
 
-# DETAILED ROUTE
-detailed_route \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer $top_signal_layer \
-    -output_drc $reports/5_route_drc.rpt \
-    -droute_end_iter $route_iterations \
-    -verbose 1
-set violations [detailed_route_num_drvs]
-
-# CHECKS
-tee -quiet -variable antenna_log {check_antennas -verbose}
-set fh [open $reports/5_route.txt w]
-puts $fh [format "%-18s %d" overflow $overflow]
-puts $fh [format "%-18s %d" router_violations $violations]
-puts $fh $antenna_log
-close $fh
-if {$violations > 0 && !$dirty} {
-    fail "detailed route left $violations violations, see $reports/5_route_drc.rpt"
-}
 check_macros
 check_supplies
-save_stage 5_route
+save_stage 5_1_groute

@@ -360,16 +360,23 @@ module mbaff_tb;
   end
 
   // RESET CHECKS
+  // They start once the resets have had an edge, which a gate-level flop needs to leave
+  // its power-up state.
+
+  logic reset_edge_seen = 1'b0;
+
+  always @(negedge rst_n)
+    reset_edge_seen <= 1'b1;
 
   always @(negedge clk) begin
-    if (!rst_n && (ref_ready || cur_ready || dec_valid))
+    if (reset_edge_seen && !rst_n && (ref_ready || cur_ready || dec_valid))
       error("ref_ready, cur_ready or dec_valid high in core reset");
-    if (!start_written && (ref_ready || cur_ready))
+    if (reset_edge_seen && !start_written && (ref_ready || cur_ready))
       error("ready high before a picture start was written");
   end
 
   always @(negedge ring_clk) begin
-    if (!ring_rst_n && ring_out != 8'h00)
+    if (reset_edge_seen && !ring_rst_n && ring_out != 8'h00)
       error($sformatf("ring_out %02h in ring reset", ring_out));
   end
 
@@ -991,7 +998,16 @@ module mbaff_tb;
     $display("run %s: %0d pictures, %0d decisions expected, cases made for %0d candidates", case_name, picture_total,
              expected_count, plan[plan_length - 1][39:32]);
 
-    #103.3;
+    // Both resets rise and fall again within the first nanosecond, before any clock
+    // edge, so that a gate-level flop sees an edge of its asynchronous reset and leaves
+    // its power-up state.
+    #0.5;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.5;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #102.3;
     ring_rst_n = 1'b1;
     #48.1;
     rst_n = 1'b1;

@@ -7,53 +7,52 @@ bits to each SAD, and decides frame or field coding with the programmed field bi
 one flat block (top module `mbaff`) in IHP SG13G2 at 133 MHz, with nine SRAM macros of the
 kit, built with 12 candidates per engine.
 
-![placed layout](runs/3_place.png)
+![routed layout](runs/6_final.png)
 
-Figures are from the runs named, on the flow of commit 21ea1c1 (records in `runs/`). The design is not
-signed off: the flow has not yet reached a routed layout.
+Figures are from the runs named (records in `runs/`), on the RTL of commit e4d80b5 and the
+flow of commit FLOWCOMMIT. The design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.52 ns, setup slack >= 0 | -0.174 ns after placement (ideal clocks); +0.036 ns after the clock tree on an earlier placement | P3, C0 |
-| hold, fast corner | slack >= 0 with 0.05 ns uncertainty | +0.015 ns after the clock tree (estimated parasitics) | C0 |
+| core clock, slow corner | 7.52 ns, setup slack >= 0 | SETUPROW | P19b, R1 |
+| hold, fast corner | slack >= 0 with 0.05 ns uncertainty | HOLDROW | P19b, R1 |
 | throughput | at most 800 cycles a pair | 708 cycles a pair | bench `test=workload` |
 | decision latency | at most 8 cycles after the last accumulation | 7 cycles, held by an RTL assertion in every run | bench |
-| size | 31,000 cells planned, 62,000 ceiling | 46,354 logic cells at 12 candidates | CI synthesis |
-| utilization | 56% with spares | 55.95% at the floorplan | CI floorplan check |
-| outline | height 1.3 x width | 1,224.00 x 1,587.60 um die, core aspect 1.301 | CI floorplan check |
-| spares | at least 4% of cell area, every cell within 75 um | 235 groups, 5.96%, every row position within 68.3 um | CI floorplan check |
-| routing | Metal1 to Metal5, no overflow | 2,703 overflow in the global-route estimate | P3 |
-| static IR drop | 3% per rail | not measured yet | |
-| DRC, LVS | clean | not reached | |
-| function | bench, mutants, coverage | 11 runs pass; mutants 30 of 30 and 19 of 20 caught; coverage passes | signoff `--only` runs |
+| size | 31,000 cells planned, 62,000 ceiling | 46,501 logic cells at 12 candidates | synthesis of e4d80b5 |
+| utilization | 56% with spares | 56.06% at the floorplan | CI floorplan check |
+| outline | height 1.3 x width | 1,226.40 x 1,587.60 um die, core aspect 1.299 | CI floorplan check |
+| spares | at least 4% of cell area, every cell within 75 um | 235 groups, 5.94%, every row position within 69.4 um | CI floorplan check |
+| scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15 | CI floorplan check |
+| routing | Metal1 to Metal5, no overflow | ROUTEROW | P19b, R1 |
+| static IR drop | 3% per rail | IRROW | R1 |
+| DRC, LVS | clean | DRCROW | R1 |
+| function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 17 of 20 caught; lines 100%, branches 99.7% | CI |
+| configuration crossing | the four cases of the second review | all pass, at two ring clock phases | `make config-cases` in CI |
 
 ## Status
 
+The RTL is frozen at commit e4d80b5. The standard-cell area at the floorplan is
+811,685 um2: 688,939 um2 of cells and ties, 74,565 um2 more for the scan flops and
+48,181 um2 of spare groups (the kit has no tap cells). After the freeze, an RTL change
+needs a reason from a report, a review or a failing test.
+
 Closed:
 
-- Specification, interface, unit interfaces, review table and verification plan (`doc/`).
-- The full RTL at 12 candidates, the reference model and the self-checking testbench, with
-  every function check that CI runs passing (lock, design, bench, mutants) and coverage
-  passing when run on its own.
-- Constraints for `func` and `shift`, and the flow through placement: synthesis,
-  floorplan with scan flops, power grid and fixed spare groups, placement with repair,
-  global-route estimate, scan stitching and clock trees.
+- Specification, interface, unit interfaces, review tables (R1 to R11, S1 to S4) and
+  verification plan (`doc/`).
+- The full RTL at 12 candidates, the reference model, the self-checking testbench and the
+  unit testbench of the configuration crossing. CI runs every function check (lock,
+  design, bench, mutants, coverage) and the crossing's cases with their bad input.
+- Constraints for `func` and `shift`, and the flow from synthesis to GDS: floorplan with
+  scan flops, power grid and fixed spare groups, placement with repair, scan stitching,
+  clock trees with the SRAM clocks ahead of their capture flops, global and detailed
+  routing with antenna repair and fill, and the final views.
 
 Open:
 
-- Routing overflow in the global-route estimate (2,703 in run P3), over the bank strips
-  and in the bank channels, which carry more wires along their length than their tracks
-  hold. Taller channels (P4) starved the engines' bands, and moving the input logic to a
-  wider west channel (P5) made it worse; the wires still have to be taken out of the
-  channels. Detailed routing, GDS and the full sign-off wait for it.
-- Placement setup slack of -0.174 ns in the frame engine's absolute-difference stage
-  (run P3), within 5% of the period but not met; setup on global-route parasitics reads
-  -4.82 ns and is not diagnosed yet.
-- One mutant survives (a predictor pass whose result is rewritten before use); it is
-  listed in `doc/verification.rst`.
-- Not run yet: gate-level simulation, equivalence, IR drop, DRC, LVS and the whole-design
-  `signoff run`.
+OPENLIST
 
+## Layout of the repository
 ## Layout of the repository
 
 | folder | contents |
@@ -82,8 +81,10 @@ signoff run signoff/mbaff.toml --only lock,design,bench,mutants,coverage
 ```
 
 CI (`.ci/run`) runs it, checks that the committed cases equal the model's output, runs the
-flow through global placement with its own checks (`make flow-ci`), and runs
-`signoff run signoff/mbaff.toml --early` on the globally placed database.
+configuration crossing's unit testbench and its bad input (`make config-cases
+config-cases-bad`), runs the flow through global placement with its own checks (`make
+flow-ci`), and runs `signoff run signoff/mbaff.toml --early` on the globally placed
+database.
 
 ## Building
 
@@ -93,5 +94,11 @@ flow through global placement with its own checks (`make flow-ci`), and runs
 | `make synth floorplan place` | synthesis, floorplan with scan flops, power grid and spares, placement |
 | `make groute image` | global-route estimate and the layout picture |
 | `make flow-ci` | the CI part of the flow with the floorplan check |
+| `make stitch cts route final gds` | scan stitching, clock trees, routing, final views, GDS |
+| `make project-checks` | scan flush, four-state reset check and clock report on the final netlist |
+| `make signoff` | everything above from a clean build, then `signoff run signoff/mbaff.toml` |
 
-Build results go to `build/mbaff/`.
+Build results go to `build/mbaff/`. The routing stage stops when the global route
+overflows; `ALLOW_OVERFLOW=1 FLOW_VARIANT=flow/first_pass.tcl` lets a first pass go on to
+a dirty detailed route of two rounds, so that every later check runs. The design is flat, so its own sign-off timing is the flat
+timing.
