@@ -34,13 +34,14 @@ C1    tree on P13                          routing's GR    -0.016    -0.028    +
 P19   pins facing the channel mouths       global place    n/a       n/a       n/a       n/a       n/a   811,685
 P19b  P19, placer keeps no buffering       tree's GR       -0.008    -0.008    +0.025    1,761     n/a   811,685
 P19c  P19b with P13's pins, stock placer   tree's GR       -0.032    -0.032    +0.011    4,285     n/a   811,685
+R1    first full pass on P19b              GDS, sign-off   -11.68    -1301     -0.555    1,761     23,546 811,685
 ===== ==================================== =============== ========= ========= ========= ========= ===== ============
 
 Hold is the worst of both corners. From C1 on, slack in a row whose stage is a global
 route after the tree (GR) is the tree stage's own figure on placement parasitics. Records: :doc:`s0_synthesis_count`,
 :doc:`p0_first_placement`, :doc:`p1_unit_fences`, :doc:`c0_first_clock_tree`,
 :doc:`p2_transport_fences`, :doc:`p3_line_memory_fence`, :doc:`p4_taller_channels`,
-:doc:`p5_west_channel_fence`, :doc:`p6_write_path_and_buffers` (P6 to P10), :doc:`p12_buffers_pins_and_chains` (P12 to P19c). P4 to P10 were run on copies of the flow with the settings
+:doc:`p5_west_channel_fence`, :doc:`p6_write_path_and_buffers` (P6 to P10), :doc:`p12_buffers_pins_and_chains` (P12 to P19c), :doc:`r1_first_full_pass`. P4 to P10 were run on copies of the flow with the settings
 their records give; the committed flow is that of P3.
 
-``3_place.png`` is the placed layout of run P3, written by ``make image`` (``flow/image.py``).
+``6_final.png`` is the routed layout of run R1 and ``3_place.png`` the placed layout of run P3, written by ``make image`` (``flow/image.py``).

@@ -9,13 +9,16 @@ kit, built with 12 candidates per engine.
 
 ![routed layout](runs/6_final.png)
 
+The routed layout of the first full pass (run R1), written by `flow/image.py` from the
+final DEF.
+
 Figures are from the runs named (records in `runs/`), on the RTL of commit e4d80b5 and the
-flow of commit FLOWCOMMIT. The design is not signed off.
+flow of commit fa56f62. The design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.52 ns, setup slack >= 0 | SETUPROW | P19b, R1 |
-| hold, fast corner | slack >= 0 with 0.05 ns uncertainty | HOLDROW | P19b, R1 |
+| core clock, slow corner | 7.52 ns, setup slack >= 0 | +0.005 ns after placement; -0.008 ns after the tree (estimated parasitics); -11.68 ns on the dirty routed layout at sign-off | P19b, R1 |
+| hold, fast corner | slack >= 0 with 0.05 ns uncertainty | +0.025 ns after the tree (estimated parasitics); -0.555 ns at sign-off on the routed layout, 529 endpoints | P19b, R1 |
 | throughput | at most 800 cycles a pair | 708 cycles a pair | bench `test=workload` |
 | decision latency | at most 8 cycles after the last accumulation | 7 cycles, held by an RTL assertion in every run | bench |
 | size | 31,000 cells planned, 62,000 ceiling | 46,501 logic cells at 12 candidates | synthesis of e4d80b5 |
@@ -23,9 +26,9 @@ flow of commit FLOWCOMMIT. The design is not signed off.
 | outline | height 1.3 x width | 1,226.40 x 1,587.60 um die, core aspect 1.299 | CI floorplan check |
 | spares | at least 4% of cell area, every cell within 75 um | 235 groups, 5.94%, every row position within 69.4 um | CI floorplan check |
 | scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15 | CI floorplan check |
-| routing | Metal1 to Metal5, no overflow | ROUTEROW | P19b, R1 |
-| static IR drop | 3% per rail | IRROW | R1 |
-| DRC, LVS | clean | DRCROW | R1 |
+| routing | Metal1 to Metal5, no overflow | 1,761 overflow in the global route after the tree; 23,546 detailed-route violations after two rounds | P19b, R1 |
+| static IR drop | 3% per rail | 0.35% on VDD (4.17 mV), 0.38% on VSS (4.53 mV), supplies ideal at the block's TopMetal1 pins | R1 |
+| DRC, LVS | clean | run on the dirty layout, see `runs/r1_first_full_pass.rst` | R1 |
 | function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 17 of 20 caught; lines 100%, branches 99.7% | CI |
 | configuration crossing | the four cases of the second review | all pass, at two ring clock phases | `make config-cases` in CI |
 
@@ -50,7 +53,23 @@ Closed:
 
 Open:
 
-OPENLIST
+- Routing overflow. After the clock tree the global route overflows by 1,761 tracks (run
+  P19b, down from 3,845 in C1), over the strips and in the north band by the line memory.
+  Detailed routing has therefore run only as a first pass (two rounds, 23,546 violations,
+  run R1), and every layout check on it fails or is dirty. The next steps are in
+  `runs/r1_first_full_pass.rst`.
+- Timing on the routed layout: the dirty route's opens and detours give -11.68 ns of setup
+  slack and slews up to 16 ns at sign-off. Timing repair on the global route's parasitics
+  is in the flow but was left out of the first pass for its run time.
+- Clock skew: 1.64 ns on `clk` at the slow corner after extraction, and six SRAMs (channels
+  1 and 3, the line memory) clocked up to 0.50 ns after their capture flops; the clock
+  report fails on them. Hold misses (529 endpoints at the fast corner) follow from it.
+- Antennas: 20 nets over the ratio after detailed routing.
+- Every failing sign-off item stands in `signoff/pending` with its figure.
+- Mutants: three control mutants survive (the crossing's three-cycle wait shortened to
+  two, the ring's alive flop without reset, a predictor pass rewritten before use); they
+  are listed in `doc/verification.rst`.
+- Hand-off views other than GDS, netlist and SDC (LEF, Liberty, SPEF) are not built yet.
 
 ## Layout of the repository
 ## Layout of the repository
