@@ -194,7 +194,7 @@ run                           what it checks                                    
                               cycles after the last refill beat of pair (0, 0), each time
                               after re-arming and a fresh refill; no decision may come from
                               the dropped searches. A 2 by 2 picture is decided last
-``test=config``               width written just before a counted picture boundary, height     S3
+``test=config``               width written just before a counted picture boundary, height      S3
                               and the commit just after it; every decision is checked, so a
                               picture framed on part of the new geometry fails
 ============================= ================================================================= ==========

@@ -7,41 +7,43 @@ global-route estimate's total with the layer adjustments of ``flow/settings.tcl`
 the standard-cell area at the floorplan with scan flops and spares (macros 474,763 um2
 apart).
 
-===== ==================================== =============== ========= ========= ========= ========= ===== ============
-run   change                               stage reached   WNS ns    TNS ns    hold ns   overflow  DRC   area um2
-===== ==================================== =============== ========= ========= ========= ========= ===== ============
-S0    first synthesis, C = 16 and 12       synthesis       n/a       n/a       n/a       n/a       n/a   n/a
-P0    plan floorplan, no fences            global route    +0.465    0         n/a       3,917     n/a   not kept
-P1    engines and channels fenced          global route    -0.067    -0.083    n/a       10,085    n/a   807,950
-C0    stitch, tree, repair on P1           global route    +0.036    0         +0.015    9,880     n/a   807,950
-P2    transport registers at east ends     global route    -0.357    -0.524    n/a       5,820     n/a   807,950
-P3    engine fence round the line memory   global route    -0.174    -0.387    n/a       2,703     n/a   807,950
-P4    bank channels of 20 rows             global place    n/a       n/a       n/a       n/a       n/a   807,950
-P5    input logic in a wider west channel  global route    +0.023    0         n/a       6,624     n/a   807,950
-P6    write drivers in their channels      global route    -0.640    -1.711    n/a       32,050    n/a   807,950
-P7    P6, repair after legalization        placement       -0.447    -0.472    n/a       n/a       n/a   807,950
-P8    P7, only changed cells legalized     placement       -0.278    -0.359    n/a       n/a       n/a   807,950
-P9    write selects at channel west ends   placement       n/a       n/a       n/a       n/a       n/a   807,950
-P10   P3 floorplan, P8 placement stage     global route    -0.001    -0.001    n/a       13,357    n/a   807,950
-P12   P3 flow, RTL of e4d80b5              global route    -0.169    -0.169    n/a       2,850     n/a   811,685
-P13   buffers join by neighbours           global route    -0.036    -0.061    n/a       617       n/a   811,685
-P14   P13, routability-driven placer       global place    n/a       n/a       n/a       n/a       n/a   811,685
-P15   P13, chains out and back             global route    -0.036    -0.061    n/a       701       n/a   811,685
-P16   P15, chains of whole bands           global route    -0.036    -0.061    n/a       532       n/a   811,685
-P17   P16, scan port buffers to the west   global route    -0.036    -0.061    n/a       478       n/a   811,685
-P18   north fence one rectangle            global place    n/a       n/a       n/a       n/a       n/a   811,685
-C1    tree on P13                          routing's GR    -0.016    -0.028    +0.007    3,845     n/a   811,685
-P19   pins facing the channel mouths       global place    n/a       n/a       n/a       n/a       n/a   811,685
-P19b  P19, placer keeps no buffering       tree's GR       -0.008    -0.008    +0.025    1,761     n/a   811,685
-P19c  P19b with P13's pins, stock placer   tree's GR       -0.032    -0.032    +0.011    4,285     n/a   811,685
+===== ==================================== =============== ========= ========= ========= ========= ====== ============
+run   change                               stage reached   WNS ns    TNS ns    hold ns   overflow  DRC    area um2
+===== ==================================== =============== ========= ========= ========= ========= ====== ============
+S0    first synthesis, C = 16 and 12       synthesis       n/a       n/a       n/a       n/a       n/a    n/a
+P0    plan floorplan, no fences            global route    +0.465    0         n/a       3,917     n/a    not kept
+P1    engines and channels fenced          global route    -0.067    -0.083    n/a       10,085    n/a    807,950
+C0    stitch, tree, repair on P1           global route    +0.036    0         +0.015    9,880     n/a    807,950
+P2    transport registers at east ends     global route    -0.357    -0.524    n/a       5,820     n/a    807,950
+P3    engine fence round the line memory   global route    -0.174    -0.387    n/a       2,703     n/a    807,950
+P4    bank channels of 20 rows             global place    n/a       n/a       n/a       n/a       n/a    807,950
+P5    input logic in a wider west channel  global route    +0.023    0         n/a       6,624     n/a    807,950
+P6    write drivers in their channels      global route    -0.640    -1.711    n/a       32,050    n/a    807,950
+P7    P6, repair after legalization        placement       -0.447    -0.472    n/a       n/a       n/a    807,950
+P8    P7, only changed cells legalized     placement       -0.278    -0.359    n/a       n/a       n/a    807,950
+P9    write selects at channel west ends   placement       n/a       n/a       n/a       n/a       n/a    807,950
+P10   P3 floorplan, P8 placement stage     global route    -0.001    -0.001    n/a       13,357    n/a    807,950
+P12   P3 flow, RTL of e4d80b5              global route    -0.169    -0.169    n/a       2,850     n/a    811,685
+P13   buffers join by neighbours           global route    -0.036    -0.061    n/a       617       n/a    811,685
+P14   P13, routability-driven placer       global place    n/a       n/a       n/a       n/a       n/a    811,685
+P15   P13, chains out and back             global route    -0.036    -0.061    n/a       701       n/a    811,685
+P16   P15, chains of whole bands           global route    -0.036    -0.061    n/a       532       n/a    811,685
+P17   P16, scan port buffers to the west   global route    -0.036    -0.061    n/a       478       n/a    811,685
+P18   north fence one rectangle            global place    n/a       n/a       n/a       n/a       n/a    811,685
+C1    tree on P13                          routing's GR    -0.016    -0.028    +0.007    3,845     n/a    811,685
+P19   pins facing the channel mouths       global place    n/a       n/a       n/a       n/a       n/a    811,685
+P19b  P19, placer keeps no buffering       tree's GR       -0.008    -0.008    +0.025    1,761     n/a    811,685
+P19c  P19b with P13's pins, stock placer   tree's GR       -0.032    -0.032    +0.011    4,285     n/a    811,685
 R1    first full pass on P19b              GDS, sign-off   -11.68    -1301     -0.555    1,761     23,546 811,685
-===== ==================================== =============== ========= ========= ========= ========= ===== ============
+===== ==================================== =============== ========= ========= ========= ========= ====== ============
 
 Hold is the worst of both corners. From C1 on, slack in a row whose stage is a global
 route after the tree (GR) is the tree stage's own figure on placement parasitics. Records: :doc:`s0_synthesis_count`,
 :doc:`p0_first_placement`, :doc:`p1_unit_fences`, :doc:`c0_first_clock_tree`,
 :doc:`p2_transport_fences`, :doc:`p3_line_memory_fence`, :doc:`p4_taller_channels`,
-:doc:`p5_west_channel_fence`, :doc:`p6_write_path_and_buffers` (P6 to P10), :doc:`p12_buffers_pins_and_chains` (P12 to P19c), :doc:`r1_first_full_pass`. P4 to P10 were run on copies of the flow with the settings
-their records give; the committed flow is that of P3.
+:doc:`p5_west_channel_fence`, :doc:`p6_write_path_and_buffers` (P6 to P10), :doc:`p12_buffers_pins_and_chains` (P12 to P19c), :doc:`r1_first_full_pass`. P4 to P19c were run on copies of the flow with the settings
+their records give; the committed flow is that of P19b, and R1 ran it with the settings of
+``flow/first_pass.tcl``.
 
-``6_final.png`` is the routed layout of run R1 and ``3_place.png`` the placed layout of run P3, written by ``make image`` (``flow/image.py``).
+``6_final.png`` is the routed layout of run R1 and ``3_place.png`` the placed layout of run
+P3, both written by ``flow/image.py``.
