@@ -58,8 +58,8 @@ Sign-off
 --------
 
 ``signoff run signoff/mbaff.toml -j 10 --record`` on the final database and GDS. The
-results below are those printed by the time this record was written; the checks not
-listed had not finished (DRC, LVS, routing, the RTL lint and the record).
+results below are those printed before the run was stopped, with DRC still running;
+DRC has no result and ``runs/signoff.csv`` was not written.
 
 =========== ========= ==============================================================
 check       result    figure
@@ -91,7 +91,18 @@ slack       fail      setup -11.68 ns (722 endpoints) and recovery -1.76 ns slow
                       -0.555 ns fast (529 endpoints), ref_ready's output -3.21 ns
 clocks      fail      port register skew up to 1.04 ns, clock slew 545 ps at
                       ``u_ref_in.data_q``
+routing     fail      23,546 violations: Metal2 5,532 shorts and 5,958 spacing, Metal3
+                      1,186 shorts, Metal4 1,490 shorts, cuts on Via2 to Via4
+lvs         fail      1,278 shorts
+rtl         fail      106 of 5,203 registers' next states differ from the RTL, 68
+                      netlist and 12 RTL registers without a partner; not diagnosed
+drc         not run   stopped before the KLayout decks finished
 =========== ========= ==============================================================
+
+The ``rtl`` failure is the one that does not come from the route. The output
+equivalence check (``equiv``) passes on the same netlist, so the differing registers
+are most likely ones that synthesis merged or re-encoded (the 12 RTL registers without a
+partner are predictor flops); this has not been checked yet.
 
 The timing and electrical failures come mostly from the route: a net that the two rounds
 left shorted or open reads as a slew of several nanoseconds. The clock report on the

@@ -28,7 +28,7 @@ flow of commit fa56f62. The design is not signed off.
 | scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15 | CI floorplan check |
 | routing | Metal1 to Metal5, no overflow | 1,761 overflow in the global route after the tree; 23,546 detailed-route violations after two rounds | P19b, R1 |
 | static IR drop | 3% per rail | 0.35% on VDD (4.17 mV), 0.38% on VSS (4.53 mV), supplies ideal at the block's TopMetal1 pins | R1 |
-| DRC, LVS | clean | run on the dirty layout, see `runs/r1_first_full_pass.rst` | R1 |
+| DRC, LVS | clean | LVS: 1,278 shorts from the dirty route; DRC not finished | R1 |
 | function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 17 of 20 caught; lines 100%, branches 99.7% | CI |
 | configuration crossing | the four cases of the second review | all pass, at two ring clock phases | `make config-cases` in CI |
 
@@ -65,7 +65,11 @@ Open:
   1 and 3, the line memory) clocked up to 0.50 ns after their capture flops; the clock
   report fails on them. Hold misses (529 endpoints at the fast corner) follow from it.
 - Antennas: 20 nets over the ratio after detailed routing.
-- Every failing sign-off item stands in `signoff/pending` with its figure.
+- Every failing sign-off item stands in `signoff/pending` with its figure: antenna,
+  electrical, slack, clocks, routing and LVS from the dirty route; `rtl` (106 registers
+  whose next state differs from the RTL, while output equivalence passes), not yet
+  diagnosed; DRC, which had not finished when R1's run was stopped, and the record
+  (`runs/signoff.csv`), which that run did not write.
 - Mutants: three control mutants survive (the crossing's three-cycle wait shortened to
   two, the ring's alive flop without reset, a predictor pass rewritten before use); they
   are listed in `doc/verification.rst`.
