@@ -86,3 +86,10 @@ output_ns = [0.0, 18.0]
 [[goal]]
 figure = "bench_pair_cycles"   # FIGURE pair_cycles from the sustained workload
 max = 800
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 56% utilization with spares of the frozen RTL's 811,685 um2 of cells, plus the macros,
+# at 1.3 times as tall as wide: a 1,216.80 x 1,580.04 um core in a 1,226.40 x 1,587.60 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 1947033
