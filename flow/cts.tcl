@@ -1,238 +1,277 @@
 source flow/load.tcl
+source flow/clock_trunk.tcl
 
 load_stage_corners $build/4_1_stitch.odb
 set block [ord::get_db_block]
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set regions [floorplan_regions]
+set snapshot [placement_snapshot]
+set trunk_buffer sg13g2_buf_16
+set trunk_step 400.0
+set pad_count 0
+set tree_count 0
 
-# SRAM CLOCK PINS OFF THE TREE
-# The tree builder clusters the SRAM clock pins on a macro tree of their own, across the
-# stack. Routed round the strips, that tree left channel 1's parity 1 bank and the line
-# memory clocked up to 1.6 ns after their capture flops (run R3). The pins therefore leave
-# the clock net here and are hung on the tree afterwards, next to their capture flops.
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni [list $sram_bank $sram_line]} continue
-    set term [$inst findITerm A_CLK]
-    lappend sram_pins $term
+# RESET DISTRIBUTION
+# Placement buffered the core reset by fanout alone, with trees that cross the bank stack
+# and buf_1 drivers on nets routed round it. Those buffers go, and the release reaches
+# every load through the zone trunk and a buffer tree inside each zone.
+set net_type SIGNAL
+set reset_net [$block findNet core_rst_n]
+if {$reset_net eq "NULL"} {
+    fail "no net core_rst_n"
+}
+proc is_buffer_cell {inst} {
+    return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+}
+set reset_loads {}
+set reset_buffers {}
+set frontier [list $reset_net]
+while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[is_buffer_cell $inst] && ![$inst isDoNotTouch]} {
+            lappend reset_buffers $inst
+            lappend frontier [[cell_output $inst] getNet]
+        } else {
+            lappend reset_loads $term
+        }
+    }
+}
+foreach term $reset_loads {
+    $term disconnect
+}
+foreach inst $reset_buffers {
+    set net [[cell_output $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+set reset_zones {}
+foreach term $reset_loads {
+    dict lappend reset_zones [zone_of_inst $regions [$term getInst]] $term
+}
+lassign [inst_centre [[lindex [lmap term [$reset_net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getInst]] x y
+set feeds [zone_trunk $reset_net $x $y rst_trunk]
+dict for {zone terms} $reset_zones {
+    lassign [dict get $feeds $zone] feed feed_x feed_y
+    set top [buffer_tree $terms rst_$zone]
+    $top connect [branch $feed $feed_x $feed_y {*}[term_centre $top] rst_feed_$zone]
+}
+puts "reset: [llength $reset_buffers] buffers removed, [llength $reset_loads] loads in [dict size $reset_zones] zones"
+
+# CLOCK SINKS BY ZONE
+# No routing layer crosses the bank stack, so a stock tree that joins sinks on both sides
+# of a strip routes round it (2.3 ns of skew in run R3). Every sink of clk leaves the
+# port's net here and is sorted into its zone: the bands, the corridors beside the stack,
+# each bank channel and the line memory.
+set net_type CLOCK
+set clk_net [$block findNet clk]
+set flops {}
+set gates {}
+set srams {}
+foreach term [$clk_net getITerms] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    set zone [zone_of_inst $regions $inst]
+    if {$master in [list $sram_bank $sram_line]} {
+        dict lappend srams $zone $term
+    } elseif {$master eq $clock_gate_cell} {
+        dict lappend gates $zone $inst
+    } else {
+        dict lappend flops $zone $term
+    }
     $term disconnect
 }
 
-# CLOCK TREES
+# CLOCK TRUNK AND TAPS
+# A tap stands at the centroid of its zone's flops. It drives a root buffer for each group
+# of at most 150 flops and the zone's clock gates, each of which drives a root buffer for
+# each group of its own flops. The tool builds a tree below each root.
+set pin [lindex [$clk_net getBTerms] 0]
+lassign [term_centre $pin] pin_x pin_y
+set root_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 7.56}]
+set feeds [zone_trunk $clk_net $pin_x $root_y clk_trunk]
+set roots {}
+set root_limit 150
+dict for {zone terms} $flops {
+    lassign [dict get $feeds $zone] feed feed_x feed_y
+    lassign [centroid $terms] x y
+    lassign [tap_cell $feed $feed_x $feed_y $x $y $trunk_buffer clk_tap_$zone] tap tap_net
+    dict set taps $zone $tap
+    set index 0
+    foreach group [split_terms $terms $root_limit] {
+        lassign [tap_cell $tap_net $x $y {*}[centroid $group] sg13g2_buf_8 clk_root_${zone}_[incr index]] driver root_net
+        foreach term $group {
+            $term connect $root_net
+        }
+        dict set roots $root_net [list $zone [cell_input $driver] $group]
+    }
+    if {![dict exists $gates $zone]} continue
+    foreach gate [dict get $gates $zone] {
+        lassign [inst_centre $gate] gate_x gate_y
+        [cell_input $gate] connect [branch $tap_net $x $y $gate_x $gate_y clk_gate_${zone}_[incr index]]
+        set gated [[cell_output $gate] getNet]
+        set terms [lmap term [$gated getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        foreach term $terms {
+            $term disconnect
+        }
+        lassign [tap_cell $gated $gate_x $gate_y $gate_x $gate_y $trunk_buffer clk_gate_${zone}_${index}_out] - gate_net
+        foreach group [split_terms $terms $root_limit] {
+            lassign [tap_cell $gate_net $gate_x $gate_y {*}[centroid $group] sg13g2_buf_8 clk_root_${zone}_[incr index]] driver root_net
+            foreach term $group {
+                $term connect $root_net
+            }
+            dict set roots $root_net [list $zone [cell_input $driver] $group]
+        }
+    }
+}
+
+foreach zone [dict keys $gates] {
+    if {![dict exists $flops $zone]} {
+        fail "clock gates in $zone, which has no tap"
+    }
+}
+
+# SRAM CLOCKS
+# The SRAM inputs need about 1.06 ns of hold at the slow corner and 0.41 ns at the fast
+# one, against a flop's 0.39 ns and 0.18 ns clock to output, so every SRAM clock pin is
+# driven ahead of the flops that launch into it and capture its data. The banks of a
+# channel have a branch of their own from the trunk's node at the channel's mouth, the
+# line memory one from the trunk's root, each delayed below to lead every flop by sram_lead.
+set sram_lead 0.95
+dict for {zone pins} $srams {
+    lassign [dict get $feeds $zone] feed feed_x feed_y
+    set sum 0.0
+    foreach term $pins {
+        set sum [expr {$sum + [lindex [term_centre $term] 0]}]
+    }
+    set x [expr {$sum / [llength $pins]}]
+    set y [expr {$zone eq "line_memory" ? [lindex [term_centre [lindex $pins 0]] 1] - 5.0 : $feed_y}]
+    lassign [tap_cell $feed $feed_x $feed_y $x $y sg13g2_buf_8 clk_sram_$zone] tap tap_net
+    dict set sram_taps $zone $tap
+    foreach term $pins {
+        $term connect $tap_net
+    }
+}
+
+# CLOCK TREES BELOW THE ROOTS
 # Liberty allows a fanout of eight on every net, the tree included, so leaf clusters
-# take at most eight sinks. Each clock gate is the root of its own branch, and the
-# builder taps it early on the trunk by the depth of the branch below it.
+# take at most eight sinks. The trunk is not listed, so the tool leaves it as placed.
 set cluster_size 8
 set cluster_diameter 60
 set buffer_distance 100
 clock_tree_synthesis \
+    -clk_nets [concat [lmap net [dict keys $roots] {$net getName}] ring_clk] \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-    -root_buf sg13g2_buf_16 \
+    -root_buf sg13g2_buf_8 \
     -sink_clustering_enable \
     -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter \
     -macro_clustering_size $cluster_size \
     -distance_between_buffers $buffer_distance \
     -repair_clock_nets
-join_fences
-detailed_placement
-
-# SRAM CLOCK PINS ON THE TREE
-# A bank's clock pin joins the net that clocks its channel's capture gate, which sits
-# beside it at the strip's centre, so it leads the gated capture flops by the gate and its
-# branch. The line memory joins the net of its nearest capture flop, and the moves below
-# take it further up its branch.
-foreach term $sram_pins {
-    set inst [$term getInst]
-    set name [$inst getName]
-    if {[regexp {^(u_channel_\d)\.} $name -> channel]} {
-        set gate [$block findInst $channel.u_capture_gate.u_gate]
-        if {$gate eq "NULL"} {
-            fail "$name has no capture gate in $channel"
-        }
-        $term connect [[$gate findITerm CLK] getNet]
-        continue
-    }
-    set box [$term getBBox]
-    set best ""
-    foreach net [lmap output [$inst getITerms] {expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? [$output getNet] : [continue]}}] {
-        foreach sink [$net getITerms] {
-            set flop [$sink getInst]
-            if {[$flop findITerm CLK] eq "NULL" || [$flop findITerm SCD] eq "NULL"} continue
-            set location [$flop getLocation]
-            set distance [expr {abs([lindex $location 0] - [$box xMin]) + abs([lindex $location 1] - [$box yMin])}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance [[$flop findITerm CLK] getNet]]
-            }
-        }
-    }
-    if {$best eq ""} {
-        fail "$name has no capture flop on its outputs"
-    }
-    $term connect [lindex $best 1]
-}
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean clock arrival, so the SDC is read again now that
 # the tree exists.
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+legalize_changes $snapshot
+set pad_snapshot [placement_snapshot]
 
-# SRAM CLOCKS
-# Each SRAM clock pin must arrive ahead of its earliest capture flop by sram_clock_lead at
-# both corners, or the difference comes off the read path. A pin that is short moves up
-# its own branch: a first jump is taken from the arrivals along the branch, and later
-# rounds, each on a fresh timing update, move it one buffer further while its own new wire
-# leaves it short. Hung as above, the banks lead by about 0.9 ns and only the line memory
-# moves.
-set sram_clock_lead {slow 0.1 fast 0.05}
-proc driver_of {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return $term
+# ZONE MATCHING
+# Each root's mid-range arrival at the slow corner is brought up to the latest root's by
+# delay cells ahead of it, in rounds on fresh estimates of the legal placement. The SRAM
+# branches are then delayed until each SRAM leads the earliest flop by sram_lead.
+proc sram_arrival {tap} {
+    set times {}
+    foreach term [[[cell_output $tap] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            lappend times [rise_arrival [sta::find_pin [[$term getInst] getName]/A_CLK] slow]
         }
     }
-    return ""
+    return [tcl::mathfunc::max {*}$times]
 }
-
-proc arrival_at {pin corner} {
-    set found ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop} [$path tag] -> path_corner]} continue
-        if {$path_corner ne $corner} continue
-        set time [sta::time_sta_ui [$path arrival]]
-        if {$found eq "" || $time > $found} {
-            set found $time
-        }
-    }
-    $paths finish
-    if {$found eq ""} {
-        fail "no $corner clock arrival at [get_full_name $pin]"
-    }
-    return $found
-}
-
-proc capture_flops {inst} {
-    set found {}
-    set frontier [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? [$term getNet] : [continue]}}]
-    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
-        set next {}
-        foreach net $frontier {
-            foreach term [$net getITerms] {
-                if {![$term isInputSignal]} continue
-                set load [$term getInst]
-                if {[[$load getMaster] isBlock]} continue
-                if {[$load findITerm SCD] ne "NULL"} {
-                    if {[[$term getMTerm] getName] eq "D"} {
-                        dict set found $load 1
-                    }
-                    continue
-                }
-                foreach output [$load getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-        }
-        set frontier $next
-    }
-    return [dict keys $found]
-}
-
-# The net one buffer up the branch from a pin's net.
-proc parent_net {inst net} {
-    set driver [driver_of $net]
-    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
-        fail "[$inst getName] cannot be clocked ahead of its capture flops"
-    }
-    return [[[$driver getInst] findITerm A] getNet]
-}
-
-set srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni [list $sram_bank $sram_line]} continue
-    set captures [lmap flop [capture_flops $inst] {sta::find_pin "[$flop getName]/CLK"}]
-    if {![llength $captures]} {
-        fail "[$inst getName] has no capture flops"
-    }
-    dict set srams $inst $captures
-    dict set levels $inst 0
-}
-for {set round 0} {$round < 8} {incr round} {
-    sta::worst_slack_cmd max
-    set moves {}
-    dict for {inst captures} $srams {
-        set clock_pin [sta::find_pin "[$inst getName]/A_CLK"]
-        set net [[$inst findITerm A_CLK] getNet]
-        set short 0
-        foreach {corner lead} $sram_clock_lead {
-            set earliest [tcl::mathfunc::min {*}[lmap pin $captures {arrival_at $pin $corner}]]
-            set arrival [arrival_at $clock_pin $corner]
-            dict set margin $inst $corner [expr {$earliest - $arrival}]
-            if {$round == 0} {
-                dict set before $inst $corner [expr {$earliest - $arrival}]
-            }
-            if {$arrival > $earliest - $lead} {
-                set short 1
-            }
-        }
-        if {!$short} continue
-        # In the first round the pin jumps to the first net on its branch that is early
-        # enough at the slow corner, judged at the input of the buffer that it feeds.
-        if {$round == 0} {
-            set earliest [tcl::mathfunc::min {*}[lmap pin $captures {arrival_at $pin slow}]]
-            while {1} {
-                set driver [driver_of $net]
-                set net [parent_net $inst $net]
-                dict incr levels $inst
-                set tap [sta::find_pin "[[$driver getInst] getName]/A"]
-                if {[arrival_at $tap slow] <= $earliest - [dict get $sram_clock_lead slow]} break
-            }
-        } else {
-            set net [parent_net $inst $net]
-            dict incr levels $inst
-        }
-        lappend moves [$inst findITerm A_CLK] $net
-    }
-    if {![llength $moves]} break
-    foreach {clock_term net} $moves {
-        $clock_term disconnect
-        $clock_term connect $net
-    }
+set fh [open $reports/4_cts_zones.txt w]
+proc measure_roots {} {
+    global roots
     estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set ranges {}
+    dict for {net root} $roots {
+        set times [lmap term [lindex $root 2] {rise_arrival [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]] slow}]
+        dict set ranges $net [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    return $ranges
 }
-if {[llength $moves]} {
-    fail "SRAM clocks still short of their lead after $round rounds"
+proc middle {range} {
+    return [expr {([lindex $range 0] + [lindex $range 1]) / 2}]
 }
-set fh [open $reports/4_cts_sram_taps.txt w]
-puts $fh [format "%-44s %6s %11s %11s %11s %11s" sram levels slow_before fast_before slow_after fast_after]
-dict for {inst captures} $srams {
-    puts $fh [format "%-44s %6d %11.3f %11.3f %11.3f %11.3f" [$inst getName] [dict get $levels $inst] \
-        [dict get $before $inst slow] [dict get $before $inst fast] [dict get $margin $inst slow] [dict get $margin $inst fast]]
+
+# A zone's common delay goes ahead of its tap first, as few cells in one place, and each
+# round is legalized before it is measured, since a delay cell moved by the legalizer
+# drives a longer wire.
+set ranges [measure_roots]
+set before $ranges
+set latest [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {middle $range}]]
+dict for {zone tap} $taps {
+    set room ""
+    dict for {net root} $roots {
+        if {[lindex $root 0] ne $zone} continue
+        set deficit [expr {$latest - [middle [dict get $ranges $net]]}]
+        if {$room eq "" || $deficit < $room} {
+            set room $deficit
+        }
+    }
+    pad_input [cell_input $tap] [pad_choice $room] clk_tap_$zone
+}
+for {set round 0} {$round < 6} {incr round} {
+    legalize_changes $pad_snapshot
+    set pad_snapshot [placement_snapshot]
+    set ranges [measure_roots]
+    set latest [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {middle $range}]]
+    set earliest [tcl::mathfunc::min {*}[lmap range [dict values $ranges] {lindex $range 0}]]
+    set padded 0
+    if {$round < 4} {
+        dict for {net range} $ranges {
+            lassign [dict get $roots $net] zone input
+            set pads [pad_choice [expr {$latest - [middle $range]}]]
+            if {![llength $pads]} continue
+            pad_input $input $pads clk_pad_$zone
+            incr padded
+        }
+    } else {
+        dict for {zone tap} $sram_taps {
+            set arrival [sram_arrival $tap]
+            if {$round == 4} {
+                dict set sram_before $zone $arrival
+            }
+            set pads [pad_choice [expr {$earliest - $sram_lead - $arrival}]]
+            if {![llength $pads]} continue
+            pad_input [cell_input $tap] $pads clk_sram_$zone
+            incr padded
+        }
+    }
+    puts $fh [format "round %d  latest mid-range %6.3f ns  earliest flop %6.3f ns  padded %d" $round $latest $earliest $padded]
+}
+legalize_changes $pad_snapshot
+set ranges [measure_roots]
+set earliest [tcl::mathfunc::min {*}[lmap range [dict values $ranges] {lindex $range 0}]]
+puts $fh ""
+puts $fh [format "%-34s %-14s %6s %15s %15s" root zone sinks before_ns after_ns]
+dict for {net root} $roots {
+    puts $fh [format "%-34s %-14s %6d %7.3f %7.3f %7.3f %7.3f" [$net getName] [lindex $root 0] [llength [lindex $root 2]] \
+        {*}[dict get $before $net] {*}[dict get $ranges $net]]
+}
+puts $fh ""
+puts $fh [format "%-14s %12s %12s" sram_branch before_lead_ns after_lead_ns]
+dict for {zone tap} $sram_taps {
+    puts $fh [format "%-14s %12.3f %12.3f" $zone [expr {$earliest - [dict get $sram_before $zone]}] [expr {$earliest - [sram_arrival $tap]}]]
 }
 close $fh
-
-# Delay buffers left without loads by the moves go.
-set found 1
-while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-        if {![string match delaybuf_* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} continue
-        set net [[$inst findITerm X] getNet]
-        if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
-        odb::dbInst_destroy $inst
-        set found 1
-    }
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-    }
-}
 estimate_parasitics -placement
 
 set fh [open $reports/4_cts_before_repair.txt w]
@@ -274,6 +313,7 @@ report_clock_skew > $reports/4_cts_skew_tool.txt
 report_design_area > $reports/4_cts_area.txt
 
 set clock_report $reports/4_cts_clocks.txt
+set clock_report_stops {span count}
 source scripts/clock_report.tcl
 
 check_constrained

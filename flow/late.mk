@@ -69,6 +69,10 @@ check-clock-report-bad: $(BUILD)/6_final.odb scripts/clock_report.tcl
 	mkdir -p $(BUILD)/checks
 	! CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_REPORT=$(BUILD)/checks/clock_report_bad.txt CLOCK_EDIT=tests/cases/clock_late_sram.tcl \
 		$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_bad.log 2>&1
+	grep -q "FAIL .*clocked\|FAIL .*leads its flops" $(BUILD)/checks/clock_report_bad.txt
+	! CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_REPORT=$(BUILD)/checks/clock_span_bad.txt CLOCK_EDIT=tests/cases/clock_span.tcl \
+		$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_span_bad.log 2>&1
+	grep -q "FAIL clock net .* spans the stack" $(BUILD)/checks/clock_span_bad.txt
 
 # SIGN-OFF
 # The hand-off views, every project check and the whole sign-off run, even after a

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/zones.tcl
 if {[info exists ::env(FLOW_VARIANT)]} {
     source $::env(FLOW_VARIANT)
 }
@@ -166,46 +167,6 @@ proc check_supplies {{scope cells}} {
 # FLOORPLAN REGIONS
 # Boxes in microns, found from the placed macros: the stack, its channels, the west
 # channel, the east column and the two bands.
-proc floorplan_regions {} {
-    global sram_bank
-    set block [ord::get_db_block]
-    set banks {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $sram_bank} continue
-        set box [$inst getBBox]
-        lappend banks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-    }
-    if {[llength $banks] != 8} {
-        fail "expected 8 banks, found [llength $banks]"
-    }
-    set banks [lsort -real -index 1 $banks]
-    set core [$block getCoreArea]
-    lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $value}] x0 y0 x1 y1
-    lassign [lindex $banks 0] stack_x0 stack_y0 stack_x1
-    set stack_y1 [lindex $banks end 3]
-    set regions [list \
-        west_channel [list $x0 $stack_y0 $stack_x0 $stack_y1] \
-        east_column [list $stack_x1 $stack_y0 $x1 $stack_y1] \
-        north_band [list $x0 $stack_y1 $x1 $y1] \
-        south_band [list $x0 $y0 $x1 $stack_y0]]
-    for {set pair 3} {$pair >= 0} {incr pair -1} {
-        set lower [lindex $banks [expr {2 * $pair}]]
-        set upper [lindex $banks [expr {2 * $pair + 1}]]
-        lappend regions channel_[expr {3 - $pair}] [list $stack_x0 [lindex $lower 3] $stack_x1 [lindex $upper 1]]
-    }
-    return $regions
-}
-
-proc region_of {regions x y} {
-    foreach {name box} $regions {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-            return $name
-        }
-    }
-    return ""
-}
-
 # Buffers that repair inserts join no fence, and the legalizer would carry them to the
 # nearest free row, which for a unit fenced in a band may be the far side of the stack.
 # A flow buffer whose neighbours all lie in one fence joins it, passed on along buffer
@@ -387,11 +348,11 @@ proc chains_by_height {insts chains} {
 }
 
 # LEGALIZING A REPAIR
-# Only the cells that a repair adds, resizes or sends to a fence are legalized after it;
+# Only the cells that a repair adds, resizes, moves or sends to a fence are legalized after it;
 # the others are locked where they stand.
 proc placement_key {inst} {
     set group [$inst getGroup]
-    return [list [[$inst getMaster] getName] [expr {$group eq "NULL" ? "" : [$group getName]}]]
+    return [list [[$inst getMaster] getName] [expr {$group eq "NULL" ? "" : [$group getName]}] [$inst getLocation]]
 }
 
 proc placement_snapshot {} {

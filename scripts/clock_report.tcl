@@ -24,6 +24,10 @@ if {![info exists clock_report]} {
     }
     set clock_report $::env(CLOCK_REPORT)
     source flow/settings.tcl
+    source flow/zones.tcl
+    proc fail {message} {
+        clock_fail $message
+    }
     set_thread_count $threads
     set fast_libs [list \
         $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -65,6 +69,8 @@ if {![info exists clock_report]} {
         estimate_parasitics -placement
         set parasitics "estimated from placement"
     }
+} elseif {[info exists clock_parasitics]} {
+    set parasitics $clock_parasitics
 } else {
     set parasitics "estimated from placement"
 }
@@ -129,14 +135,54 @@ proc capture_flops {inst} {
     return [dict keys $found]
 }
 
+# Flops that launch into an SRAM's inputs, directly or through a few gates.
+proc launch_flops {inst} {
+    set found {}
+    set frontier {}
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getMTerm] getName] ne "A_CLK"} {
+            lappend frontier [$term getNet]
+        }
+    }
+    set seen {}
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach term [$net getITerms] {
+                if {![$term isOutputSignal]} continue
+                set driver [$term getInst]
+                if {[[$driver getMaster] isBlock]} continue
+                if {[is_flop $driver]} {
+                    dict set found [$driver getName] 1
+                    continue
+                }
+                if {[dict exists $seen $driver]} continue
+                dict set seen $driver 1
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict keys $found]
+}
+
 # MEASURE
+# The budgets: skew between any two clk flops at the slow corner, and the lead of every
+# SRAM clock over the flops that launch into it and capture from it, at both corners.
+set skew_budget 0.35
+set sram_lead {slow 0.85 fast 0.35}
 sta::worst_slack_cmd max
 set block [ord::get_db_block]
+set regions [floorplan_regions]
 set failures {}
 set fh [open $clock_report w]
 puts $fh "Parasitics $parasitics. Arrivals are the latest rising edge at each clock pin, in ns."
 puts $fh ""
-puts $fh [format "%-9s %-5s %6s %9s %9s %9s %9s" clock corner flops min_ns mean_ns max_ns skew_ns]
+puts $fh [format "%-9s %-14s %-5s %6s %9s %9s %9s %9s" clock zone corner flops min_ns mean_ns max_ns skew_ns]
 foreach clock {clk ring_clk} {
     if {[get_clocks -quiet $clock] eq ""} {
         clock_fail "clock $clock is not defined"
@@ -149,26 +195,97 @@ foreach clock {clk ring_clk} {
     if {![llength $pins]} {
         clock_fail "clock $clock reaches no register"
     }
+    set zones {}
+    foreach pin $pins {
+        set zone [zone_of_inst $regions [sta::sta_to_db_inst [$pin instance]]]
+        dict lappend zones $zone $pin
+    }
     foreach corner {slow fast} {
-        set times {}
-        foreach pin $pins {
-            set time [clock_arrival $pin $clock $corner max]
-            if {$time eq ""} {
-                clock_fail "no $corner arrival of $clock at [get_full_name $pin]"
+        set all {}
+        foreach zone [concat [lsort [dict keys $zones]] all] {
+            if {$zone eq "all"} {
+                set times $all
+            } else {
+                set times {}
+                foreach pin [dict get $zones $zone] {
+                    set time [clock_arrival $pin $clock $corner max]
+                    if {$time eq ""} {
+                        clock_fail "no $corner arrival of $clock at [get_full_name $pin]"
+                    }
+                    lappend times $time
+                }
+                lappend all {*}$times
             }
-            lappend times $time
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            puts $fh [format "%-9s %-14s %-5s %6d %9.3f %9.3f %9.3f %9.3f" $clock $zone $corner [llength $times] $low $mean $high [expr {$high - $low}]]
         }
-        set low [tcl::mathfunc::min {*}$times]
-        set high [tcl::mathfunc::max {*}$times]
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        puts $fh [format "%-9s %-5s %6d %9.3f %9.3f %9.3f %9.3f" $clock $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+        if {$clock eq "clk" && $corner eq "slow" && $high - $low > $skew_budget} {
+            lappend failures skew "clk skew [format %.3f [expr {$high - $low}]] ns at the slow corner, over $skew_budget ns"
+        }
     }
 }
 
-# SRAM CLOCKS AGAINST THEIR CAPTURE FLOPS
-# An SRAM must be clocked no later than the earliest flop that captures its read data.
+# CLOCK NETS ACROSS THE STACK
+# No routing layer crosses the stack, so a clock net that joins a driver and a load on
+# opposite sides of a strip is routed round one end of it. Such a connection fails when
+# that detour exceeds stack_detour, a little more than the way round a strip's end from
+# a pin just inside it. The line memory counts as the north band.
+set stack_detour 50.0
+set stack_x0 [lindex [dict get $regions channel_0] 0]
+set stack_x1 [lindex [dict get $regions channel_0] 2]
+proc stack_side {regions inst} {
+    set zone [zone_of_inst $regions $inst]
+    if {$zone eq "line_memory"} {
+        return north_band
+    }
+    if {$zone in {west_channel east_column}} {
+        return ""
+    }
+    return $zone
+}
+set crossing 0
+foreach net [$block getNets] {
+    set clocked [expr {[$net getSigType] eq "CLOCK"}]
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[[$term getMTerm] getName] in {CLK A_CLK GCLK}} {
+            set clocked 1
+        }
+        if {[$term isOutputSignal]} {
+            set driver $term
+        }
+    }
+    if {!$clocked || $driver eq ""} continue
+    set from [stack_side $regions [$driver getInst]]
+    if {$from eq ""} continue
+    lassign [term_centre $driver] from_x
+    foreach term [$net getITerms] {
+        if {$term eq $driver} continue
+        set to [stack_side $regions [$term getInst]]
+        if {$to eq "" || $to eq $from} continue
+        lassign [term_centre $term] to_x
+        set west [expr {max(0.0, $from_x - $stack_x0) + max(0.0, $to_x - $stack_x0)}]
+        set east [expr {max(0.0, $stack_x1 - $from_x) + max(0.0, $stack_x1 - $to_x)}]
+        set detour [expr {min($west, $east)}]
+        if {$detour > $stack_detour} {
+            incr crossing
+            puts $fh [format "FAIL clock net %s spans the stack: %s in %s to %s in %s, %.1f um round it" [$net getName] \
+                [[$driver getInst] getName] $from [[$term getInst] getName] $to $detour]
+            if {$crossing == 1} {
+                lappend failures span "clock net [$net getName] spans the stack"
+            }
+        }
+    }
+}
+puts $fh "clock nets across the stack: $crossing"
+
+# SRAM CLOCKS AGAINST THEIR FLOPS
+# Each SRAM must be clocked ahead of the flops that capture its read data and of those
+# that launch into its inputs by the designed lead.
 puts $fh ""
-puts $fh [format "%-40s %-5s %9s %9s %9s %9s %6s" sram corner clock_ns capture_min capture_max margin flops]
+puts $fh [format "%-44s %-5s %8s %8s %8s %8s %8s %6s" sram corner clock_ns capture launch lead needed flops]
 set srams 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni [list $sram_bank $sram_line]} continue
@@ -178,46 +295,58 @@ foreach inst [$block getInsts] {
     if {$clock_pin eq "NULL"} {
         clock_fail "$name has no A_CLK pin"
     }
-    set captures {}
-    foreach flop [capture_flops $inst] {
-        lappend captures [sta::find_pin "$flop/CLK"]
-    }
+    set captures [lmap flop [capture_flops $inst] {sta::find_pin "$flop/CLK"}]
+    set launches [lmap flop [launch_flops $inst] {sta::find_pin "$flop/CLK"}]
     if {![llength $captures]} {
         clock_fail "$name has no capture flops"
+    }
+    if {![llength $launches]} {
+        clock_fail "$name has no launch flops"
     }
     foreach corner {slow fast} {
         set sram_time [clock_arrival $clock_pin clk $corner max]
         if {$sram_time eq ""} {
             clock_fail "no $corner clock arrival at $name"
         }
-        set times {}
-        foreach pin $captures {
-            set time [clock_arrival $pin clk $corner max]
-            if {$time eq ""} {
-                clock_fail "no $corner clock arrival at capture flop [get_full_name $pin]"
+        set earliest {}
+        foreach group [list $captures $launches] {
+            set times {}
+            foreach pin $group {
+                set time [clock_arrival $pin clk $corner max]
+                if {$time eq ""} {
+                    clock_fail "no $corner clock arrival at [get_full_name $pin]"
+                }
+                lappend times $time
             }
-            lappend times $time
+            lappend earliest [tcl::mathfunc::min {*}$times]
         }
-        set low [tcl::mathfunc::min {*}$times]
-        set margin [expr {$low - $sram_time}]
-        puts $fh [format "%-40s %-5s %9.3f %9.3f %9.3f %9.3f %6d" $name $corner $sram_time $low \
-            [tcl::mathfunc::max {*}$times] $margin [llength $times]]
-        if {$margin < 0} {
-            lappend failures "$name is clocked [format %.3f [expr {-$margin}]] ns after its first capture flop at $corner"
+        set lead [expr {[tcl::mathfunc::min {*}$earliest] - $sram_time}]
+        set needed [dict get $sram_lead $corner]
+        puts $fh [format "%-44s %-5s %8.3f %8.3f %8.3f %8.3f %8.3f %6d" $name $corner $sram_time {*}$earliest $lead $needed \
+            [expr {[llength $captures] + [llength $launches]}]]
+        if {$lead < $needed} {
+            lappend failures lead "$name leads its flops by [format %.3f $lead] ns at $corner, short of $needed ns"
         }
     }
 }
 if {$srams != 9} {
-    lappend failures "expected 9 SRAMs, found $srams"
+    lappend failures count "expected 9 SRAMs, found $srams"
 }
+# Inside the flow only the kinds listed in clock_report_stops stop the stage, since the
+# budgets are met on the routed layout; run alone, every failure counts.
 puts $fh ""
-if {[llength $failures]} {
-    foreach failure $failures {
-        puts $fh "FAIL $failure"
+set stop ""
+foreach {kind failure} $failures {
+    puts $fh "FAIL $failure"
+    if {$stop eq "" && (![info exists clock_report_stops] || $kind in $clock_report_stops)} {
+        set stop $failure
     }
-    close $fh
-    clock_fail [lindex $failures 0]
 }
-puts $fh "PASS every SRAM is clocked no later than its capture flops"
+if {![llength $failures]} {
+    puts $fh "PASS clk skew within $skew_budget ns, no clock net across the stack, every SRAM leads its flops by the designed lead"
+}
 close $fh
+if {$stop ne ""} {
+    clock_fail $stop
+}
 puts "clock report: $clock_report"
