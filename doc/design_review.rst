@@ -189,3 +189,55 @@ the result before and after the RTL change.
      - fixed. Before the fix, the start was lost in all 8 trials during a reset and in 7
        of 16 around the release. Now case 4 passes, and the worst arming comes 16 ring
        cycles after the start or the release
+
+Review of the respin
+--------------------
+
+The plan's review of the respin (revision A1) found three faults. Each is settled in
+:doc:`specification`, section Revision A1, and in the ECO's budget. The A1 runs named below are those of the A1 testbench
+(:doc:`verification`, section Revision A1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The edge flag's set input read the decision register as a level. A frame decision
+       with dx +5 stays in the register for about 714 cycles, or until the next picture
+       when the stream pauses, so a status clear in that time loses to set-wins and the
+       next picture reports an edge that none of its vectors touches.
+     - serious
+     - The detector on the decision register is ANDed with ``left_write``, which is high
+       only in the first cycle of each new decision, so the set is one pulse per pair.
+     - A1 run ``test=registers``: bit 5 cleared while an edge decision is offered and held
+       for 1,000 cycles, and after every decision while it stays in the register; a clear
+       swept over the cycle of the set. A copy with the level set fails it
+   * - C2
+     - The refill's row-start flag describes the next pair when the tie-break runs. Pair
+       119 of a 120-pair row with d = -3 and a field left pair is forced to frame, and the
+       first pair of the next row with d = +3 copies pair 119 instead of taking frame.
+     - serious
+     - The tie-break takes the decided pair's own row start (``row_start`` in
+       ``mbaff_decision``, loaded at its search start, which is also the predictor's left
+       availability).
+     - A1 run ``test=extremes``: d = -8, -7, 0, +7 and +8 on the last pair of a row after
+       a frame and a field left pair, and on the first pair after a frame and a field
+       last pair. A copy with the refill's row start fails it
+   * - C3
+     - The tie-break was budgeted at about 15 spare gates. The zero and one trees on
+       d[18:3] alone are about 30 two-input gates, the d[2:0] term, the OR, the row-start
+       gate and the mux add five, and the mode select drives about 26 loads, over the
+       library's fanout of 8. A repair by the flow would add cells and move the frozen
+       placement.
+     - minor
+     - About 40 spare gates for the tie-break and 26 for the edge flag, from named groups
+       of the east column. The ECO script builds every fanout above 8 from spare
+       inverters, and no repair runs.
+     - ``signoff/mbaff_a1.toml``: the frozen placement, base layers, pins, outline and
+       clock tree of A0, and goals of zero cells added, moved and resized. Not run yet,
+       because the A1 layout is not built

@@ -288,7 +288,13 @@ Open points
   which change only at steps 1 to 3 and at the decision's write. The sign-off's proof for
   this mutant did not finish within its time limit. On copies of the RTL outside the
   testbench, every start of the frame cost unit was logged in all twelve runs with and
-  without the mutant, and the cycles and predictor values were the same.
+  without the mutant, and the cycles and predictor values were the same. The only check
+  that tells the mutant apart is one on the frame top predictor's valid bit, which must not
+  rise before the step 4 pass. That bit does not leave the decision logic, the testbench
+  does not look inside the block, and the mutant check leaves the RTL's own assertions out,
+  so no better test has been written. The mutant check run again on this RTL (``signoff
+  run signoff/mbaff.toml --only mutants``, at commit 6737601) caught 30 of 30 and 19 of 20,
+  with this mutant the survivor.
 * The mutant that takes the reset away from the scheduler's ``started_s1`` is caught only in
   test mode. In functional mode the reset synchroniser holds the core in reset over at least
   one clk edge, which clears that flop, so ``test=reset_timing`` uses the test mode bypass.
