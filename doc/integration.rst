@@ -1,0 +1,311 @@
+ADRASTEA-MBAFF integration notes
+================================
+
+``mbaff`` is delivered as one flat hard block of IHP SG13G2, 1,226.40 um wide and
+1,587.60 um tall, with nine SRAMs of the kit inside. It runs on two asynchronous clocks
+(``clk`` at 7.52 ns, ``ring_clk`` at 40 ns) from one supply of 1.2 V nominal, and its supply
+pins are TopMetal1 straps. ``make views`` writes what the chip needs beside the GDS: the
+abstract LEF, the netlist with and without supply connections, the SPEF, the SDC of both
+modes (``func`` and ``shift``) and a Liberty model for each corner.
+
+The block is not signed off yet. The latest sign-off run is R3, in which setup, hold,
+clock skew, slew, capacitance and antennas are still open. Every figure below names its
+run, and the figures of R3 will be replaced by those of the closing run. What is seen at
+the pins, cycle by cycle, is specified in :doc:`interface`.
+
+
+Pins
+----
+
+Every signal pin is a 0.2 um by 1.0 um rectangle on the die edge, on a routing track.
+Positions are pin centres from the die's lower-left corner, read from R3's final
+database. The south edge has no pin.
+
+======= ======== ========================================================== ========================
+edge    layer    pins, in order                                             span (um)
+======= ======== ========================================================== ========================
+west    Metal3   ``ref_valid``, ``ref_ready``, ``ref_data[0]`` to ``[41]``,   y 1,087.80 to 1,029.00
+                 from the top, facing bank channel 0
+west    Metal3   ``ref_data[42]`` to ``[85]``, facing channel 1                y 891.24 to 832.44
+west    Metal3   ``ref_data[86]`` to ``[127]``, facing channel 2               y 694.68 to 635.88
+west    Metal3   ``cur_valid``, ``cur_ready``, ``cur_data[0]`` to ``[63]``,    y 498.54 to 438.90
+                 from the top, facing channel 3
+east    Metal3   ``dec_valid``, ``dec_ready``, ``dec_data[0]`` to ``[63]``,   y 845.46 to 681.66
+                 from the top, 2.52 um apart
+north   Metal2   ``scan_in[0]`` to ``[15]``                                 x 84.96 to 225.12
+north   Metal2   ``scan_en``, ``test_mode``, ``rst_n``, ``clk``,            x 234.24 to 281.28
+                 ``ring_clk``, ``ring_rst_n``
+north   Metal2   ``ring_in[0]`` to ``[7]``                                  x 290.40 to 356.16
+north   Metal2   ``ring_out[0]`` to ``[7]``                                 x 365.28 to 430.56
+north   Metal2   ``scan_out[0]`` to ``[15]``                                x 440.16 to 580.32
+======= ======== ========================================================== ========================
+
+The reference pins are split into three groups because each group feeds the mouth of
+one bank channel, so the fetch unit's bus should arrive at those heights and not be
+spread along the edge.
+
+
+Clocks
+------
+
+``clk`` and ``ring_clk`` are asynchronous to each other, and the chip needs no phase
+relation between them. In ``shift`` both run at 40 ns. Each has its own tree inside the
+block, so the chip delivers each to its pin only.
+
+The port budgets below count from the mean clock arrival at the block's registers, not
+from the pin. The chip should therefore clock its registers on the block's ports about
+one insertion delay later than the ``clk`` pin of the block, or take the difference out
+of the budget.
+
+.. list-table:: Insertion delay, ns (figures of run R3, to be replaced by the closing run)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean at the registers
+     - earliest register
+     - latest register
+   * - ``clk``
+     - slow, 1.08 V, 125 C
+     - 2.609
+     - 1.867
+     - 4.145
+   * - ``clk``
+     - typical, 1.20 V, 25 C
+     - 1.705
+     - not measured
+     - not measured
+   * - ``clk``
+     - fast, 1.32 V, -40 C
+     - 1.185
+     - 0.818
+     - 2.359
+   * - ``ring_clk``
+     - slow
+     - 1.372
+     - 1.348
+     - 1.503
+   * - ``ring_clk``
+     - typical
+     - 0.847
+     - not measured
+     - not measured
+   * - ``ring_clk``
+     - fast
+     - 0.559
+     - 0.596
+     - 0.677
+
+The mean is sign-off's clock arrival figure for R3 on the extracted parasitics, the same
+in both modes, taken midway between the early and late arrivals with their 5% derates.
+The earliest and latest are late arrivals from R3's clock report (``make
+clock-report``), which covers the slow and fast corners only, so the two measures need
+not nest. The ``clk`` spread of 2.28 ns at the slow corner is R3's open clock-tree
+problem. With the SRAM clock change of run P27 it is 1.77 ns, but P27 has had no sign-off
+run.
+
+
+Port budgets
+------------
+
+Each budget is the time that the chip may take outside the block, counted from a clock
+edge at the block's mean register arrival: for an input, from the launching edge to the
+pin, and for an output, from the pin to the capturing edge. Hold is checked with zero
+delay outside the block each way. Every input is modelled as driven by
+``sg13g2_buf_4`` and every output as loaded with 10 fF.
+
+=================== ============================================== ============ ======== ========
+interface           ports                                          clock        func     shift
+=================== ============================================== ============ ======== ========
+reference window    ``ref_valid``, ``ref_data`` in, ``ref_ready``  ``clk``      4.1 ns   18 ns
+                    out
+current pair        ``cur_valid``, ``cur_data`` in, ``cur_ready``  ``clk``      2.7 ns   18 ns
+                    out
+decision            ``dec_ready`` in, ``dec_valid``, ``dec_data``  ``clk``      3.0 ns   18 ns
+                    out
+register ring       ``ring_in``, ``ring_out``                      ``ring_clk`` 18 ns    18 ns
+scan, chains 0-14   ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``clk``      3.4 ns   18 ns
+                    ``[14]``
+scan, chain 15      ``scan_in[15]``, ``scan_out[15]``              ``ring_clk`` 18 ns    18 ns
+=================== ============================================== ============ ======== ========
+
+In ``func`` the chains are idle, but their ports stay timed at the shift budget's share
+of the period (18 of 40 ns). ``dec_ready`` is the only input that is not registered at
+once. It steers the decision register's hold and the next ``dec_valid`` directly, so its
+path inside the block is logic, not a single flop.
+
+``rst_n`` and ``ring_rst_n`` have no budget against a clock. The block bounds only its own
+wire from each pin to the reset synchroniser, at one core period.
+
+In R3 the budgets were missed by up to 2.39 ns (``scan_out[7]``), and the port registers
+were 1.27 ns apart against 0.5 ns allowed. The R3 record traces both to the clock tree.
+
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low,
+may be asserted at any time and for any length, and are released inside the block
+through its own two-stage synchroniser on the domain's clock, so the chip needs no
+synchroniser of its own. The domain's clock must run for the release to take effect.
+While a domain is in reset, no port of it accepts or offers a transfer (``ref_ready``,
+``cur_ready`` and ``dec_valid`` low in a core reset, ``ring_out`` at 0x00 in a ring
+reset).
+
+When both are reset together, as at power-up, the core receives the ring's reset values.
+
+A core reset alone:
+
+* drops the beats, searches and decision in flight, so a decision not yet accepted is
+  lost;
+* leaves the ring's registers and pending commands as they are;
+* makes the ring send all its registers to the core again after the release, and they
+  have landed within 12 ring cycles;
+* leaves the block disarmed until a picture start. A start still pending at the release
+  arms it within 20 ring cycles, but a start that had already been taken before the reset
+  is not sent again, so software writes a new picture start after every core reset;
+* restarts the picture number at 0. The fetch unit and the input buffer must restart at
+  a picture boundary, because the block counts pairs from (0, 0).
+
+A ring reset alone:
+
+* returns the ring's registers, its committed geometry and its pending commands (picture
+  start, status clear) to their reset values;
+* leaves the core running the current picture with its own copy of the configuration and
+  its armed state;
+* never makes the core load the ring's reset values. A transfer that the reset catches is
+  applied whole or not at all, so software must write the registers again before the core
+  and the ring agree.
+
+The cases with their exact timing are in :doc:`specification`, section Resets, and
+:doc:`interface`, section Reset.
+
+
+Scan and test mode
+------------------
+
+================ ========== ============ ============================================
+mode             scan_en    test_mode    clocks
+================ ========== ============ ============================================
+func             0          0            ``clk`` 7.52 ns, ``ring_clk`` 40 ns
+shift            1          1            ``clk`` 40 ns, ``ring_clk`` 40 ns
+================ ========== ============ ============================================
+
+Every flop is an ``sg13g2_sdfrbpq_1`` in one of 16 chains, ``scan_in[i]`` to
+``scan_out[i]``. The chains do not invert. Every chain stays on one clock, so none needs
+a lockup latch. In shift, ``scan_en`` holds every clock gate open, and
+``test_mode`` takes both resets straight from their pins past the synchronisers, so the
+tester holds ``rst_n`` and ``ring_rst_n`` high while it shifts.
+
+====== ============ ============================
+chain  clock        flops (run R3)
+====== ============ ============================
+0-13   ``clk``      348 each
+14     ``clk``      349
+15     ``ring_clk`` 151
+====== ============ ============================
+
+The chains are stitched by location, so their order changes with every placement and is
+read from the stitch report of the delivered build. R3's final netlist was flushed through
+all 5,372 flops with both resets high and both clocks pulsed together (``make
+project-checks``). The block defines no capture mode and ships no test patterns.
+
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` are joined to them inside. The supply pins are 24 TopMetal1 straps, 2.2 um wide,
+running north and south over the whole core height, as a VSS and VDD pair every
+100.8 um:
+
+======= ========================================== =============================
+net     strap centres (um)                         extent (um)
+======= ========================================== =============================
+``VSS`` x = 55.20 + 100.8 k, k = 0 to 11           y 3.15 to 1,584.04 or 1,584.45
+``VDD`` x = 61.76 + 100.8 k, k = 0 to 11           y 3.56 to 1,584.04
+======= ========================================== =============================
+
+TopMetal2 is left to the chip, and the block draws nothing on it. The chip feeds the block
+by TopVia2 wherever its own TopMetal2 straps cross the block's straps of the same net.
+
+Feed points
+~~~~~~~~~~~
+
+Sign-off measures the static drop from the feed points listed under ``[power]`` in
+``signoff/mbaff.toml``. We place them where a usual chip grid would cross the block:
+
+* horizontal TopMetal2 pairs, VDD below VSS, each strap 10 um wide with 5 um between them
+  (the kit's spacing for TopMetal2 wider than 5 um);
+* one pair every 200 um.
+
+A chip's TopMetal2 grid carries the whole die's current to its pads, so it is wide and
+coarse. Straps of about 10 um at a pitch between 100 and 200 um give a tenth of TopMetal2
+or more to the supply and leave the rest for the chip's long wires over the blocks and for
+fill. We take the coarse end of that range. A longer pitch makes each TopMetal1 strap
+carry its current further to the nearest feed, so the figure also covers a finer chip
+grid. The chip's grid is not aligned to the block, so the pairs are centred on the block
+(pair centres at y = 793.80 + 200 k um). Each net then has one strap end about 183 um from
+its nearest feed. The pair just beyond the north edge still overlaps the ends of the VDD
+straps, and the pair just beyond the south edge those of the VSS straps, each by more
+than one TopVia2 with its enclosures, so those overlaps are fed too.
+
+Each crossing is one feed point, 96 for each net: VDD at y = 186.30 + 200 k (k = 0 to 6)
+and 1,582.67 um, VSS at y = 4.73 and 201.30 + 200 k (k = 0 to 6) um, on every strap of
+the net. ``scripts/feed_points.tcl`` computes them from the straps in the database and
+prints the ``[power]`` table. Its pitch and widths are set at the top of the script, so a
+chip team with another grid can regenerate the table and run the ``power`` and ``ir``
+checks again.
+
+Measured drop
+~~~~~~~~~~~~~
+
+``signoff run signoff/mbaff.toml --only power,ir`` on R3's final database, at the
+workload's 104.4 mW (typical corner, ``clk`` at 7.52 ns):
+
+=================================== ===================== =====================
+sources                             VDD                   VSS
+=================================== ===================== =====================
+whole TopMetal1 straps, as in R3    0.270% (3.23 mV)      0.263% (3.15 mV)
+96 feed points, 200 um TopMetal2    0.281% (3.37 mV)      0.280% (3.36 mV)
+=================================== ===================== =====================
+
+The limit is 3% on each rail. The worst instances lie midway between two straps of the
+net, next to the clock tree's delay buffers above the bank stack (``delaybuf_4_clk`` at
+(639.6, 1164.8) um for VDD), where R3's tree packs its latency chains. The drop is
+therefore set by the Metal1 rails, and the feed points add only 0.14 mV on VDD and
+0.21 mV on VSS.
+
+The chip's own drop, from its pads to the feed points, adds to the block's. The block's
+share is 0.3% of the 3% (0.28% measured), which leaves 2.7% to the chip for its grid and
+package.
+
+Sign-off does not judge current density. In the same run the largest currents were
+0.20 mA in a Metal1 rail (the kit allows 1 mA per um, 0.44 mA for the 0.44 um rail) and
+0.80 mA in a TopMetal1 strap next to a feed (33 mA for 2.2 um), as read from the run's
+current files. The vias were not compared with their limits.
+
+
+Keep-outs and routing over the block
+-------------------------------------
+
+* Metal1 to Metal5 are the block's own routing layers and TopMetal1 its supply layer. The
+  chip should route nothing on them over the outline. The abstract's obstructions follow
+  the drawn metal, merged over ten pitches, so a router finds gaps in them. A full
+  routing blockage on Metal1 to Metal5 over the outline closes them.
+* The abstract obstructs TopMetal1 only at the strap pairs.
+* TopMetal2 over the block is the chip's, with the supply crossings assumed above.
+* Rows start 4.8 um inside the east and west edges and 3.78 um inside the north and south
+  edges. The block has no supply ring.
+* The block holds filler cells but no metal fill, and the kit's density rules were not
+  run on it. The chip's fill and density check must cover the outline.
+
+
+Respin A1
+---------
+
+A1 is a metal-only respin of A0. Every layer below Metal1, contacts included, and every
+cell's placement and size stay as in A0, and the changes use the spare cells already
+placed. The outline, the pins and the supply straps do not change, so the chip's
+floorplan and power connection stay valid. The list of changed masks will be given here
+from the KLayout XOR of A0 and A1 once A1 is built, together with A1's sign-off figures.
