@@ -196,9 +196,10 @@ proc sram_arrival {tap} {
     return [tcl::mathfunc::max {*}$times]
 }
 set fh [open $reports/4_cts_zones.txt w]
-proc measure_roots {} {
+set fh_trim [open $reports/4_cts_trim.txt w]
+proc measure_roots {{source placement}} {
     global roots
-    estimate_parasitics -placement
+    estimate_parasitics -$source
     sta::worst_slack_cmd max
     set ranges {}
     dict for {net root} $roots {
@@ -292,6 +293,53 @@ optimize_mirroring
 check_placement -verbose
 connect_supplies
 
+# CLOCK TRIM ON THE GLOBAL ROUTE
+# Routed round the strips and through the crowded east column, some roots' wires run
+# longer than the placement estimate (clk skew 0.26 ns estimated, 0.52 ns on the global
+# route of the same tree). The roots are therefore matched again on a global route, and
+# each round's new delay cells are routed incrementally.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -allow_congestion
+for {set round 0} {$round < 3} {incr round} {
+    set ranges [measure_roots global_routing]
+    set latest [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {middle $range}]]
+    set low [tcl::mathfunc::min {*}[lmap range [dict values $ranges] {lindex $range 0}]]
+    set high [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]]
+    set pads {}
+    dict for {net range} $ranges {
+        set chosen [pad_choice [expr {$latest - [middle $range]}]]
+        if {[llength $chosen]} {
+            dict set pads $net $chosen
+        }
+    }
+    puts $fh_trim [format "global route round %d  clk skew %6.3f ns  roots padded %d" $round [expr {$high - $low}] [dict size $pads]]
+    if {![dict size $pads]} break
+    global_route -start_incremental
+    set trim_snapshot [placement_snapshot]
+    dict for {net chosen} $pads {
+        lassign [dict get $roots $net] zone input
+        pad_input $input $chosen clk_trim_$zone
+    }
+    legalize_changes $trim_snapshot
+    connect_supplies
+    global_route -end_incremental -allow_congestion
+}
+set ranges [measure_roots global_routing]
+puts $fh_trim [format "global route final  clk skew %6.3f ns" \
+    [expr {[tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]] - [tcl::mathfunc::min {*}[lmap range [dict values $ranges] {lindex $range 0}]]}]]
+close $fh_trim
+set clock_report $reports/4_cts_clocks_groute.txt
+set clock_parasitics "from the global route"
+set clock_report_stops {span count}
+source scripts/clock_report.tcl
+
 # REPORTS
 estimate_parasitics -placement
 set fh [open $reports/4_cts_timing.txt w]
@@ -313,6 +361,7 @@ report_clock_skew > $reports/4_cts_skew_tool.txt
 report_design_area > $reports/4_cts_area.txt
 
 set clock_report $reports/4_cts_clocks.txt
+unset clock_parasitics
 set clock_report_stops {span count}
 source scripts/clock_report.tcl
 
