@@ -25,7 +25,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_1_stitch.odb flow/cts.tcl scripts/clock_report.tc
 	cat $(BUILD)/reports/4_cts_timing.txt $(BUILD)/reports/4_cts_clocks.txt
 
 # The route stops after the global route if that overflows, unless ALLOW_OVERFLOW=1.
-$(BUILD)/5_1_groute.odb: $(BUILD)/4_cts.odb flow/route.tcl $(COMMON)
+$(BUILD)/5_1_groute.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/repair.tcl $(COMMON)
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
 	cat $(BUILD)/reports/5_1_groute.txt
 

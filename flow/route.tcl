@@ -5,6 +5,85 @@ set block [ord::get_db_block]
 set_thread_count $route_threads
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/repair.tcl
+free_test_controls
+
+# FENCES
+# Placement is final, so the fences go before any cell is added, and diodes and repair
+# buffers land on the nearest free site among the locked cells round them. With the fences
+# standing, a diode beside a pin in a fence found no free row within reach (DPL-0036), and
+# hold buffers at the current-pair banks found no site in the channel's crowded west end
+# (DPL-0017).
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# SRAM PIN DIODES
+# The router's antenna check takes an SRAM's gate and diffusion areas from its abstract,
+# which the macro's own layout need not bear out. Every SRAM input therefore gets a diode
+# beside its pin, and every gate on an SRAM output a diode beside that gate.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode_master getWidth]
+set diode_height [$diode_master getHeight]
+set halo [ord::microns_to_dbu $sram_halo]
+set diodes 0
+proc add_diode {net x y} {
+    global block diode_master diodes
+    set inst [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+    incr diodes
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+}
+
+# An input whose driver stands within diode_reach of it, as most of the tie cells on the
+# BIST and mask pins do, is joined to that driver's diffusion on the lowest metals and gets
+# no diode.
+set diode_reach [ord::microns_to_dbu 10.0]
+proc driver_distance {term} {
+    set pin [$term getBBox]
+    foreach other [[$term getNet] getITerms] {
+        if {![$other isOutputSignal]} continue
+        set driver [$other getBBox]
+        return [expr {abs([$pin xCenter] - [$driver xCenter]) + abs([$pin yCenter] - [$driver yCenter])}]
+    }
+    return inf
+}
+
+set snapshot [placement_snapshot]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set pin [$term getBBox]
+        if {[$term isInputSignal] && [driver_distance $term] > $diode_reach} {
+            set x [expr {([$pin xMin] + [$pin xMax] - $diode_width) / 2}]
+            if {[$pin yMin] > $middle} {
+                set y [expr {[$box yMax] + $halo}]
+            } else {
+                set y [expr {[$box yMin] - $halo - $diode_height}]
+            }
+            add_diode $net $x $y
+        } elseif {[$term isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                if {$sink eq $term || ![$sink isInputSignal]} continue
+                add_diode $net {*}[[$sink getInst] getLocation]
+            }
+        }
+    }
+}
+legalize_changes $snapshot
+connect_supplies
+puts "sram diodes: $diodes"
 
 # GLOBAL ROUTE
 # The tree's non-default rules are taken off its nets. With them, a congested global
@@ -20,45 +99,62 @@ foreach {layer adjustment} $layer_adjustment {
 }
 set congestion $reports/5_1_groute_congestion.rpt
 file delete $congestion
-tee -variable route_log {global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion}
+# With 30 rounds the route of the zone tree's database ended with 32 tracks of overflow,
+# all of one or two at the bank channels' east mouths and the west edge; with 100 it ended
+# with none (15 minutes).
+set congestion_rounds 100
+tee -variable route_log [list global_route -congestion_iterations $congestion_rounds -allow_congestion -verbose -congestion_report_file $congestion]
 
-# TIMING REPAIR ON GLOBAL-ROUTE PARASITICS
+# REPAIR ON GLOBAL-ROUTE PARASITICS
 # Routed detours lengthen some nets well beyond their placement estimate (-3.4 ns on the
-# frame engine's adder tree in one estimate), so timing is repaired again on the global
-# route's parasitics and the changed nets are routed again. A first pass may leave the
-# repair out (groute_repair 0): on 61,000 nets it had not finished a pass in 20 minutes.
+# frame engine's adder tree in one estimate), and the reference port register's bits,
+# buffered on a Steiner tree through the strips, route round them at up to 1.4 pF. Design
+# and timing are therefore repaired again on the global route's parasitics, and the
+# changed nets are routed again. The final route of the changed nets can still detour
+# where the repair assumed a short one, so a second pass repairs what that left. A first
+# pass of the flow may leave the repair out (groute_repair 0).
+set groute_passes 2
+set groute_setup_margin 0.05
+set groute_hold_margin 0.05
+set electrical_margin 10
 estimate_parasitics -global_routing
+set figures [repair_figures]
 set fh [open $reports/5_1_groute_timing.txt w]
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    foreach {side name} {max setup min hold} {
-        puts $fh [format "before repair %-6s %-6s worst %8.3f ns  total %10.3f ns" $corner $name \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    }
-}
-if {$groute_repair} {
+puts $fh [figures_line "before repair" $figures]
+for {set pass 1} {$groute_repair && $pass <= $groute_passes && ![repair_met $figures]} {incr pass} {
+    # Without its own options, global_route -start_incremental resets the router to 50
+    # congestion rounds and no congestion allowed, and every net that a repair changes
+    # then runs them all against the overflow elsewhere. The incremental routes here
+    # take two rounds and accept the congestion; the final one takes congestion_rounds.
     set snapshot [placement_snapshot]
-    global_route -start_incremental
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.03
+    global_route -start_incremental -congestion_iterations 2 -allow_congestion
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    puts $fh [figures_line "$pass: design repair" [repair_figures]]
+    repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
+    puts $fh [figures_line "$pass: setup repair" [repair_figures]]
+    if {[dict get [repair_figures] setup_slow] < 0} {
+        set removed [remove_rebuffer_chains]
+        if {$removed} {
+            repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
+            puts $fh [figures_line "$pass: $removed rebuffers out" [repair_figures]]
+        }
+    }
+    repair_timing -hold -hold_margin $groute_hold_margin
+    puts $fh [figures_line "$pass: hold repair" [repair_figures]]
     legalize_changes $snapshot
     connect_supplies
     file delete $congestion
-    tee -variable route_log {global_route -end_incremental -allow_congestion -verbose -congestion_report_file $congestion}
-}
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    foreach {side name} {max setup min hold} {
-        puts $fh [format "after repair  %-6s %-6s worst %8.3f ns  total %10.3f ns" $corner $name \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    }
+    tee -variable route_log [list global_route -end_incremental -congestion_iterations $congestion_rounds -allow_congestion -verbose \
+        -congestion_report_file $congestion]
+    estimate_parasitics -global_routing
+    set figures [repair_figures]
+    puts $fh [figures_line "$pass: rerouted" $figures]
+    flush $fh
 }
 close $fh
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
     -format full_clock_expanded > $reports/5_1_groute_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_groute_electrical.txt
 
 # An overflowing global route is not taken into detailed routing, which would run for
 # hours and leave shorts where the guides overflow. The last route's table gives the
@@ -91,19 +187,6 @@ close $fh
 set dirty [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW) eq "1"}]
 if {$overflow > 0 && !$dirty} {
     fail "global route overflows by $overflow tracks, see $congestion"
-}
-
-# FENCES
-# Placement is final, so the fences go. A diode beside a pin in a fence, such as the line
-# memory's, found no free row within reach while the fence stood (DPL-0036).
-foreach group [$block getGroups] {
-    foreach inst [$group getInsts] {
-        $group removeInst $inst
-    }
-    odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
 }
 
 # ANTENNAS
