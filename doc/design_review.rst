@@ -110,6 +110,23 @@ covers it. Bench runs are named as in :doc:`verification`.
      - The plan states the real slack, and an RTL assertion checks every predictor before
        the group that uses it closes.
      - that assertion, in every bench run
+   * - R12
+     - The SRAM clock lead had a bound only against the read path. The SRAM inputs need
+       about 1.06 ns of hold on the data and 0.9 ns on the address at the slow corner and
+       0.41 ns at the fast one, against a flop's clock to output of 0.39 ns and 0.18 ns.
+       With no lead a write-data flop 3 um from ``A_DIN[0]`` misses hold by 0.72 ns at
+       the slow corner and 0.28 ns at the fast one, and so do about 584 SRAM input pins.
+       The line memory had no branch of its own and led by 0.16 ns after routing.
+     - serious
+     - Each bank's clock pin has a branch of its own from the trunk at its channel's
+       mouth and the line memory one from the trunk's root, each delayed to lead every
+       ``clk`` flop by about 0.95 ns at the slow corner (0.5 ns at the fast one). The
+       lead is set against the earliest flop of every zone, since the reference port
+       register, which writes the banks of three channels, hangs on the west channel's
+       tap, so skew between zones cannot eat it (:doc:`floorplan`, Clocking).
+     - ``make clock-report`` on the final layout: every SRAM ahead of its launch and
+       capture flops by at least 0.85 ns (slow) and 0.35 ns (fast); sign-off hold at both
+       corners
 
 Second review: resets and the configuration crossing
 ----------------------------------------------------

@@ -305,6 +305,43 @@ The capture flops are clocked through each channel's clock gate, the SRAM direct
 ``clk``. The clock tree must therefore reach an SRAM's clock pin no later than the capture
 flops on its outputs, or the lateness comes off the margin above.
 
+No routing layer crosses the bank stack, so the tree is built by zone rather than by the
+tool alone (``flow/cts.tcl``, procedures in ``flow/clock_trunk.tcl``). A stock tree joins
+buffers on both sides of the strips, and routed round them it gave 2.28 ns of skew
+(run R3). The zones are the north band, the south band, the east column, the west
+channel, each bank channel and the line memory.
+
+* A trunk of placed ``sg13g2_buf_16`` runs from the ``clk`` pin down into the north band,
+  along the band's south edge to the east column, and down the west channel, with a node
+  at each bank channel's mouth and one past the stack's south end. Repeaters stand every
+  400 um.
+* Each zone has a tap at the centroid of its flops. The tap drives a root buffer for each
+  group of at most 150 flops and each of the zone's clock gates, and each gate drives a
+  root buffer for each group of its own flops. The tool builds a tree below each root
+  (``-clk_nets``), so no net below a tap leaves its zone. ``scripts/clock_report.tcl``
+  fails on any clock net that joins a driver and a load on opposite sides of a strip
+  by more than 50 um of detour.
+* Delay cells match the roots, first a zone's common delay ahead of its tap, then each
+  root's remainder, in rounds that are legalized before they are measured. The roots are
+  then matched again on a global route of the built tree.
+* Each channel's banks have a branch of their own from the trunk node at the channel's
+  mouth, and the line memory one from the trunk's root. Each is delayed so that every
+  SRAM leads the earliest ``clk`` flop by 0.95 ns at the slow corner. That lead is set
+  by the SRAM inputs' hold (about 1.06 ns at the slow corner against a flop's clock to
+  output of 0.39 ns), not by the read path, which gains from it.
+
+The insertion delay is about 3.45 ns at the slow corner, because the south band's trunk
+runs about 2 mm and every other zone is delayed to match it. Port budgets count from the
+mean arrival, so the insertion costs no budget. Run T5 (records in ``runs/``) measured
+0.33 ns of skew between any two ``clk`` flops on the global route's parasitics, against
+the 0.35 ns budget, and a lead of at least 1.05 ns (slow) and 0.51 ns (fast) at every SRAM.
+``ring_clk`` (151 flops in the north band and the east column) keeps the tool's own tree.
+
+The core reset is distributed the same way. The release from ``u_core_reset_sync``
+reaches its 434 loads through a second trunk on the same path and a tree of buffers in
+each zone, eight loads a buffer. The fanout buffers that placement had put on
+``core_rst_n``, with ``sg13g2_buf_1`` drivers on nets round the stack, are removed first.
+
 
 Scan
 ----
