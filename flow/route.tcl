@@ -99,10 +99,11 @@ foreach {layer adjustment} $layer_adjustment {
 }
 set congestion $reports/5_1_groute_congestion.rpt
 file delete $congestion
-# With 30 rounds the route of the zone tree's database ended with 32 tracks of overflow,
-# all of one or two at the bank channels' east mouths and the west edge; with 100 it ended
-# with none (15 minutes).
-set congestion_rounds 100
+# With 100 congestion rounds the route of the zone tree's database ended with less
+# overflow (14 against 42) but sent clock nets round the crowded channel mouths, which
+# read up to 0.91 ns of hold on scan inputs, and the hold repair on that route had not
+# ended after 40 minutes (run R4). The route keeps 30 rounds.
+set congestion_rounds 30
 tee -variable route_log [list global_route -congestion_iterations $congestion_rounds -allow_congestion -verbose -congestion_report_file $congestion]
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
@@ -110,12 +111,11 @@ tee -variable route_log [list global_route -congestion_iterations $congestion_ro
 # frame engine's adder tree in one estimate), and the reference port register's bits,
 # buffered on a Steiner tree through the strips, route round them at up to 1.4 pF. Design
 # and timing are therefore repaired again on the global route's parasitics, and the
-# changed nets are routed again. The final route of the changed nets can still detour
-# where the repair assumed a short one, so a second pass repairs what that left. A first
-# pass of the flow may leave the repair out (groute_repair 0).
-set groute_passes 2
+# changed nets are routed again. Hold is left to the routed layout: its misses here come
+# from the clock nets' global routes, which the detailed route changes. A first pass of the
+# flow may leave the repair out (groute_repair 0).
+set groute_passes 1
 set groute_setup_margin 0.05
-set groute_hold_margin 0.05
 set electrical_margin 10
 estimate_parasitics -global_routing
 set figures [repair_figures]
@@ -139,8 +139,6 @@ for {set pass 1} {$groute_repair && $pass <= $groute_passes && ![repair_met $fig
             puts $fh [figures_line "$pass: $removed rebuffers out" [repair_figures]]
         }
     }
-    repair_timing -hold -hold_margin $groute_hold_margin
-    puts $fh [figures_line "$pass: hold repair" [repair_figures]]
     legalize_changes $snapshot
     connect_supplies
     file delete $congestion
