@@ -5,7 +5,7 @@
 
 # Inside the flow a failure leaves the database as failed.odb.
 proc clock_fail {message} {
-    if {[info commands fail] ne ""} {
+    if {![info exists ::clock_alone] && [info commands fail] ne ""} {
         fail "clock report: $message"
     }
     puts stderr "CLOCK REPORT FAIL: $message"
@@ -25,6 +25,7 @@ if {![info exists clock_report]} {
     set clock_report $::env(CLOCK_REPORT)
     source flow/settings.tcl
     source flow/zones.tcl
+    set ::clock_alone 1
     proc fail {message} {
         clock_fail $message
     }
