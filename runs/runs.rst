@@ -44,6 +44,13 @@ P25   P24, transport fences narrowed       tree's GR       +0.094    0         +
 P26   P24, a clock buffer for each zone    tree's GR       +0.039    0         +0.026    1,376     n/a    812,494
 R3    P24 flow by make signoff             GDS, sign-off   -6.32     -381.7    -1.96     69        0      812,494
 P27   R3, SRAM clock pins off the tree     final views     -3.765    -280.7    -0.551    48        0      812,494
+T1    zone trunk, one root a zone          tree            +0.088    0         +0.026    n/a       n/a    812,494
+T2    roots of 150 flops, SRAM branches    tree            +0.059    0         +0.024    n/a       n/a    812,494
+T3    gates' flops split into roots        tree            +0.085    0         +0.015    n/a       n/a    812,494
+T4    zone delay ahead of taps, legalized  tree's GR       +0.066    0         +0.023    29        n/a    812,494
+T5    T4, roots matched on a global route  tree's GR       -0.174    -0.898    -0.089    32        n/a    812,494
+R4    T5 by make signoff, 100 GR rounds    routing's GR    n/a       n/a       -0.913    14        n/a    812,494
+R5    T5 by make signoff, 30 GR rounds     GDS, sign-off   -2.670    -59.20    -0.069    52        0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
 
 Hold is the worst of both corners. From C1 on, slack in a row whose stage is a global
@@ -51,7 +58,8 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`p0_first_placement`, :doc:`p1_unit_fences`, :doc:`c0_first_clock_tree`,
 :doc:`p2_transport_fences`, :doc:`p3_line_memory_fence`, :doc:`p4_taller_channels`,
 :doc:`p5_west_channel_fence`, :doc:`p6_write_path_and_buffers` (P6 to P10), :doc:`p12_buffers_pins_and_chains` (P12 to P19c), :doc:`r1_first_full_pass`, :doc:`r2_release_pass`,
-:doc:`p21_line_memory_and_west_channel` (P21 to P26), :doc:`r3_clean_route` (R3 and P27). P4 to P19c were run on copies of the flow with the settings
+:doc:`p21_line_memory_and_west_channel` (P21 to P26), :doc:`r3_clean_route` (R3 and P27),
+:doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5). P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -63,3 +71,9 @@ before.
 
 ``6_final.png`` is the routed layout of run R3 and ``3_place.png`` the placed layout of run
 P3, both written by ``flow/image.py``.
+T1 to T5 ran the tree stage on R3's stitched database. R4 and R5 are ``make signoff`` on
+clean checkouts (R4 of 73cd124, R5 of 73cd124 with the routing stage of 89fa553), both
+with ``ALLOW_OVERFLOW=1``; R4 was stopped in the routing stage's hold repair, and R5's
+overflow column is the routing stage's global route after its repair. R5's slack is
+OpenROAD's on extracted parasitics in the finish stage, at the slow corner, and its hold
+the slow corner's.
