@@ -9,82 +9,90 @@ kit, built with 12 candidates per engine.
 
 ![routed layout](runs/6_final.png)
 
-The routed layout of run R3, written by `flow/image.py` from the final DEF.
+The routed layout of run R5, written by `flow/image.py` from the final DEF.
 
 Figures are from the runs named (records in `runs/`). R3 is `make signoff` on a clean
-checkout of commit 3085133 (RTL of the freeze, e4d80b5); the committed flow differs from
-it only in the tree stage's SRAM clock pins (run P27). The design is not signed off.
+checkout of commit 3085133 with the stock clock tree. R5 is `make signoff` with
+`ALLOW_OVERFLOW=1` on commit 73cd124 from a clean checkout, with the routing stage's
+settings of commit 89fa553 (the same commands as the landed flow); the zone clock tree,
+the reset by zone and the repair on the global route's parasitics are R5's. The design
+is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.52 ns, setup slack >= 0 | -0.240 ns after placement; -0.085 ns after the tree (estimated parasitics); -6.32 ns at sign-off on the routed layout, with `clk` skew of 2.28 ns | R3 |
-| hold, fast corner | slack >= 0 with 0.05 ns uncertainty | +0.022 ns after the tree (estimated parasitics); -1.51 ns at sign-off (-1.96 ns at the slow corner) | R3 |
+| core clock, slow corner | 7.52 ns, setup slack >= 0 | -0.240 ns after placement; -0.174 ns after the tree (placement estimates); +0.056 ns after the routing stage's repair, -0.074 ns once rerouted (global route); -2.670 ns on the extracted layout (OpenROAD) | R5 |
+| hold, fast corner | slack >= 0 with 0.05 ns uncertainty | -0.089 ns after the tree (placement estimates); -0.114 ns on the global route, not repaired there; -0.069 ns at the slow corner on the extracted layout (OpenROAD) | R5 |
+| `clk` skew, slow corner | 0.35 ns between any two flops | 0.332 ns on the tree stage's global route; 0.419 ns on the extracted layout, 0.414 ns of it in the east column (R3: 2.28 ns) | T5, R5 |
+| SRAM clock lead | about 0.85 ns slow, at least 0.35 ns fast, over launch and capture flops | 1.105 to 1.293 ns slow, 0.481 to 0.566 ns fast on the extracted layout; no clock net crosses the stack | R5 |
 | throughput | at most 800 cycles a pair | 708 cycles a pair | bench `test=workload` |
 | decision latency | at most 8 cycles after the last accumulation | 7 cycles, held by an RTL assertion in every run | bench |
 | size | 31,000 cells planned, 62,000 ceiling | 46,614 logic cells at 12 candidates (49,215 cells) | synthesis, R3 |
 | utilization | 56% with spares | 56.1% at the floorplan | CI floorplan check |
-| outline | height 1.3 x width | 1,226.40 x 1,587.60 um die, core aspect 1.299, fixed at the freeze | CI floorplan check |
+| outline | die at most 1,947,033 um2, height 1.3 x width | 1,226.40 x 1,587.60 um die (1,947,033 um2), core aspect 1.299, fixed at the freeze | CI floorplan check |
 | spares | at least 4% of cell area, every cell within 75 um | 235 groups, 5.93%, every row position within 69.4 um | CI floorplan check |
 | scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15; flushed through all 5,372 flops | CI floorplan check, R3 |
-| routing | Metal1 to Metal5, no overflow | no overflow in the placed design's global-route estimate; 69 in the global route after the tree; no detailed-route violation after 7 rounds | R3 |
-| static IR drop | 3% per rail | 0.27% on VDD (3.23 mV), 0.26% on VSS (3.15 mV), supplies ideal at the block's TopMetal1 pins | R3 |
-| DRC, LVS | clean | clean: the kit's DRC deck (862 rules) finds nothing; LVS matches | R3 |
+| routing | Metal1 to Metal5, no overflow | no overflow in the placed design's global-route estimate; 52 in the routing stage's global route after its repair; no detailed-route violation after 6 rounds; 28 antenna nets | R5 |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 pairs cross the straps | 0.281% on VDD, 0.280% on VSS with TopMetal2 pairs at a 200 um pitch on R3's layout | R3 |
+| DRC, LVS | clean | clean on R3: the kit's DRC deck (862 rules) finds nothing; LVS matches | R3 |
 | function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 19 of 20 caught; lines 100%, branches 99.7% | CI |
 | configuration crossing | the four cases of the second review | all pass, at two ring clock phases | `make config-cases` in CI |
+| respin A1, function | bench on the patched RTL | lock, design and bench pass with change 2 alone and with both changes | CI |
 
 ## Status
 
 The RTL is frozen at commit e4d80b5. The standard-cell area at the floorplan is
 812,494 um2: 689,748 um2 of cells and ties, 74,565 um2 more for the scan flops and
-48,181 um2 of spare groups (the kit has no tap cells). The freeze measured 811,685 um2;
-synthesis has since kept the array elements' flop names, for the RTL comparison, which
-costs 125 cells. The outline stays that of the freeze. After the freeze, an RTL change
-needs a reason from a report, a review or a failing test.
+48,181 um2 of spare groups (the kit has no tap cells). The outline stays that of the
+freeze and is a locked goal. After the freeze, an RTL change needs a reason from a report,
+a review or a failing test.
 
 Closed:
 
-- Specification, interface, unit interfaces, review tables (R1 to R11, S1 to S4) and
-  verification plan (`doc/`).
+- Specification, interface, unit interfaces, review tables (R1 to R12, S1 to S4, and the
+  respin's C1 to C3) and verification plan (`doc/`).
 - The full RTL at 12 candidates, the reference model, the self-checking testbench and the
   unit testbench of the configuration crossing. CI runs every function check (lock,
-  design, bench, mutants, coverage) and the crossing's cases with their bad input.
-- Constraints for `func` and `shift`, and the flow from synthesis to GDS and the hand-off
-  views (LEF, Liberty for three corners, netlists, SPEF, SDC for both modes).
-- Routing: the placed design's global-route estimate has no overflow (run P24, and R3's
-  placement), and R3's detailed route ends with no violation.
-- `make signoff` runs end to end from a clean checkout (runs R2 and R3) and records
-  `runs/signoff.csv`.
+  design, bench, mutants, coverage), the crossing's cases with their bad input, and lock,
+  design and bench on the respin's patched RTL.
+- Clock distribution by zone: a placed trunk through the west channel and the north band
+  to one tap per zone, the tool's trees below them, delay padding matched on placement
+  and again on a global route, every SRAM on a branch of its own with a designed lead
+  (`doc/floorplan.rst`, Clocking; runs T1 to T5). No clock net crosses the stack, and the
+  clock report checks it on every layout and fails on a bad case.
+- Reset release by zone through the same trunk and a buffer tree per zone.
+- Design and setup repair on the global route's parasitics, and antenna diodes at every
+  SRAM input and every gate on an SRAM output before the global route.
+- Supply feed points for the drop check where the chip's TopMetal2 would cross the
+  block's straps (`scripts/feed_points.tcl`), 0.28% on each rail on R3's layout.
+- Respin A1, function: both changes as patches in `eco/` with their model, specification,
+  bench and verification-plan changes; `signoff/mbaff_a1.toml`.
 
-Open:
+Open (each failing sign-off item stands in `signoff/pending` with its figure and cause):
 
-- Clock tree. The tree builder does not know that no vertical layer crosses the bank
-  stack, so its trunk and its latency chains join buffers on both sides of the strips and
-  the routes go round the stack. After routing, `clk` skew is 2.28 ns at the slow corner
-  and four SRAMs (channel 0, channel 1's parity 1 bank and the line memory) are clocked up
-  to 1.60 ns after their capture flops (`make clock-report`, R3). This is the cause of
-  most of the timing misses below. The tree stage now hangs the SRAM clock pins beside
-  their capture flops after the builder has run (run P27, on R3's placement, not yet
-  signed off): every SRAM then leads its capture flops after routing, `clk` skew falls to
-  1.77 ns and OpenROAD's slack on the extracted parasitics to -3.77 ns setup and -0.55 ns
-  hold at the slow corner (`runs/r3_clean_route.rst`). The skew that remains is the
-  register tree's own nets across the stack. A buffer for each zone of the floorplan (run
-  P26) cut it but took tracks that the data nets need
-  (`runs/p21_line_memory_and_west_channel.rst`).
-- Timing on the routed layout: setup -6.32 ns, recovery -3.29 ns, hold -1.96 ns at the slow
-  corner and -1.51 ns at the fast one, output budgets -2.39 ns (run R3). The flow has no
-  timing or design repair on routed parasitics yet.
-- Electrical: 871 pins over the slew limit and 228 over the capacitance limit at the slow
-  corner (run R3). Placement buffered these nets on estimates through the strips, and their
-  routes go round them.
-- Antennas: 31 nets over the ratio after the detailed route; the flow repairs antennas on
-  the global route only.
-- The global route after the tree still overflows by 69 (run R3); the detailed route
-  clears it, but the routing stage needs `ALLOW_OVERFLOW=1` to go on.
-- Every failing item stands in `signoff/pending` with its figure and cause.
-- Mutants: one control mutant survives (a predictor pass rewritten before use), with its
-  reason in `doc/verification.rst`.
+- Timing on the routed layout (run R5, OpenROAD's timing of the extracted layout): setup
+  -2.670 ns, hold -0.069 ns at the slow corner, 325 slew misses. The routing stage
+  repairs design and setup on the global route, but the detailed route still detours
+  nets through the west channel and the channel mouths. The scripted ECO stage on the
+  routed database (repair on extracted parasitics at both corners and in both modes,
+  incremental reroute, antenna repair on the routed wires, fill) is not yet part of the
+  flow.
+- Clock: `clk` skew 0.419 ns after routing against 0.35 ns, from the east column, whose
+  roots are matched on the tree stage's own global route; 11 of the tool's root buffers
+  below the 150-flop roots drive 16 loads against Liberty's 8. The clock report fails on
+  the skew.
+- Routing: the routing stage's global route after its repair overflows by 52 tracks at
+  the channels' east mouths and the west edge (one to three tracks each), so R5 ran with
+  `ALLOW_OVERFLOW=1`; the detailed route clears them. With 100 congestion rounds the
+  overflow fell to 14, but clock nets detoured and hold read -0.91 ns (run R4).
+- Antennas: 28 nets over the ratio after the detailed route; no repair on the routed
+  wires yet, and the stricter deck of the kit's closing notes has not been run.
+- Sign-off of R5 was still running when this was written; `runs/signoff.csv` is R3's.
+- Respin A1, layout: the ECO stage, the XOR check and A1's sign-off have not been run on
+  R5's database.
+- Mutants: one control mutant survives (a predictor pass rewritten before use); no test
+  can see it from the pins, with the reason in `doc/verification.rst`.
 
-## Layout of the repository
+## Layout of the repository## Layout of the repository
 
 | folder | contents |
 |---|---|
@@ -113,9 +121,12 @@ signoff run signoff/mbaff.toml --only lock,design,bench,mutants,coverage
 
 CI (`.ci/run`) runs it, checks that the committed cases equal the model's output, runs the
 configuration crossing's unit testbench and its bad input (`make config-cases
-config-cases-bad`), runs the flow through global placement with its own checks (`make
-flow-ci`), and runs `signoff run signoff/mbaff.toml --early` on the globally placed
-database.
+config-cases-bad`), patches a copy of the sources for respin A1 and runs
+`signoff run signoff/mbaff_a1.toml --only lock,design,bench` on it, runs the flow through
+global placement with its own checks (`make flow-ci`), and runs
+`signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
+checkout of commit 89fa553 it took 19 min 57 s, as root with an empty HOME, while the
+machine also ran a detailed route.
 
 ## Building
 
@@ -128,12 +139,13 @@ database.
 | `make stitch cts route final gds` | scan stitching, clock trees, routing, final views, GDS |
 | `make views` | hand-off views: abstract LEF, netlists with and without supplies, SPEF, SDC of both modes, a Liberty model for each corner |
 | `make project-checks` | scan flush, four-state reset check and clock report on the final netlist |
+| `make check-clock-report-bad` | the clock report on a late SRAM and on a clock net round the stack; passes only if it fails on both |
+| `make a1-function A1_CHANGES="change2 change1"` | the respin's patched sources, cases and design file in `build/a1/` |
+| `make a1-synth` | synthesis of the patched sources |
 | `make signoff` | everything above from a clean build, the hand-off views, the project checks, then `signoff run signoff/mbaff.toml -j 8 --record` (each part runs even after another fails) |
 
 Build results go to `build/mbaff/`, the hand-off views (`make views`) to
 `build/mbaff/views/`. The routing stage stops when the global route after the tree
-overflows. `ALLOW_OVERFLOW=1 FLOW_VARIANT=flow/second_pass.tcl` goes on past a small
-overflow into the full detailed route without timing repair on the global route's
-parasitics (run R3); `FLOW_VARIANT=flow/first_pass.tcl` stops after two detailed-route
-rounds (runs R1 and R2). The design is flat, so its own sign-off timing is the flat
-timing.
+overflows; `ALLOW_OVERFLOW=1` goes on into the detailed route, so that every later check
+runs and lists its failures (run R5). The design is flat, so its own sign-off timing is
+the flat timing.
