@@ -8,13 +8,27 @@ foreach inst [$block getInsts] {
         break
     }
 }
+# Its first capture flop, through the buffers and diodes that repair may have added.
 set flop ""
-foreach term [[$bank findITerm "A_DOUT\[0\]"] getNet] {
-    foreach load [$term getITerms] {
-        if {[[$load getMTerm] getName] eq "D"} {
-            set flop [$load getInst]
+set frontier [list [[$bank findITerm "A_DOUT\[0\]"] getNet]]
+for {set depth 0} {$depth < 4 && $flop eq ""} {incr depth} {
+    set next {}
+    foreach net $frontier {
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[$inst findITerm SCD] ne "NULL" && [[$load getMTerm] getName] eq "D"} {
+                set flop $inst
+                break
+            }
+            set output [$inst findITerm X]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+            }
         }
+        if {$flop ne ""} break
     }
+    set frontier $next
 }
 set leaf [[$flop findITerm CLK] getNet]
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] late_sram_clock]
