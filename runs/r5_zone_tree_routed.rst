@@ -60,6 +60,10 @@ Tcl error: run alone, its failure path called itself. That is fixed.
 ============================ ============ ============ ============
 figure                       R3           P27          R5
 ============================ ============ ============ ============
+setup, sign-off, slow        -6.32 ns     n/a          -3.318 ns
+hold, sign-off, worst        -1.96 ns     n/a          met
+recovery, sign-off           -3.29 ns     n/a          met
+port register skew           1.27 ns      n/a          met
 ``clk`` skew, extracted      2.277 ns     1.769 ns     0.419 ns
 SRAMs after their flops      4            0            0
 least SRAM lead, slow        -1.60 ns     n/a          1.105 ns
@@ -85,5 +89,29 @@ Causes of what is left
   each of one to three tracks; the detailed route clears them, but the stage needs
   ``ALLOW_OVERFLOW=1``.
 
-Sign-off (``signoff run signoff/mbaff.toml -j 8 --record``) was still running when these
-figures were written; ``runs/signoff.csv`` is still R3's.
+Sign-off
+--------
+
+``signoff run signoff/mbaff.toml -j 8 --record`` had not ended when this record was
+written (DRC and the drop check were still running); its finished checks gave:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed
+         28 nets break an antenna rule: _00623_ on Metal4 at u_channel_1.field_word[8]$_DFF_P_/D (ratio 227.78, at most 200.00), ...
+   OPEN  electrical   1 of 19 items passed
+         slew/func/slow_1p08V_125C: 329 pins over; worst u_channel_1.g11/B 7.846 ns (at most 2.507)
+         capacitance/func/slow_1p08V_125C: 110 pins over; worst u_ref_in.data_q[34]$_DFF_P_/Q 896.4 fF (at most 300)
+         fanout/func/slow_1p08V_125C: 11 pins over; worst clkbuf_0_clk_root_channel_0_4_net/X 16 (at most 8)
+   OPEN  slack        37 of 39 items passed
+         setup/func/slow_1p08V_125C: -3.3175 ns, u_scheduler.issue_cycle[5]$_DFFE_PN0P_/Q to u_channel_1.bank_read_address[2]$_DFF_PN0_/D; 244 of 11132 endpoints miss, by 123.1 ns in all
+         setup/func/typ_1p20V_25C: -0.18403 ns, same path; 4 of 11132 endpoints miss
+   OPEN  clocks       14 of 16 items passed
+         slew/func/typ_1p20V_25C: 163.22 ps (at most 150), u_config_sync.u_status_request_sync.q$_DFF_PN0_/CLK; 5 of 5372 pins over
+
+and PASS for design, size, structure, equiv, crossings, placement, bench, parasitics,
+corners, grid, routing, coverage, rtl, constrained, sdc, gatesim, power and lvs. Hold,
+recovery and removal now pass in both modes at every corner, and so does port register
+skew; R3 had hold -1.96 ns, recovery -3.29 ns and port register skew 1.27 ns. The
+project's scan flush (16 chains, 5,372 flops) and four-state reset check pass on R5's
+netlist; ``runs/signoff.csv`` is still R3's, because R5's run had not ended.

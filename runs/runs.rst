@@ -50,7 +50,7 @@ T3    gates' flops split into roots        tree            +0.085    0         +
 T4    zone delay ahead of taps, legalized  tree's GR       +0.066    0         +0.023    29        n/a    812,494
 T5    T4, roots matched on a global route  tree's GR       -0.174    -0.898    -0.089    32        n/a    812,494
 R4    T5 by make signoff, 100 GR rounds    routing's GR    n/a       n/a       -0.913    14        n/a    812,494
-R5    T5 by make signoff, 30 GR rounds     GDS, sign-off   -2.670    -59.20    -0.069    52        0      812,494
+R5    T5 by make signoff, 30 GR rounds     GDS, sign-off   -3.318    -123.1    met       52        0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
 
 Hold is the worst of both corners. From C1 on, slack in a row whose stage is a global
@@ -75,5 +75,4 @@ T1 to T5 ran the tree stage on R3's stitched database. R4 and R5 are ``make sign
 clean checkouts (R4 of 73cd124, R5 of 73cd124 with the routing stage of 89fa553), both
 with ``ALLOW_OVERFLOW=1``; R4 was stopped in the routing stage's hold repair, and R5's
 overflow column is the routing stage's global route after its repair. R5's slack is
-OpenROAD's on extracted parasitics in the finish stage, at the slow corner, and its hold
-the slow corner's.
+sign-off's at the slow corner; its hold, recovery and removal pass at every corner.

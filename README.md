@@ -20,8 +20,9 @@ is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.52 ns, setup slack >= 0 | -0.240 ns after placement; -0.174 ns after the tree (placement estimates); +0.056 ns after the routing stage's repair, -0.074 ns once rerouted (global route); -2.670 ns on the extracted layout (OpenROAD) | R5 |
-| hold, fast corner | slack >= 0 with 0.05 ns uncertainty | -0.089 ns after the tree (placement estimates); -0.114 ns on the global route, not repaired there; -0.069 ns at the slow corner on the extracted layout (OpenROAD) | R5 |
+| core clock, slow corner | 7.52 ns, setup slack >= 0 | -0.240 ns after placement; -0.174 ns after the tree (placement estimates); -0.074 ns after the routing stage's repair (global route); -3.318 ns at sign-off (244 endpoints; -0.184 ns at the typical corner; R3: -6.32 ns) | R5 |
+| hold, recovery, removal | slack >= 0 in both modes at every corner | met at sign-off in both modes at the slow, typical and fast corners (R3: hold -1.96 ns, recovery -3.29 ns) | R5 |
+| port register skew, clock slew | within 0.5 ns of the mean; 150 ps at the typical corner | port register skew met (R3: 1.27 ns); clock slew 163 ps on 5 of 5,372 pins | R5 |
 | `clk` skew, slow corner | 0.35 ns between any two flops | 0.332 ns on the tree stage's global route; 0.419 ns on the extracted layout, 0.414 ns of it in the east column (R3: 2.28 ns) | T5, R5 |
 | SRAM clock lead | about 0.85 ns slow, at least 0.35 ns fast, over launch and capture flops | 1.105 to 1.293 ns slow, 0.481 to 0.566 ns fast on the extracted layout; no clock net crosses the stack | R5 |
 | throughput | at most 800 cycles a pair | 708 cycles a pair | bench `test=workload` |
@@ -69,8 +70,8 @@ Closed:
 
 Open (each failing sign-off item stands in `signoff/pending` with its figure and cause):
 
-- Timing on the routed layout (run R5, OpenROAD's timing of the extracted layout): setup
-  -2.670 ns, hold -0.069 ns at the slow corner, 325 slew misses. The routing stage
+- Setup on the routed layout: -3.318 ns at the slow corner at sign-off (244 endpoints),
+  329 slew and 110 capacitance misses (run R5). The routing stage
   repairs design and setup on the global route, but the detailed route still detours
   nets through the west channel and the channel mouths. The scripted ECO stage on the
   routed database (repair on extracted parasitics at both corners and in both modes,
@@ -86,7 +87,11 @@ Open (each failing sign-off item stands in `signoff/pending` with its figure and
   overflow fell to 14, but clock nets detoured and hold read -0.91 ns (run R4).
 - Antennas: 28 nets over the ratio after the detailed route; no repair on the routed
   wires yet, and the stricter deck of the kit's closing notes has not been run.
-- Sign-off of R5 was still running when this was written; `runs/signoff.csv` is R3's.
+- Clock pin slew 163 ps at the typical corner on 5 pins of the ring-side status
+  synchroniser, against 150 ps.
+- Sign-off of R5 had not ended (DRC and the drop check were still running) when this was
+  written; the figures above are from its finished checks, and `runs/signoff.csv` is
+  still R3's.
 - Respin A1, layout: the ECO stage, the XOR check and A1's sign-off have not been run on
   R5's database.
 - Mutants: one control mutant survives (a predictor pass rewritten before use); no test
