@@ -111,3 +111,4 @@ config-cases-bad:
 include flow/late.mk
 include flow/views.mk
 include flow/a1.mk
+include flow/eco.mk

@@ -1,0 +1,274 @@
+Respin A1: the physical ECO
+===========================
+
+A1 is built from A0's final routed database by one ECO step for each change. A step wires
+spare gates of the floorplan's spare groups into A0's netlist and routes the changed
+connections on Metal2 and Metal3 only. No cell is added, moved, resized or removed, fill
+included, and nothing below Metal1 is drawn again. The steps run in the order of
+``A1_CHANGES`` (``change2 change1`` by default), each on the database of the step before
+it, so ``A1_CHANGES=change2`` builds A1 without the tie-break. What the changes do is
+specified with the patched RTL (``eco/change2.patch``, ``eco/change1.patch``); this note
+covers how they are built in metal.
+
+Figures marked *E1* come from ``make eco xor ECO_A0=<copy of R3> A1_CHANGES=change2``
+and those marked *E2* from ``make eco xor xor-bad ECO_A0=<copy of R3>``, both run on a
+copy of run R3's final database (see Runs below). The final A0, with the clock tree now
+being redesigned, has not been through these steps yet.
+
+
+Targets
+-------
+
+============== ==================================================================== =====================
+target         does                                                                 writes
+============== ==================================================================== =====================
+``eco-gates``  maps each change's new logic onto the spare cell types               ``eco/CHANGE_gates.tcl``
+``eco``        one ECO step a change, then the A0 flow's final views and GDS         ``build/a1/6_final.*``
+``xor``        XOR of A0's and A1's GDS on every layer                              ``build/a1/reports/xor.txt``
+``xor-bad``    the XOR on A1 with one cell moved; passes only if the XOR fails       ``build/a1/checks/``
+============== ==================================================================== =====================
+
+``ECO_A0`` (default ``build/mbaff``) names the A0 build and ``ECO_BUILD`` (default
+``build/a1``) the A1 build. A step is ``flow/eco.tcl`` with the settings of
+``flow/eco_settings.tcl``, and it writes ``eco_N_CHANGE.odb`` and a report
+``reports/eco_CHANGE.txt`` (spares taken, pins moved, nets pruned, tapped and routed,
+antenna rounds). The last step's database becomes A1's ``5_route.odb``, from which
+``flow/finish.tcl`` and ``flow/stream.py`` write ``6_final.odb``, ``.def``, ``.v``,
+``_pg.v``, ``.sdc``, ``.spef`` and ``.gds`` under the same names as A0's. Every step runs
+OpenROAD on four threads, and the XOR runs KLayout on four.
+
+
+Gate-level patches
+------------------
+
+No tool computes a functional patch, so each change's logic is cut out of the patched RTL
+and mapped onto the cell types that a spare group holds. ``flow/eco_gates.py`` reads the
+patched design whole, so that the unit gets its parameters from the top (12 candidates),
+and takes the unit through the generic steps of ``flow/synth.tcl``, which name every
+register after its RTL signal as in A0. The change is the fan-in cone of one signal of
+the unit, cut at registers and at the signals that the change reads from A0 as they are.
+Such a cut has no RTL name in A0's netlist, so it is found there by function: among the
+unit's gate outputs whose cone ends on the same registers, exactly one must compute the
+cut or its inverse, by a SAT proof in Yosys. ABC maps the cone onto the spare cell types,
+a second SAT proof holds the mapped gates to the cone, and the result is written as a
+patch. Patches are generated files, committed, and written again by ``make eco-gates``
+after A0 or a change's RTL changes.
+
+A patch has three kinds of lines:
+
+================================== ========================================================
+line                               meaning
+================================== ========================================================
+``input NAME register REG``        the output of A0's register ``REG`` (its RTL name)
+``input NAME pin INST/PIN``        the net on an A0 pin
+``gate NAME CELL PIN SOURCE ...``  one spare gate of type ``CELL``, its inputs from
+                                   inputs or earlier gates
+``output GATE tied_pin REG``       the gate drives the pin that a tie cell drives in the
+                                   next-state logic of ``REG``
+``output GATE loads_of INST/PIN``  the gate takes over every load of that A0 driver
+================================== ========================================================
+
+=========== =========================== ========================== ===========================================
+change      signal of ``u_decision``    joins A0 at                spare gates (E1, E2)
+=========== =========================== ========================== ===========================================
+change 2    ``ev_vector_edge``          the tied input of status   28: 7 o21ai, 5 a21oi, 5 nor2, 4 and2, 4 inv,
+                                        bit 5's sticky flop        2 or2, 1 nand2
+                                        (``u_config_sync.g26/A``)
+change 1    ``mode``, cut at            the loads of A0's mode     35: 15 nand2, 14 nor2, 2 o21ai, and2, or2,
+            ``cost_mode``               (``u_decision.g646/Y``,    inv, mux2
+                                        which A0 holds inverted)
+=========== =========================== ========================== ===========================================
+
+For change 1 the cut is A0's own mode, so only the tie test, the left-pair gate and the
+mux are new. A0 computes that mode inverted at the root of its buffer tree, so the patch
+reads the root as it is and drives the tree with the inverse of the new mode.
+
+
+Spare choice
+------------
+
+Spare gates are found by query: the floorplan's cells named ``spare_NNN_MM`` whose inputs
+are all on tie nets and whose output drives nothing, within 250 um of the change's anchor,
+the mean of the A0 pins it joins. A0 was routed freely over the pins of unused spares, so
+each pin's access points are checked for other nets' Metal2 within a via and its spacing
+(0.355 um): the tied inputs' own points, and for the unused output every point that the
+same pin of the same cell has elsewhere in A0. A spare with a pin whose points are all
+covered is left out (171 near change 2's anchor in E1, 128 near change 1's in E2), and one
+with some covered counts as lying up to 100 um further away. Gates are then taken in the
+patch's order, each from the free spares of its type nearest to the mean of its inputs,
+its A0 loads and the anchor, and each moves to the free spare of its type with the least
+total distance to what it connects to, until none moves.
+
+A register output is read from its own net or from any net that carries it through
+buffers, whichever lies nearest the anchor with room under the library's fanout limit of
+eight; change 2 reads ``dec_mode`` from the port buffer of ``dec_data[0]``, whose net has
+one load. A signal with more than eight loads would drive them through pairs of spare
+inverters, each taking up to eight loads nearest to it. Neither change needs a pair (E1,
+E2): change 1 drives the three loads that A0's mode root drove, and A0's buffer tree
+behind them stays.
+
+
+Rewiring and layers
+-------------------
+
+Pins of the kit's cells are on Metal1 and every ECO connection starts or ends at one, so
+Via1 must change. Beyond it we route on one vertical and one horizontal layer, Metal2 and
+Metal3, with Via2 between them, as in the repair by partial metal-layer revision of the
+reference work (section II, two repair layers). A0's own wires are kept wherever they can
+be:
+
+* A new net, from a spare gate's output, is routed whole.
+* A pin that leaves an A0 net (a spare input untied, the flag's tie, A0's mode driver)
+  takes only the branch that served it: the path that lands on the pin, and from there
+  every path that then ends in nothing, up to the first junction or the first path off
+  the repair layers, which stays as a stub. A via whose pad on one layer then touches
+  nothing goes as well, since that pad alone is under the layer's minimum area (the kit's
+  DRC found six such Metal2 pads and four Metal3 pads in a build of E0). The remaining
+  pins must still be joined, and nothing left may touch the leaving pin or cover it on
+  Metal2; otherwise the net is routed again whole. The spare groups' tie nets often run over the pins they tie, so most
+  of them are routed again; they use Metal2 and Metal3 only.
+* Loads that join an A0 net are routed as a temporary net to a segment of the net's own
+  wire on Metal2 or Metal3, the one nearest to them of at least 3 um. For the route the
+  segment stands as a pin of the temporary net, with one access point on the track grid
+  at least 0.6 um from its ends, and the route is then added to the net's wires. The
+  router cannot see the segment and may run along it, so such runs are cut back to the
+  segment's end first, because the extraction does not join wires that overlap lengthwise
+  (in E0 one tapped load of ``dec_bottom_x[4]`` was left out of the SPEF).
+* Change 1 swaps drivers instead of moving A0's loads: ``g646/Y`` moves to a net of its
+  own, which feeds the mux, and the mux joins A0's net, which keeps its loads and wires.
+
+The detailed router moves the wires of nets next to the ones it routes, and it drops the
+wires of special nets when it writes its result, though it reads only their special
+wires. For the route every other net is therefore made special and its own wires are
+detached; within 30 um of the routed nets' guides they are drawn again as special wires,
+which stand as fixed shapes (about 7,600 nets in E1). Afterwards the special wires go, the
+nets' own wires are attached again, and each is compared with its state before the route.
+The routed nets get guides over their pins on Metal1 to Metal3, and the router's layers
+are set to Metal2 and Metal3. A route left with a violation stops the step and names the
+spares within a micron of it (or, failing that, the spares of the new nets in it); the
+step is then run again without them, up to ``ECO_TRIES`` (3) times. In E2, change 1's
+first route left one Metal2 spacing violation at the output of ``spare_183_07`` (nor2),
+whose pin lies under the Metal2 of a spare flop's scan net, and the second try, with
+another nor2, was clean.
+
+The XOR of A0's and A1's GDS (see XOR below) shows which masks change. Every other layer,
+Metal4 to TopMetal2 and Via3 to TopVia2 included, is the same in A0 and A1.
+
+========= ====================== ====================== ==============================================
+mask      E1 shapes, area (um2)  E2 shapes, area (um2)  why it changes
+========= ====================== ====================== ==============================================
+Metal1    20, 0.118              27, 0.168              a Via1's Metal1 pad (0.29 by 0.21 um) reaches
+                                                        past the pin's metal in places; no Metal1
+                                                        wire is drawn
+Via1      46, 1.480              110, 3.525             every pin that joins or leaves a net is on
+                                                        Metal1
+Metal2    363, 534.370           777, 1,431.891         vertical repair layer, and branches taken out
+Via2      462, 16.678            1,060, 38.266          between the two repair layers
+Metal3    219, 788.854           514, 1,403.302         horizontal repair layer, and branches taken
+                                                        out
+========= ====================== ====================== ==============================================
+
+Two routing layers are the fewest that can join pins in both directions, since the kit's
+Metal2 runs vertically and Metal3 horizontally, and the lowest pair keeps the new vias
+short. Via1 and the Metal1 slivers come with the cells' pins, which are all on Metal1.
+
+
+Antennas
+--------
+
+Antenna diodes would be cells, so none is added. After each route the whole design is
+checked (``check_antennas``) and the routed, tapped and pruned nets are judged; A0's own
+violations stay as they are. A net over the ratio is routed again with a jumper at each
+violating pin: its Metal2 guide keeps only the pin's own global-route cell and leaves out
+the eight cells around it, so the pin climbs to Metal3 at once and joins the rest of the
+net there. Metal3 is etched when the driver's diffusion is already connected, so the long
+Metal2 runs no longer count against the gate. A tap whose A0 pins go over the ratio is
+moved to a Metal3 segment, with jumpers at its new loads. If a net were still over the
+ratio after three routes, the step would stop and say that a diode is needed.
+
+In E1 and E2 no new or changed net went over the ratio after its first route, so no
+jumper was needed and no diode. The jumper was exercised in a development run of the step
+(E0) on the same A0, where the output net of change 2 ran 360 um to the flag's gate and its
+Metal2 stood at a ratio of 290 against the kit's 200. A second route with a jumper at the
+gate brought it under the ratio, with the same spares.
+
+
+Fill and placement
+------------------
+
+Fill was placed in A0 before the detailed route, so the final database holds it. Each
+step compares every instance (master, location, orientation, status) with its input and
+stops on any difference; E1 and E2 end with all 129,310 instances as in A0, 66,163 of them
+fill. The XOR below checks the same in the GDS.
+
+
+XOR
+---
+
+``scripts/gds_xor.py`` XORs A0's and A1's GDS flat on every layer that either holds, in
+100 um tiles on four threads, and writes the differing shapes and area for each layer and
+the masks that changed (a drawing layer that differs). Layer names come from the kit's
+layer properties. Metal1 to TopMetal2 and the vias between them may differ; any other
+layer that differs, contacts included, fails the check, and so does a missing file or an
+error. ``make xor-bad`` builds A1's GDS with its first standard cell other than fill moved
+by one site (``tests/cases/gds_moved_cell.py``) and passes only if the XOR fails on a layer
+below Metal1.
+
+The XOR of the full GDS (1,226.4 by 1,587.6 um, 34 layers) took 134 s on four threads in
+both E1 and E2, after 5 to 7 s to read the two files. It found the differences of the
+layers table above and no other, ended with ``changed masks: Metal1 Via1 Metal2 Via2
+Metal3`` and passed. ``make xor-bad`` on E2 moved the first such cell, an antenna diode
+(``sg13g2_antennanp`` at 867.84, 797.58 um), by 0.48 um, and the XOR failed as it must, on
+Activ, Cont, pSD, NWell and the diode recognition layer (137 s).
+
+
+Runs
+----
+
+All runs start from a copy of run R3's final database, views and GDS (``ECO_A0``), with
+the patches in ``eco/`` as generated from the patched RTL of both changes.
+
+==== ==================================================================================
+run  command
+==== ==================================================================================
+E0   development versions of the step, with earlier spare choices (not kept)
+E1   ``make eco xor ECO_A0=<R3 copy> ECO_BUILD=<E1> A1_CHANGES=change2``
+E2   ``make eco xor xor-bad ECO_A0=<R3 copy> ECO_BUILD=<E2>``
+==== ==================================================================================
+
+Timing figures are the flow's own final report (``6_final_timing.txt``, slow corner, OpenRCX
+parasitics), not sign-off.
+
+================================= ============ =================== =============================
+figure                            R3 (A0)      E1                  E2
+================================= ============ =================== =============================
+spare gates used                               28                  28, 35
+nets routed by the steps                       61                  61, 77
+A0 nets tapped                                 18                  18, 22
+A0 nets pruned / routed whole                  16 / 15             16 / 15, 11 / 20
+router violations left            0            0                   0 (change 1 on try 2)
+new nets over the antenna ratio                0                   0
+instances as in A0                             129,310             129,310 (66,163 fill)
+SPEF nets with a pin not reached  0            0                   0
+worst setup slack                 -5.244 ns    -5.244 ns           -5.245 ns
+total negative slack              -255.367 ns  -256.101 ns         -256.303 ns
+worst hold slack                  -1.840 ns    -1.840 ns           -1.840 ns
+new logic, setup / hold slack                  +2.038 / +2.401 ns  change 2: +1.930 / +2.401 ns
+                                                                   change 1: +1.217 / +1.631 ns
+changed masks (XOR)                            Metal1 to Metal3,   Metal1 to Metal3,
+                                               Via1, Via2          Via1, Via2
+run time, four threads                         11.0 min            27.4 min
+================================= ============ =================== =============================
+
+The total negative slack moves because the taps load A0's register outputs and the new
+wires couple to their neighbours: 90 failing register inputs move in E1 and 105 in E2, by
+-24 to +5 ps, and one more input fails by 8 ps (``u_ref_in.refill_x[7]``). In E1 the step
+took 5.8 min, the final views 2.4 min, the GDS 0.3 min and the XOR 2.4 min. E2 took 5.9
+min for change 2, 14.0 min for change 1 (two tries), 2.2 min for the views and 2.4 min
+each for ``xor`` and ``xor-bad``.
+
+@@DRC@@
+
+Not run on A1: the sign-off (``signoff``), the kit's DRC on the whole layout, LVS, and the
+ECO on the final A0, whose clock tree is being redesigned. The patches must be generated
+again on that A0 (``make eco-gates``), because change 1 names A0's mode gate.
