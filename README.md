@@ -67,6 +67,12 @@ Closed:
   block's straps (`scripts/feed_points.tcl`), 0.28% on each rail on R3's layout.
 - Respin A1, function: both changes as patches in `eco/` with their model, specification,
   bench and verification-plan changes; `signoff/mbaff_a1.toml`.
+- Respin A1, layout machinery (`doc/respin.rst`): one ECO step a change on A0's routed
+  database, with spare gates found by query and mapped from the patched RTL's cones,
+  rewiring on Metal2 and Metal3 only and no cell added, moved or resized; and the KLayout
+  XOR of both GDS, which fails on any layer below Metal1 (shown on A1 with one cell
+  moved). Runs E1 (change 2) and E2 (both changes) built A1 from R3's database: changed
+  masks Metal1, Via1, Metal2, Via2 and Metal3, nothing below Metal1.
 
 Open (each failing sign-off item stands in `signoff/pending` with its figure and cause):
 
@@ -92,8 +98,9 @@ Open (each failing sign-off item stands in `signoff/pending` with its figure and
 - Sign-off of R5 had not ended (DRC and the drop check were still running) when this was
   written; the figures above are from its finished checks, and `runs/signoff.csv` is
   still R3's.
-- Respin A1, layout: the ECO stage, the XOR check and A1's sign-off have not been run on
-  R5's database.
+- Respin A1 on the closing A0: the ECO steps, the XOR and A1's sign-off have not been run
+  on R5's database (the patches must be generated again there, `make eco-gates`), and
+  `make signoff` does not yet build A1; release 1.0 and its notes are not written.
 - Mutants: one control mutant survives (a predictor pass rewritten before use); no test
   can see it from the pins, with the reason in `doc/verification.rst`.
 
@@ -147,6 +154,7 @@ machine also ran a detailed route.
 | `make check-clock-report-bad` | the clock report on a late SRAM and on a clock net round the stack; passes only if it fails on both |
 | `make a1-function A1_CHANGES="change2 change1"` | the respin's patched sources, cases and design file in `build/a1/` |
 | `make a1-synth` | synthesis of the patched sources |
+| `make eco xor xor-bad` | A1's database, views and GDS from A0's routed database in `build/a1/`, the XOR of both GDS, and the XOR's bad case |
 | `make signoff` | everything above from a clean build, the hand-off views, the project checks, then `signoff run signoff/mbaff.toml -j 8 --record` (each part runs even after another fails) |
 
 Build results go to `build/mbaff/`, the hand-off views (`make views`) to
