@@ -267,8 +267,6 @@ took 5.8 min, the final views 2.4 min, the GDS 0.3 min and the XOR 2.4 min. E2 t
 min for change 2, 14.0 min for change 1 (two tries), 2.2 min for the views and 2.4 min
 each for ``xor`` and ``xor-bad``.
 
-@@DRC@@
-
 Not run on A1: the sign-off (``signoff``), the kit's DRC on the whole layout, LVS, and the
 ECO on the final A0, whose clock tree is being redesigned. The patches must be generated
 again on that A0 (``make eco-gates``), because change 1 names A0's mode gate.
