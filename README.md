@@ -137,8 +137,8 @@ config-cases-bad`), patches a copy of the sources for respin A1 and runs
 `signoff run signoff/mbaff_a1.toml --only lock,design,bench` on it, runs the flow through
 global placement with its own checks (`make flow-ci`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
-checkout of commit 89fa553 it took 19 min 57 s, as root with an empty HOME, while the
-machine also ran a detailed route.
+checkout of commit 7473dbb it took 18 min 7 s, as root with an empty HOME, while the
+machine also ran a sign-off.
 
 ## Building
 
