@@ -93,7 +93,7 @@ Sign-off
 --------
 
 ``signoff run signoff/mbaff.toml -j 8 --record`` had not ended when this record was
-written (DRC and the drop check were still running); its finished checks gave:
+written (DRC was still running); its finished checks gave:
 
 .. code-block:: text
 
@@ -110,7 +110,8 @@ written (DRC and the drop check were still running); its finished checks gave:
          slew/func/typ_1p20V_25C: 163.22 ps (at most 150), u_config_sync.u_status_request_sync.q$_DFF_PN0_/CLK; 5 of 5372 pins over
 
 and PASS for design, size, structure, equiv, crossings, placement, bench, parasitics,
-corners, grid, routing, coverage, rtl, constrained, sdc, gatesim, power and lvs. Hold,
+corners, grid, routing, coverage, rtl, constrained, sdc, gatesim, power, lvs, mutants and
+ir. Hold,
 recovery and removal now pass in both modes at every corner, and so does port register
 skew; R3 had hold -1.96 ns, recovery -3.29 ns and port register skew 1.27 ns. The
 project's scan flush (16 chains, 5,372 flops) and four-state reset check pass on R5's

@@ -95,8 +95,8 @@ Open (each failing sign-off item stands in `signoff/pending` with its figure and
   wires yet, and the stricter deck of the kit's closing notes has not been run.
 - Clock pin slew 163 ps at the typical corner on 5 pins of the ring-side status
   synchroniser, against 150 ps.
-- Sign-off of R5 had not ended (DRC and the drop check were still running) when this was
-  written; the figures above are from its finished checks, and `runs/signoff.csv` is
+- Sign-off of R5 had not ended (DRC was still running; the drop check passed) when this
+  was written; the figures above are from its finished checks, and `runs/signoff.csv` is
   still R3's.
 - Respin A1 on the closing A0: the ECO steps, the XOR and A1's sign-off have not been run
   on R5's database (the patches must be generated again there, `make eco-gates`), and
