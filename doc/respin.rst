@@ -23,9 +23,9 @@ Targets
 target         does                                                                 writes
 ============== ==================================================================== =====================
 ``eco-gates``  maps each change's new logic onto the spare cell types               ``eco/CHANGE_gates.tcl``
-``eco``        one ECO step a change, then the A0 flow's final views and GDS         ``build/a1/6_final.*``
+``eco``        one ECO step a change, then the A0 flow's final views and GDS        ``build/a1/6_final.*``
 ``xor``        XOR of A0's and A1's GDS on every layer                              ``build/a1/reports/xor.txt``
-``xor-bad``    the XOR on A1 with one cell moved; passes only if the XOR fails       ``build/a1/checks/``
+``xor-bad``    the XOR on A1 with one cell moved; passes only if the XOR fails      ``build/a1/checks/``
 ============== ==================================================================== =====================
 
 ``ECO_A0`` (default ``build/mbaff``) names the A0 build and ``ECO_BUILD`` (default
@@ -93,7 +93,7 @@ the mean of the A0 pins it joins. A0 was routed freely over the pins of unused s
 each pin's access points are checked for other nets' Metal2 within a via and its spacing
 (0.355 um): the tied inputs' own points, and for the unused output every point that the
 same pin of the same cell has elsewhere in A0. A spare with a pin whose points are all
-covered is left out (171 near change 2's anchor in E1, 128 near change 1's in E2), and one
+covered is left out (171 near change 2's anchor in E1, 129 near change 1's in E2), and one
 with some covered counts as lying up to 100 um further away. Gates are then taken in the
 patch's order, each from the free spares of its type nearest to the mean of its inputs,
 its A0 loads and the anchor, and each moves to the free spare of its type with the least
@@ -147,9 +147,9 @@ The routed nets get guides over their pins on Metal1 to Metal3, and the router's
 are set to Metal2 and Metal3. A route left with a violation stops the step and names the
 spares within a micron of it (or, failing that, the spares of the new nets in it); the
 step is then run again without them, up to ``ECO_TRIES`` (3) times. In E2, change 1's
-first route left one Metal2 spacing violation at the output of ``spare_183_07`` (nor2),
-whose pin lies under the Metal2 of a spare flop's scan net, and the second try, with
-another nor2, was clean.
+first route left two violations, at ``spare_195_05`` and at ``spare_183_07``, a nor2 whose
+output pin lies under the Metal2 of a spare flop's scan net, and the second try, without
+them, was clean.
 
 The XOR of A0's and A1's GDS (see XOR below) shows which masks change. Every other layer,
 Metal4 to TopMetal2 and Via3 to TopVia2 included, is the same in A0 and A1.
@@ -157,14 +157,14 @@ Metal4 to TopMetal2 and Via3 to TopVia2 included, is the same in A0 and A1.
 ========= ====================== ====================== ==============================================
 mask      E1 shapes, area (um2)  E2 shapes, area (um2)  why it changes
 ========= ====================== ====================== ==============================================
-Metal1    20, 0.118              27, 0.168              a Via1's Metal1 pad (0.29 by 0.21 um) reaches
+Metal1    18, 0.105              27, 0.165              a Via1's Metal1 pad (0.29 by 0.21 um) reaches
                                                         past the pin's metal in places; no Metal1
                                                         wire is drawn
-Via1      46, 1.480              110, 3.525             every pin that joins or leaves a net is on
+Via1      44, 1.520              107, 3.596             every pin that joins or leaves a net is on
                                                         Metal1
-Metal2    363, 534.370           777, 1,431.891         vertical repair layer, and branches taken out
-Via2      462, 16.678            1,060, 38.266          between the two repair layers
-Metal3    219, 788.854           514, 1,403.302         horizontal repair layer, and branches taken
+Metal2    339, 531.599           743, 1,331.019         vertical repair layer, and branches taken out
+Via2      435, 15.704            1,013, 36.569          between the two repair layers
+Metal3    204, 752.164           477, 1,420.060         horizontal repair layer, and branches taken
                                                         out
 ========= ====================== ====================== ==============================================
 
@@ -214,12 +214,12 @@ error. ``make xor-bad`` builds A1's GDS with its first standard cell other than 
 by one site (``tests/cases/gds_moved_cell.py``) and passes only if the XOR fails on a layer
 below Metal1.
 
-The XOR of the full GDS (1,226.4 by 1,587.6 um, 34 layers) took 134 s on four threads in
-both E1 and E2, after 5 to 7 s to read the two files. It found the differences of the
+The XOR of the full GDS (1,226.4 by 1,587.6 um, 34 layers) took 147 s in E1 and 138 s in
+E2 on four threads, after 5 to 6 s to read the two files. It found the differences of the
 layers table above and no other, ended with ``changed masks: Metal1 Via1 Metal2 Via2
 Metal3`` and passed. ``make xor-bad`` on E2 moved the first such cell, an antenna diode
 (``sg13g2_antennanp`` at 867.84, 797.58 um), by 0.48 um, and the XOR failed as it must, on
-Activ, Cont, pSD, NWell and the diode recognition layer (137 s).
+Activ, Cont, pSD, NWell and the diode recognition layer (149 s).
 
 
 Runs
@@ -243,29 +243,36 @@ parasitics), not sign-off.
 figure                            R3 (A0)      E1                  E2
 ================================= ============ =================== =============================
 spare gates used                               28                  28, 35
-nets routed by the steps                       61                  61, 77
+nets routed by the steps                       55                  55, 70
 A0 nets tapped                                 18                  18, 22
-A0 nets pruned / routed whole                  16 / 15             16 / 15, 11 / 20
+A0 nets pruned / routed whole                  22 / 9              22 / 9, 19 / 13
 router violations left            0            0                   0 (change 1 on try 2)
 new nets over the antenna ratio                0                   0
 instances as in A0                             129,310             129,310 (66,163 fill)
 SPEF nets with a pin not reached  0            0                   0
 worst setup slack                 -5.244 ns    -5.244 ns           -5.245 ns
-total negative slack              -255.367 ns  -256.101 ns         -256.303 ns
+total negative slack              -255.367 ns  -256.027 ns         -256.351 ns
 worst hold slack                  -1.840 ns    -1.840 ns           -1.840 ns
-new logic, setup / hold slack                  +2.038 / +2.401 ns  change 2: +1.930 / +2.401 ns
-                                                                   change 1: +1.217 / +1.631 ns
+new logic, setup / hold slack                  +2.077 / +2.399 ns  change 2: +1.914 / +2.399 ns
+                                                                   change 1: +1.169 / +1.576 ns
 changed masks (XOR)                            Metal1 to Metal3,   Metal1 to Metal3,
                                                Via1, Via2          Via1, Via2
-run time, four threads                         11.0 min            27.4 min
+run time, four threads                         8.9 min             25.3 min
 ================================= ============ =================== =============================
 
 The total negative slack moves because the taps load A0's register outputs and the new
-wires couple to their neighbours: 90 failing register inputs move in E1 and 105 in E2, by
--24 to +5 ps, and one more input fails by 8 ps (``u_ref_in.refill_x[7]``). In E1 the step
-took 5.8 min, the final views 2.4 min, the GDS 0.3 min and the XOR 2.4 min. E2 took 5.9
-min for change 2, 14.0 min for change 1 (two tries), 2.2 min for the views and 2.4 min
-each for ``xor`` and ``xor-bad``.
+wires couple to their neighbours: 89 failing register inputs move in E1 and 94 in E2, by
+-32 to +3 ps, and one more input fails, by 7 ps (``u_ref_in.refill_x[7]``). In E1 the step
+took 3.9 min, the final views 2.1 min, the GDS 0.3 min and the XOR 2.6 min. E2 took 4.3
+min for change 2, 13.2 min for change 1 (two tries), 2.3 min for the views, 2.5 min for
+``xor`` and 2.8 min for ``xor-bad``. E1 and E2 ran at the same time.
+
+The kit's DRC deck was run by hand, without its front-end and density rules, on a window of
+286 by 705 um (940 to 1,226.4 um in x, 530 to 1,235 um in y) cut from A0's and from E2's
+GDS, which holds every difference of the XOR. Both windows give the same 1,100 findings
+in 31 rules, all from the cut itself, since R3 is clean on the whole layout. Each window
+took 15.5 min on two processes. This is how the Metal2 and Metal3 pads under the minimum
+area were found in E0, and E2 has none.
 
 Not run on A1: the sign-off (``signoff``), the kit's DRC on the whole layout, LVS, and the
 ECO on the final A0, whose clock tree is being redesigned. The patches must be generated
