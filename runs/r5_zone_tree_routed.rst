@@ -92,8 +92,8 @@ Causes of what is left
 Sign-off
 --------
 
-``signoff run signoff/mbaff.toml -j 8 --record`` had not ended when this record was
-written (DRC was still running); its finished checks gave:
+``signoff run signoff/mbaff.toml -j 8 --record`` ended with ``SIGNOFF OPEN mbaff (not
+signed off): 24 passed; open: antenna, slack, clocks, electrical``. The open checks:
 
 .. code-block:: text
 
@@ -110,9 +110,9 @@ written (DRC was still running); its finished checks gave:
          slew/func/typ_1p20V_25C: 163.22 ps (at most 150), u_config_sync.u_status_request_sync.q$_DFF_PN0_/CLK; 5 of 5372 pins over
 
 and PASS for design, size, structure, equiv, crossings, placement, bench, parasitics,
-corners, grid, routing, coverage, rtl, constrained, sdc, gatesim, power, lvs, mutants and
-ir. Hold,
+corners, grid, routing, coverage, rtl, constrained, sdc, gatesim, power, lvs, mutants,
+ir, drc (3 of 3 items, 3,140 s; density not checked), macros, exceptions and goals. Hold,
 recovery and removal now pass in both modes at every corner, and so does port register
 skew; R3 had hold -1.96 ns, recovery -3.29 ns and port register skew 1.27 ns. The
 project's scan flush (16 chains, 5,372 flops) and four-state reset check pass on R5's
-netlist; ``runs/signoff.csv`` is still R3's, because R5's run had not ended.
+netlist; ``runs/signoff.csv`` holds R5's figures.

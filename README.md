@@ -34,7 +34,7 @@ is not signed off.
 | scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15; flushed through all 5,372 flops | CI floorplan check, R3 |
 | routing | Metal1 to Metal5, no overflow | no overflow in the placed design's global-route estimate; 52 in the routing stage's global route after its repair; no detailed-route violation after 6 rounds; 28 antenna nets | R5 |
 | static IR drop | 3% per rail, fed where the chip's TopMetal2 pairs cross the straps | 0.281% on VDD, 0.280% on VSS with TopMetal2 pairs at a 200 um pitch on R3's layout | R3 |
-| DRC, LVS | clean | clean on R3: the kit's DRC deck (862 rules) finds nothing; LVS matches | R3 |
+| DRC, LVS | clean | clean on R5: the kit's DRC deck finds nothing (density not checked); LVS matches | R5 |
 | function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 19 of 20 caught; lines 100%, branches 99.7% | CI |
 | configuration crossing | the four cases of the second review | all pass, at two ring clock phases | `make config-cases` in CI |
 | respin A1, function | bench on the patched RTL | lock, design and bench pass with change 2 alone and with both changes | CI |
@@ -95,9 +95,8 @@ Open (each failing sign-off item stands in `signoff/pending` with its figure and
   wires yet, and the stricter deck of the kit's closing notes has not been run.
 - Clock pin slew 163 ps at the typical corner on 5 pins of the ring-side status
   synchroniser, against 150 ps.
-- Sign-off of R5 had not ended (DRC was still running; the drop check passed) when this
-  was written; the figures above are from its finished checks, and `runs/signoff.csv` is
-  still R3's.
+- Sign-off of R5 ended `SIGNOFF OPEN` (24 checks passed; open: antenna, slack, clocks,
+  electrical); `runs/signoff.csv` holds its figures.
 - Respin A1 on the closing A0: the ECO steps, the XOR and A1's sign-off have not been run
   on R5's database (the patches must be generated again there, `make eco-gates`), and
   `make signoff` does not yet build A1; release 1.0 and its notes are not written.
