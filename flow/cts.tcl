@@ -174,6 +174,88 @@ clock_tree_synthesis \
     -distance_between_buffers $buffer_distance \
     -repair_clock_nets
 
+# TREE NETS OVER THE LIMITS
+# Where the tool puts no buffer at a branch point, a root's buffer drives the level below
+# directly (16 buffers on 11 roots in run R5, against Liberty's fanout of 8), and a small
+# tree such as ring_clk's joins distant sinks in one cluster (a leaf net 600 um wide in R5,
+# 163 ps of slew at the typical corner). The loads of such a net are split by place, in
+# halves along the longer side, until each group has at most cluster_size loads and, on a
+# leaf net, spans at most leaf_span; each group then gets a buffer of the driver's size at
+# its centroid. The zone matching below evens out the added stage at the roots. A span of
+# 150 um split 184 leaf nets, whose added stage the matching cannot see inside a root:
+# clk skew on the global route rose from 0.332 to 0.439 ns (run T6); the span is therefore
+# set to catch only leaves that join distant groups of sinks.
+set leaf_span 300.0
+proc split_load_groups {loads limit span} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $limit && ($span eq "" || $width + $height <= $span)} {
+        return [list $loads]
+    }
+    if {[llength $loads] < 2} {
+        return [list $loads]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_load_groups [lrange $sorted $half end] $limit $span]]
+}
+proc split_tree_nets {limit span} {
+    set block [ord::get_db_block]
+    set added 0
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set driver ""
+        set loads {}
+        set leaf 1
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            } elseif {[$term isInputSignal]} {
+                lassign [term_centre $term] x y
+                lappend loads [list $term $x $y]
+                if {[[$term getMTerm] getSigType] ne "CLOCK"} {
+                    set leaf 0
+                }
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        lappend nets [list $net $driver $loads $leaf]
+    }
+    foreach item $nets {
+        lassign $item net driver loads leaf
+        set groups [split_load_groups $loads $limit [expr {$leaf ? $span : ""}]]
+        if {[llength $groups] < 2} continue
+        set master [[$driver getInst] getMaster]
+        foreach group $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
+            set name [[$driver getInst] getName]_split_$added
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+                [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            foreach load $group {
+                set term [lindex $load 0]
+                $term disconnect
+                $term connect $output
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $output
+            incr added
+        }
+    }
+    return $added
+}
+set tree_splits [split_tree_nets $cluster_size $leaf_span]
+puts "tree nets split: $tree_splits buffers added"
+
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean clock arrival, so the SDC is read again now that
 # the tree exists.

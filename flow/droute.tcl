@@ -4,6 +4,7 @@ load_stage $build/5_1_groute.odb
 set block [ord::get_db_block]
 set_thread_count $route_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/repair.tcl
 
 # OVERFLOW OF THE GLOBAL ROUTE
 set fh [open $reports/5_1_groute.txt]
@@ -29,11 +30,19 @@ detailed_route \
     -verbose 1
 set violations [detailed_route_num_drvs]
 
+# ANTENNAS
+# The global route's repair leaves nets that break the rule on their routed wires.
+set antenna_nets [repair_routed_antennas $reports/5_route_drc.rpt $route_iterations]
+set violations [detailed_route_num_drvs]
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+
 # CHECKS
 tee -quiet -variable antenna_log {check_antennas -verbose}
 set fh [open $reports/5_route.txt w]
 puts $fh [format "%-18s %d" overflow $overflow]
 puts $fh [format "%-18s %d" router_violations $violations]
+puts $fh [format "%-18s %d" antenna_nets $antenna_nets]
 puts $fh $antenna_log
 close $fh
 if {$violations > 0 && !$dirty} {

@@ -14,7 +14,7 @@ ECO_RTL_READY ?= $(A1_BUILD)/patched
 ECO_GATES_change2 = --instance u_decision --net ev_vector_edge --output 'tied_pin u_config_sync.flags[3]'
 ECO_GATES_change1 = --instance u_decision --net mode --cut cost_mode --output 'loads_of cut:cost_mode'
 
-.PHONY: eco eco-gates xor xor-bad FORCE
+.PHONY: eco eco-gates xor xor-bad signoff-a1 FORCE
 
 # ECO STEPS
 # Each change is one step on the database of the step before it, the first on A0's final
@@ -55,10 +55,10 @@ $(ECO_BUILD)/eco_changes.txt: FORCE
 # by the A0 flow's own scripts.
 eco: $(ECO_BUILD)/6_final.gds
 
-$(ECO_BUILD)/5_route.odb: $(lastword $(ECO_STEPS)) $(ECO_BUILD)/eco_changes.txt
+$(ECO_BUILD)/5_3_post_route.odb: $(lastword $(ECO_STEPS)) $(ECO_BUILD)/eco_changes.txt
 	cp $< $@
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_route.odb flow/finish.tcl flow/eco_settings.tcl $(COMMON)
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_3_post_route.odb flow/finish.tcl flow/eco_settings.tcl $(COMMON)
 	$(ECO_RUN) $(OPENROAD) flow/finish.tcl > $(ECO_LOGS)/6_final.log 2>&1 || (tail -20 $(ECO_LOGS)/6_final.log; exit 1)
 	cat $(ECO_BUILD)/reports/6_final_timing.txt
 
@@ -91,3 +91,17 @@ xor-bad: $(ECO_A0)/6_final.gds $(ECO_BUILD)/6_final.gds scripts/gds_xor.py tests
 	! klayout -b -r scripts/gds_xor.py -rd a=$(ECO_A0)/6_final.gds -rd b=$(ECO_BUILD)/checks/xor_bad.gds \
 		-rd summary=$(ECO_BUILD)/checks/xor_bad.txt -rd threads=4
 	grep '^XOR FAIL layers below Metal1 differ' $(ECO_BUILD)/checks/xor_bad.txt
+
+# SIGN-OFF OF A1
+# A1 is built from A0's final database: the patched RTL's function checks and synthesis,
+# the ECO steps, the XOR against A0 and its check on a bad input, A1's hand-off views
+# (A0's view rules on A1's build, whose final database the ECO made), and sign-off.
+signoff-a1: $(ECO_A0)/6_final.gds
+	$(MAKE) a1-function a1-synth
+	$(MAKE) eco
+	status=0; \
+	$(MAKE) xor || status=1; \
+	$(MAKE) xor-bad || status=1; \
+	$(MAKE) views BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb || status=1; \
+	signoff run signoff/mbaff_a1.toml $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status

@@ -1067,15 +1067,11 @@ proc on_track {tracks low high} {
     }
     return $best
 }
-proc split_tap {name} {
-    global taps tap_originals hidden block tech eco_layers tap_segment tap_clearance step upper_taps
+# The point of a tapped net's wire that its new loads reach: the middle of its segment on
+# a repair layer nearest to them, or none.
+proc tap_point {name} {
+    global taps block tech eco_layers tap_segment tap_clearance upper_taps
     lassign [dict get $taps $name] net terms
-    if {[dict exists $tap_originals $name]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        [odb::dbWire_create $net] append [dict get $tap_originals $name]
-    }
     set middle [mean_point [lmap term $terms {center [$term getBBox]}]]
     set best ""
     set clearance [ord::microns_to_dbu $tap_clearance]
@@ -1099,6 +1095,20 @@ proc split_tap {name} {
             set best [list $cost $path $point]
         }
     }
+    return $best
+}
+
+proc split_tap {name} {
+    global taps tap_originals hidden block tech eco_layers tap_segment tap_clearance step upper_taps
+    lassign [dict get $taps $name] net terms
+    if {[dict exists $tap_originals $name]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        [odb::dbWire_create $net] append [dict get $tap_originals $name]
+    }
+    set best [tap_point $name]
+    set clearance [ord::microns_to_dbu $tap_clearance]
     if {$best eq ""} {
         fail "$step: $name has no segment of [join $eco_layers { or }] to tap"
     }
@@ -1524,6 +1534,17 @@ dict for {name terms} $lost {
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         dict set judged $name $net
     }
+}
+# A tapped net whose A0 wire has no segment of a repair layer (its route runs on the
+# layers above them) is routed whole again instead.
+foreach name [dict keys $taps] {
+    if {[tap_point $name] ne ""} continue
+    set net [lindex [dict get $taps $name] 0]
+    odb::dbWire_destroy [$net getWire]
+    dict set whole $name $net
+    dict set judged $name $net
+    dict unset taps $name
+    note "$step: $name has no segment of [join $eco_layers { or }] to tap and is routed again"
 }
 set jumpers {}
 set round_nets $whole

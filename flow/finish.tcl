@@ -1,6 +1,6 @@
 source flow/load.tcl
 set ::clock_tree_built 1
-load_stage $build/5_route.odb
+load_stage $build/5_3_post_route.odb
 set block [ord::get_db_block]
 
 # FINAL VIEWS

@@ -6,13 +6,14 @@ STREAM_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
 CHAINS = $(BUILD)/reports/4_1_stitch_chains.tsv
 
-.PHONY: stitch cts route final gds signoff scan-flush reset-x clock-report project-checks \
-	check-scan-flush-bad check-reset-x-bad check-clock-report-bad
+.PHONY: stitch cts route post-route final gds signoff scan-flush reset-x clock-report project-checks \
+	check-scan-flush-bad check-reset-x-bad check-clock-report-bad antenna-strict check-antenna-strict-bad
 
 # BACK END
 stitch: $(BUILD)/4_1_stitch.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+post-route: $(BUILD)/5_3_post_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -29,11 +30,18 @@ $(BUILD)/5_1_groute.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/repair.tcl $(COM
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
 	cat $(BUILD)/reports/5_1_groute.txt
 
-$(BUILD)/5_route.odb: $(BUILD)/5_1_groute.odb flow/droute.tcl $(COMMON)
+$(BUILD)/5_route.odb: $(BUILD)/5_1_groute.odb flow/droute.tcl flow/repair.tcl $(COMMON)
 	$(OPENROAD) flow/droute.tcl > $(LOGS)/5_2_droute.log 2>&1 || (tail -20 $(LOGS)/5_2_droute.log; exit 1)
 	cat $(BUILD)/reports/5_route.txt
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl $(COMMON)
+# One round of repair on extracted parasitics, with the changed nets routed again;
+# reports/5_3_post_route.txt has the figures before and after in both modes.
+$(BUILD)/5_3_post_route.odb: $(BUILD)/5_route.odb flow/post_route.tcl flow/post_route_timing.tcl flow/repair.tcl \
+		constraints/shift.sdc $(COMMON)
+	$(OPENROAD) flow/post_route.tcl > $(LOGS)/5_3_post_route.log 2>&1 || (tail -20 $(LOGS)/5_3_post_route.log; exit 1)
+	cat $(BUILD)/reports/5_3_post_route.txt
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_post_route.odb flow/finish.tcl $(COMMON)
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
 	cat $(BUILD)/reports/6_final_timing.txt
 
@@ -56,7 +64,7 @@ clock-report: $(BUILD)/6_final.odb scripts/clock_report.tcl
 		|| (tail -20 $(LOGS)/6_final_clocks.log; exit 1)
 	cat $(BUILD)/reports/6_final_clocks.txt
 
-project-checks: scan-flush reset-x clock-report
+project-checks: scan-flush reset-x clock-report antenna-strict
 
 # Each check must reject its bad case: the target passes only if the check fails.
 check-scan-flush-bad: $(BUILD)/6_final.odb $(CHAINS)
@@ -75,12 +83,29 @@ check-clock-report-bad: $(BUILD)/6_final.odb scripts/clock_report.tcl
 	grep -q "FAIL clock net .* spans the stack" $(BUILD)/checks/clock_span_bad.txt
 
 # SIGN-OFF
-# The hand-off views, every project check and the whole sign-off run, even after a
-# failure, so that one run lists every miss; the target fails if any of them failed.
+# A0's hand-off views, every project check and the whole sign-off run, then A1's
+# (signoff-a1 in flow/eco.mk), each even after a failure, so that one run lists every
+# miss; the target fails if any of them failed.
 SIGNOFF_FLAGS ?= -j 8 --record
 signoff: $(BUILD)/6_final.gds
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	signoff run signoff/mbaff.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-a1 || status=1; \
 	exit $$status
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck, edited at run time to count a driver's diffusion only from the
+# layer that joins it, on the final GDS. It takes about 20 minutes.
+antenna-strict: $(BUILD)/6_final.gds scripts/antenna_strict.sh scripts/antenna_strict.py
+	scripts/antenna_strict.sh $(BUILD)/6_final.gds mbaff $(BUILD)/checks/antenna_strict
+
+# The check must reject an inverter whose input runs into a long Metal2 wire with no diode.
+ANTENNA_BAD = $(BUILD)/checks/antenna_strict_bad
+check-antenna-strict-bad: scripts/antenna_strict.sh scripts/antenna_strict.py tests/cases/antenna_long_wire.py
+	mkdir -p $(ANTENNA_BAD)
+	klayout -b -r tests/cases/antenna_long_wire.py -rd cells=$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+		-rd gds=$(ANTENNA_BAD)/long_wire.gds > $(ANTENNA_BAD)/case.log 2>&1 || (cat $(ANTENNA_BAD)/case.log; exit 1)
+	! scripts/antenna_strict.sh $(ANTENNA_BAD)/long_wire.gds antenna_long_wire $(ANTENNA_BAD)
+	grep -q "^FAIL .* markers over the allowance" $(ANTENNA_BAD)/summary.txt

@@ -1,6 +1,7 @@
 # FIGURES
 # Worst and total slack of each corner and the count of electrical misses, in the
-# session's current parasitics.
+# session's current parasitics. Misses on clock nets are counted apart: the tree is the
+# clock stage's, and no repair here touches it.
 proc repair_figures {} {
     set figures {}
     foreach corner {slow fast} {
@@ -12,26 +13,45 @@ proc repair_figures {} {
     }
     # OpenSTA's own violation counters crash on the fanout check, so the report is counted.
     tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -max_count 1000000}
-    foreach check {slew capacitance fanout} {
+    foreach check {slew capacitance fanout clock} {
         dict set figures $check 0
     }
     set check ""
     foreach line [split $electrical "\n"] {
         if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> name]} {
             set check $name
-        } elseif {$check ne "" && [string match "*(VIOLATED)*" $line]} {
-            dict incr figures $check
+        } elseif {$check ne "" && [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+            dict incr figures [expr {[on_clock_net $pin] ? "clock" : $check}]
         }
     }
     return $figures
 }
 
+# A pin as the timing reports print it, with the brackets of instance names unescaped.
+proc on_clock_net {pin} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin]
+    if {$slash < 0} {
+        set term [$block findBTerm $pin]
+    } else {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+            fail "no instance for [string range $pin 0 [expr {$slash - 1}]] in the electrical report"
+        }
+        set term [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        fail "no net for $pin in the electrical report"
+    }
+    return [expr {[[$term getNet] getSigType] eq "CLOCK"}]
+}
+
 proc figures_line {label figures} {
-    return [format "%-22s setup slow %7.3f (%9.3f)  hold slow %7.3f  fast %7.3f (%9.3f)  slew %4d  cap %4d  fanout %4d" \
+    return [format "%-22s setup slow %7.3f (%9.3f)  hold slow %7.3f  fast %7.3f (%9.3f)  slew %4d  cap %4d  fanout %4d  clock %4d" \
         $label \
         [dict get $figures setup_slow] [dict get $figures setup_slow_total] \
         [dict get $figures hold_slow] [dict get $figures hold_fast] [dict get $figures hold_fast_total] \
-        [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+        [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout] [dict get $figures clock]]
 }
 
 proc repair_met {figures} {
@@ -46,6 +66,48 @@ proc repair_met {figures} {
         }
     }
     return 1
+}
+
+# SRAM INPUT SLEW
+# repair_design leaves an SRAM input over its own slew limit (0.6 ns at the slow corner,
+# against 2.5 ns for the cells) when the driver is a weak gate with a slow input, as the
+# reference write selects are. Each such net gets a buffer in front of its SRAM pins and
+# their diodes, between the two banks that it feeds.
+proc buffer_sram_inputs {} {
+    set block [ord::get_db_block]
+    tee -quiet -variable report {report_check_types -max_slew -violators -no_line_splits -max_count 1000000}
+    set nets {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)/(A_\S+)\s.*\(VIOLATED\)} $line -> name pin]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+        set net [[$inst findITerm $pin] getNet]
+        dict set nets [$net getName] $net
+    }
+    dict for {name net} $nets {
+        set loads {}
+        set x 0
+        set y 0
+        set banks 0
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![[$inst getMaster] isBlock] && ![string match sram_diode_* [$inst getName]]} continue
+            lappend loads [sta::find_pin "[$inst getName]/[[$term getMTerm] getName]"]
+            if {[[$inst getMaster] isBlock]} {
+                set box [$term getBBox]
+                set x [expr {$x + [$box xCenter]}]
+                set y [expr {$y + [$box yCenter]}]
+                incr banks
+            }
+        }
+        set location [list [ord::dbu_to_microns [expr {$x / $banks}]] [ord::dbu_to_microns [expr {$y / $banks}]]]
+        # Without names of its own, insert_buffer crashes on the flat netlist. The buffer
+        # and its net get different names, or the SPEF reader takes the net's nodes for
+        # the buffer's pins.
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location $location \
+            -buffer_name sram_input_buffer -net_name sram_input_net
+    }
+    return [dict size $nets]
 }
 
 # REBUFFER CHAINS
@@ -116,14 +178,14 @@ proc routed_antenna_count {} {
 # diodes room, and the caller fills again.
 proc repair_routed_antennas {drc_report route_iterations {antenna_rounds 4}} {
     remove_fillers
-    for {set round 0} {$round < $antenna_rounds} {incr round} {
-        set count [routed_antenna_count]
-        puts "antennas: $count nets in round $round"
-        if {$count == 0} break
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    set round 0
+    while {[set count [routed_antenna_count]] > 0 && $round < $antenna_rounds} {
+        puts "antennas: $count nets before round $round"
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
         check_placement -verbose
         connect_supplies
         detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+        incr round
     }
-    return [routed_antenna_count]
+    return $count
 }

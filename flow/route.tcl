@@ -23,6 +23,8 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+# With the fences gone, a new cell joins none.
+proc join_fences {} {}
 
 # SRAM PIN DIODES
 # The router's antenna check takes an SRAM's gate and diffusion areas from its abstract,
@@ -129,7 +131,10 @@ for {set pass 1} {$groute_repair && $pass <= $groute_passes && ![repair_met $fig
     set snapshot [placement_snapshot]
     global_route -start_incremental -congestion_iterations 2 -allow_congestion
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    set sram_nets [buffer_sram_inputs]
     puts $fh [figures_line "$pass: design repair" [repair_figures]]
+    puts $fh "$pass: $sram_nets SRAM input nets buffered"
+
     repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
     puts $fh [figures_line "$pass: setup repair" [repair_figures]]
     if {[dict get [repair_figures] setup_slow] < 0} {
