@@ -83,7 +83,6 @@ foreach corner {slow fast} {
 }
 set snapshot [placement_snapshot]
 set signatures [net_signatures]
-global_route -start_incremental -congestion_iterations 2 -allow_congestion
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set sram_nets [buffer_sram_inputs]
 repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100
@@ -99,8 +98,12 @@ legalize_changes $snapshot
 connect_supplies
 
 # ROUTE AGAIN
-# Only the nets whose pins changed lose their wires; the global route gives them new
-# guides and the detailed route routes them among the wires that stay.
+# Only the nets whose pins changed lose their wires; a global route of the whole design
+# gives them new guides and the detailed route routes them among the wires that stay.
+# The global router's incremental mode, started on the routed database, set up a grid of
+# half the routing stage's resources (668,789 against 1,286,103 tracks): it ran the
+# changed nets over the banks on Metal4, where the detailed route left 643 shorts that ten
+# rounds did not clear (run Q1).
 set changed 0
 dict for {name pins} [net_signatures] {
     if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} continue
@@ -113,13 +116,13 @@ dict for {name pins} [net_signatures] {
 puts $summary "changed nets: $changed; SRAM input nets buffered: $sram_nets"
 set congestion $reports/5_3_congestion.rpt
 file delete $congestion
-tee -variable route_log [list global_route -end_incremental -congestion_iterations 30 -allow_congestion -verbose \
+tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $congestion]
 set overflow 0
 foreach line [split $route_log "\n"] {
     regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
 }
-puts $summary "incremental global route overflow: $overflow"
+puts $summary "global route overflow: $overflow"
 flush $summary
 detailed_route -output_drc $reports/5_3_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
