@@ -181,7 +181,7 @@ proc repair_routed_antennas {drc_report route_iterations {antenna_rounds 4}} {
     set round 0
     while {[set count [routed_antenna_count]] > 0 && $round < $antenna_rounds} {
         puts "antennas: $count nets before round $round"
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -allow_congestion
         check_placement -verbose
         connect_supplies
         detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
