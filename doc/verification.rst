@@ -290,11 +290,27 @@ Open points
   testbench, every start of the frame cost unit was logged in all twelve runs with and
   without the mutant, and the cycles and predictor values were the same. The only check
   that tells the mutant apart is one on the frame top predictor's valid bit, which must not
-  rise before the step 4 pass. That bit does not leave the decision logic, the testbench
-  does not look inside the block, and the mutant check leaves the RTL's own assertions out,
-  so no better test has been written. The mutant check run again on this RTL (``signoff
-  run signoff/mbaff.toml --only mutants``, at commit 6737601) caught 30 of 30 and 19 of 20,
-  with this mutant the survivor.
+  rise before the step 4 pass. That bit does not leave the decision logic, and the mutant
+  check leaves the RTL's own assertions out.
+
+  We tried that check in a copy of the testbench. It follows ``search_start`` and bit 0 of
+  the predictor's ``frame_predictor_valid`` inside ``dut``, and requires the bit low in
+  the five cycles after the pulse and high in the sixth, with a fall of ``core_rst_n``
+  ending the count. In the sign-off bench check (``signoff run signoff/mbaff.toml --only
+  bench``) all twelve runs passed on the RTL and on the A1 sources. On a copy of the RTL
+  with the mutant all twelve failed on this check alone, each first with the bit high two
+  cycles after ``search_start``. The check cannot stay in the testbench, for two reasons:
+
+  - the sign-off design check fails a bench that reaches inside the design (item
+    ``bench/inside``, five places);
+  - the mutant check builds the bench against its own netlist of the RTL, which has none
+    of these names, so the bench did not build and no mutant was judged.
+
+  The synthesized netlist keeps ``search_start`` but not the predictor's port names, so the
+  gate-level runs would fail to build in the same way (not run). The testbench therefore
+  keeps to the pins, and this mutant stays a survivor. The mutant check run again on this
+  RTL (``signoff run signoff/mbaff.toml --only mutants``, at commit 6737601) caught 30 of 30
+  and 19 of 20, with this mutant the survivor.
 * The mutant that takes the reset away from the scheduler's ``started_s1`` is caught only in
   test mode. In functional mode the reset synchroniser holds the core in reset over at least
   one clk edge, which clears that flop, so ``test=reset_timing`` uses the test mode bypass.
