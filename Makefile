@@ -108,6 +108,23 @@ config-cases-bad:
 	grep '^config case' build/tb_cfg/bad_summary.txt
 	grep -q '^config case 1b: FAIL' build/tb_cfg/bad_summary.txt
 
+# PREDICTOR UNIT
+# predictor-unit-bad passes only when the bench misses the frame top valid check on a copy
+# of the predictor that passes on every step but code 7.
+PREDICTOR_BAD = tests/cases/predictor_step_bad.sed
+
+.PHONY: predictor-unit predictor-unit-bad
+
+predictor-unit:
+	scripts/predictor_unit.sh
+
+predictor-unit-bad:
+	mkdir -p build/tb_predictor
+	if scripts/predictor_unit.sh $(PREDICTOR_BAD) > build/tb_predictor/bad_summary.txt; then \
+		cat build/tb_predictor/bad_summary.txt; echo "FAIL the bench passed $(PREDICTOR_BAD)"; exit 1; fi
+	grep '^edited\|^MISS frame top valid\|^CHECK\|^predictor unit' build/tb_predictor/bad_summary.txt
+	grep -q '^CHECK frame top valid: [1-9]' build/tb_predictor/bad_summary.txt
+
 include flow/late.mk
 include flow/views.mk
 include flow/a1.mk

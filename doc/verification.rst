@@ -222,8 +222,8 @@ table (``test=workload``, ``test=random``, ``test=widths``, ``test=core_reset``,
 
 The sign-off mutant check, run on these twelve runs, catches all 30 mutants of its general
 draw and 19 of the 20 in control logic (100% and 95%). The survivor is listed under open
-points. Two control mutants of the configuration crossing are caught only by checks made for
-them:
+points, and the predictor's unit testbench (below) catches it. Two control mutants of the
+configuration crossing are caught only by checks made for them:
 
 * The ring's alive flop without its reset (``ring_alive`` in ``mbaff_config_sync``) lets the
   core see the ring alive through a ring reset, so it takes the fall of the request as a new
@@ -257,6 +257,36 @@ power-up state until its asynchronous reset has an edge, and with the resets hel
 time zero every gate-level run of the sign-off check failed at 0 ns (0 of 24 items on the
 synthesized netlist); with the edge all 24 pass.
 
+The predictor has a unit testbench of its own (``tb/mbaff_predictor_tb.sv``, run by ``make
+predictor-unit`` in CI, about 3 s with Icarus 13). It wraps ``mbaff_predictor`` and its line
+memory and plays the units around it: ``search_start`` and the pair fields of the scheduler,
+the group closes of both engines at the cycles of the period table, a new best of the top
+macroblock (at random) four cycles after each of its groups closes, and the decision
+register, which loads a random pair entry and writes the line memory 651 cycles after
+``search_start``. Vectors follow the ranges of the period table. Five pictures (3 by 3,
+1 by 2, 4 by 2, 2 by 2 and 5 by 2 pairs) give 32 searches, 11 of them at a row start. Two
+core resets cut a search, one at cycle 3 with the next ``search_start`` in the first cycle
+after the release, the other at cycle 310 followed by 20 idle cycles. Cycles are counted
+from the ``search_start`` cycle, and the bench checks in every cycle:
+
+* ``frame_predictor_valid[0]`` low in cycles 1 to 5 and high from cycle 6 to the next
+  ``search_start``;
+* the field valid bits low in cycles 1 to 5 and all high from the first field close
+  (cycle 52);
+* ``frame_predictor_valid[1]`` low until the top's last group has been selected (cycle
+  296) and high from the first bottom group's close (cycle 324);
+* every predictor whose valid bit is high equal to a reference in the bench, written from
+  the neighbour table and the five prediction rules of the specification, until the next
+  ``search_start``;
+* every valid bit low during a core reset and in the idle cycles after it.
+
+A run that trips one of the RTL's assertions fails too. ``make predictor-unit-bad`` runs the
+bench on a copy of the predictor with ``step[2]`` held at 1 (the sed script
+``tests/cases/predictor_step_bad.sed``) and passes only if the frame top valid check
+misses. The bench was also seen to fail on copies with the upper pair's macroblock choice
+inverted (``b_bottom``), with the frame bottom pass one cycle early and with the halving of
+frame vectors made unsigned, each on the value checks alone.
+
 The configuration crossing has a unit testbench of its own (``tb/config_sync_tb.sv``, run
 by ``make config-cases`` in CI). It drives ring frames into the ring node and the crossing
 with both clocks free-running, sweeps resets over the phases of both clocks, and models a
@@ -278,20 +308,21 @@ Open points
   top-level run, so a wrong wait is caught by its timing only, not by a request that a ring
   reset made and the core applied.
 * The mutant that lets the predictor pass on every step but the unused code 7 (``step[2]``
-  stuck at 1 in ``mbaff_predictor``) survives, and it cannot be caught at the pins. The
-  extra passes rewrite only the frame top predictor and set its valid bit early. Those at
-  steps 0 to 3 work from the window before it has moved, but the first frame group opens in
-  the fifth cycle after ``search_start`` and its cost unit takes the predictor in the sixth,
-  the first cycle after the step 4 pass has written it, with no cycle to spare. The passes
-  after step 6 recompute it from the left pair, which is the decision register and is
-  loaded only after the search, and from the window registers and the line memory output,
-  which change only at steps 1 to 3 and at the decision's write. The sign-off's proof for
-  this mutant did not finish within its time limit. On copies of the RTL outside the
-  testbench, every start of the frame cost unit was logged in all twelve runs with and
-  without the mutant, and the cycles and predictor values were the same. The only check
-  that tells the mutant apart is one on the frame top predictor's valid bit, which must not
-  rise before the step 4 pass. That bit does not leave the decision logic, and the mutant
-  check leaves the RTL's own assertions out.
+  stuck at 1 in ``mbaff_predictor``) survives the sign-off's mutant check, and it cannot be
+  caught at the block's pins. The extra passes rewrite only the frame top predictor and set
+  its valid bit early. Those at steps 0 to 3 work from the window before it has moved, but
+  the first frame group opens in the fifth cycle after ``search_start`` and its cost unit
+  takes the predictor in the sixth, the first cycle after the step 4 pass has written it,
+  with no cycle to spare. The passes after step 6 recompute it from the left pair, which is
+  the decision register and is loaded only after the search, and from the window registers
+  and the line memory output, which change only at steps 1 to 3 and at the decision's write.
+  The sign-off's proof for this mutant did not finish within its time limit. On copies of
+  the RTL outside the testbench, every start of the frame cost unit was logged in all twelve
+  runs with and without the mutant, and the cycles and predictor values were the same. The
+  only check that tells the mutant apart is one on the frame top predictor's valid bit,
+  which must not rise before the step 4 pass. That bit does not leave the decision logic,
+  and the mutant check leaves the RTL's own assertions out. The predictor's unit testbench,
+  which is outside sign-off, makes that check and catches the mutant.
 
   We tried that check in a copy of the testbench. It follows ``search_start`` and bit 0 of
   the predictor's ``frame_predictor_valid`` inside ``dut``, and requires the bit low in
@@ -308,9 +339,21 @@ Open points
 
   The synthesized netlist keeps ``search_start`` but not the predictor's port names, so the
   gate-level runs would fail to build in the same way (not run). The testbench therefore
-  keeps to the pins, and this mutant stays a survivor. The mutant check run again on this
-  RTL (``signoff run signoff/mbaff.toml --only mutants``, at commit 6737601) caught 30 of 30
-  and 19 of 20, with this mutant the survivor.
+  keeps to the pins, and the check moved to the predictor's unit testbench, which drives
+  the predictor's own ports. The mutant check run again on this RTL (``signoff run
+  signoff/mbaff.toml --only mutants``, at commit 6737601) caught 30 of 30 and 19 of 20, with
+  this mutant the survivor.
+
+  In the unit testbench ``make predictor-unit`` passes on the RTL, and ``make
+  predictor-unit-bad``, which edits a copy of the predictor in ``build/tb_predictor``,
+  passes because the bench fails. Its first miss of the valid check reads ``MISS frame top
+  valid at 195.52 ns, pair (0, 0) of width 3: 1 2 cycles after search_start``, and 126 of
+  21,299 trials of that check miss. The idle check misses 36 of 49 trials, because the
+  extra passes set the bit two cycles after each release of the core reset, and the frame
+  top value check 852 of 21,299, because the passes after the decision load rewrite the
+  predictor from the next left pair while its valid bit is high. The sign-off's mutant
+  check runs only the top-level testbench, so the mutant still counts as a survivor in its
+  score, and the figures above (19 of 20, 95%) stand.
 * The mutant that takes the reset away from the scheduler's ``started_s1`` is caught only in
   test mode. In functional mode the reset synchroniser holds the core in reset over at least
   one clk edge, which clears that flop, so ``test=reset_timing`` uses the test mode bypass.

@@ -52,9 +52,9 @@ Closed:
 - Specification, interface, unit interfaces, review tables (R1 to R12, S1 to S4, and the
   respin's C1 to C3) and verification plan (`doc/`).
 - The full RTL at 12 candidates, the reference model, the self-checking testbench and the
-  unit testbench of the configuration crossing. CI runs every function check (lock,
-  design, bench, mutants, coverage), the crossing's cases with their bad input, and lock,
-  design and bench on the respin's patched RTL.
+  unit testbenches of the configuration crossing and of the predictor. CI runs every
+  function check (lock, design, bench, mutants, coverage), both unit testbenches with their
+  bad inputs, and lock, design and bench on the respin's patched RTL.
 - Clock distribution by zone: a placed trunk through the west channel and the north band
   to one tap per zone, the tool's trees below them, delay padding matched on placement
   and again on a global route, every SRAM on a branch of its own with a designed lead
@@ -132,7 +132,8 @@ signoff run signoff/mbaff.toml --only lock,design,bench,mutants,coverage
 
 CI (`.ci/run`) runs it, checks that the committed cases equal the model's output, runs the
 configuration crossing's unit testbench and its bad input (`make config-cases
-config-cases-bad`), patches a copy of the sources for respin A1 and runs
+config-cases-bad`), runs the predictor's unit testbench and its bad input (`make
+predictor-unit predictor-unit-bad`), patches a copy of the sources for respin A1 and runs
 `signoff run signoff/mbaff_a1.toml --only lock,design,bench` on it, runs the flow through
 global placement with its own checks (`make flow-ci`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
@@ -144,6 +145,8 @@ machine also ran a sign-off.
 | command | result |
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the model |
+| `make predictor-unit` | the predictor's unit testbench on the RTL |
+| `make predictor-unit-bad` | the same bench on a copy of the predictor with `step[2]` held at 1; passes only if the bench fails |
 | `make synth floorplan place` | synthesis, floorplan with scan flops, power grid and spares, placement |
 | `make groute image` | global-route estimate and the layout picture |
 | `make flow-ci` | the CI part of the flow with the floorplan check |
