@@ -1098,6 +1098,43 @@ proc tap_point {name} {
     return $best
 }
 
+# A tap's segment stays a fixed shape of its net except for a window round the tap's
+# pin: the pin (tap_clearance either side of the access point) and a gap of
+# tap_window_gap beyond it, which keeps the net's own shape apart from the pin and is too
+# narrow for another net's wire. With the whole segment left out, other new nets were
+# routed across it and shorted with it once the tap was joined (sign-off of A1 on R5's
+# database: 7 shorts).
+set tap_window_gap 0.3
+proc tap_remainders {items point} {
+    global tap_clearance tap_window_gap
+    lassign $point px py
+    set reach [ord::microns_to_dbu [expr {$tap_clearance + $tap_window_gap}]]
+    set kept {}
+    foreach item $items {
+        if {[lindex $item 0] ne "box"} {
+            lappend kept $item
+            continue
+        }
+        lassign $item kind layer x0 y0 x1 y1
+        if {$x1 - $x0 > $y1 - $y0} {
+            if {$x0 < $px - $reach} {
+                lappend kept [list box $layer $x0 $y0 [expr {$px - $reach}] $y1]
+            }
+            if {$x1 > $px + $reach} {
+                lappend kept [list box $layer [expr {$px + $reach}] $y0 $x1 $y1]
+            }
+        } else {
+            if {$y0 < $py - $reach} {
+                lappend kept [list box $layer $x0 $y0 $x1 [expr {$py - $reach}]]
+            }
+            if {$y1 > $py + $reach} {
+                lappend kept [list box $layer $x0 [expr {$py + $reach}] $x1 $y1]
+            }
+        }
+    }
+    return $kept
+}
+
 proc split_tap {name} {
     global taps tap_originals hidden block tech eco_layers tap_segment tap_clearance step upper_taps
     lassign [dict get $taps $name] net terms
@@ -1113,7 +1150,7 @@ proc split_tap {name} {
         fail "$step: $name has no segment of [join $eco_layers { or }] to tap"
     }
     lassign $best cost path point
-    dict set hidden [$net getName] [list $path]
+    dict set hidden [$net getName] [list $path $point]
     set tap [odb::dbNet_create $block ${name}_tap]
     move_terms $terms $tap
     set bterm [odb::dbBTerm_create $tap ${name}_tap]
@@ -1370,8 +1407,11 @@ proc route_nets {routed} {
                 set special [odb::dbSWire_create $net ROUTED]
                 set skipped [expr {[dict exists $hidden [$net getName]] ? [dict get $hidden [$net getName]] : {}}]
                 foreach path [wire_paths $wire] {
-                    if {$path in $skipped} continue
-                    foreach item [path_items $path] {
+                    set items [path_items $path]
+                    if {[llength $skipped] && $path eq [lindex $skipped 0]} {
+                        set items [tap_remainders $items [lindex $skipped 1]]
+                    }
+                    foreach item $items {
                         if {[lindex $item 0] eq "box"} {
                             lassign $item kind layer x0 y0 x1 y1
                             odb::dbSBox_create $special [$tech findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
@@ -1399,7 +1439,7 @@ proc route_nets {routed} {
         -no_pin_access \
         -output_drc $reports/eco_${step}_drc.rpt \
         -verbose 1
-    set violations [detailed_route_num_drvs]
+    set violations [route_violations $reports/eco_${step}_drc.rpt [detailed_route_num_drvs]]
 
     foreach net $held {
         foreach special [$net getSWires] {
@@ -1440,6 +1480,39 @@ proc route_nets {routed} {
 
 # A violation at a spare's pin is most often a pin that other nets' wires crowd. The spares
 # within a micron of each violation are added to the list that the next try leaves out.
+# A tap's route meets its net's own segment beside the pin's window, which the router
+# reports as a short between the net and its tap. The two are joined after the route, so
+# such a short is not counted.
+proc route_violations {report total} {
+    global step
+    if {![file readable $report]} {
+        fail "$step: the route wrote no violation report"
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set entries [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n} $text]
+    if {[llength $entries] / 3 != $total} {
+        fail "$step: the route counts $total violations, its report [expr {[llength $entries] / 3}]"
+    }
+    set count 0
+    set joined 0
+    foreach {match type sources} $entries {
+        set names [lmap {all name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+        lassign $names first second
+        if {[string trim $type] eq "Short" && [llength $names] == 2
+                && ("${first}_tap" eq $second || "${second}_tap" eq $first)} {
+            incr joined
+            continue
+        }
+        incr count
+    }
+    if {$joined} {
+        note "$step: $joined shorts of a net with its own tap, joined after the route"
+    }
+    return $count
+}
+
 proc avoid_spares {routed} {
     global reports step
     if {![info exists ::env(ECO_AVOID)]} return

@@ -4,7 +4,7 @@ set route_threads 4
 set eco_layers {Metal2 Metal3}    ;# one vertical and one horizontal repair layer
 set inv_cell sg13g2_inv_2         ;# the spare groups' inverter, used in pairs for fanout
 set guide_margin 6.0              ;# around a routed net's pins, in um
-set eco_route_iterations 12
+set eco_route_iterations 30
 set antenna_rounds 3              ;# routes of a change, the first included
 set obstacle_margin 30.0           ;# um round the routed nets where held wires stand as fixed shapes
 set tap_segment 3.0               ;# um, the shortest segment of an A0 wire that a tap may reach
