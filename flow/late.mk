@@ -34,9 +34,10 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_groute.odb flow/droute.tcl flow/repair.tcl $(
 	$(OPENROAD) flow/droute.tcl > $(LOGS)/5_2_droute.log 2>&1 || (tail -20 $(LOGS)/5_2_droute.log; exit 1)
 	cat $(BUILD)/reports/5_route.txt
 
-# One round of repair on extracted parasitics, with the changed nets routed again;
-# reports/5_3_post_route.txt has the figures before and after in both modes.
-$(BUILD)/5_3_post_route.odb: $(BUILD)/5_route.odb flow/post_route.tcl flow/post_route_timing.tcl flow/repair.tcl \
+# Rounds of repair on extracted parasitics, with the changed nets routed again, until both
+# modes meet their limits; reports/5_3_post_route.txt has each round's figures.
+$(BUILD)/5_3_post_route.odb: $(BUILD)/5_route.odb flow/post_route.tcl flow/post_route_round.tcl \
+		flow/post_route_timing.tcl flow/repair.tcl \
 		constraints/shift.sdc $(COMMON)
 	$(OPENROAD) flow/post_route.tcl > $(LOGS)/5_3_post_route.log 2>&1 || (tail -20 $(LOGS)/5_3_post_route.log; exit 1)
 	cat $(BUILD)/reports/5_3_post_route.txt

@@ -1,0 +1,103 @@
+source flow/load.tcl
+source flow/repair.tcl
+set ::clock_tree_built 1
+set round $::env(ROUND)
+set spef $::env(ROUND_SPEF)
+load_stage_corners $::env(ROUND_INPUT)
+set block [ord::get_db_block]
+set_thread_count $route_threads
+set_dont_use $place_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+free_test_controls
+# The route stage took the fences away, so a new cell joins none.
+proc join_fences {} {}
+
+set post_route_setup_margin 0.05
+set post_route_hold_margin 0.05
+set electrical_margin 10
+
+# A net has changed when any of its pins was added, removed, resized or moved.
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set summary [open $::env(ROUND_SUMMARY) w]
+# REPAIR
+# The extraction stands for every net that the repair leaves alone; a net that it
+# adds or changes gets the placement estimate beneath it.
+remove_fillers
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+set snapshot [placement_snapshot]
+set signatures [net_signatures]
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set sram_nets [buffer_sram_inputs]
+repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100
+if {[dict get [repair_figures] setup_slow] < 0 && [remove_rebuffer_chains]} {
+    repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100
+}
+# Taking buffers out leaves drivers over the fanout and slew limits, so the design
+# repair runs again before the hold repair.
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -hold -hold_margin $post_route_hold_margin
+puts $summary [figures_line "round $round repaired" [repair_figures]]
+legalize_changes $snapshot
+connect_supplies
+
+# ROUTE AGAIN
+# Only the nets whose pins changed lose their wires; a global route of the whole
+# design gives them new guides and the detailed route routes them among the wires
+# that stay. The global router's incremental mode, started on the routed database,
+# set up a grid of half the routing stage's resources (668,789 against 1,286,103
+# tracks): it ran the changed nets over the banks on Metal4, where the detailed route
+# left 643 shorts that ten rounds did not clear (run Q1).
+set changed 0
+dict for {name pins} [net_signatures] {
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+}
+set congestion $reports/5_3_round_${round}_congestion.rpt
+file delete $congestion
+tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $congestion]
+set overflow 0
+foreach line [split $route_log "\n"] {
+    regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+}
+set drc $reports/5_3_round_${round}_drc.rpt
+detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+set antenna_nets [repair_routed_antennas $drc 64]
+set violations [detailed_route_num_drvs]
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+puts $summary "round $round: $changed nets changed, $sram_nets SRAM input nets buffered, global route overflow $overflow, router violations $violations, antenna nets $antenna_nets"
+flush $summary
+if {$violations > 0} {
+    close $summary
+    fail "detailed route left $violations violations in round $round, see $drc"
+}
+close $summary
+check_placement -verbose
+check_macros
+check_supplies
+write_db $::env(ROUND_OUTPUT)

@@ -1,0 +1,74 @@
+R6: tree splits, SRAM input buffers and the post-route stage
+============================================================
+
+R6 is ``make signoff`` with ``ALLOW_OVERFLOW=1`` from a clean checkout of 2a8ab66. Its
+detailed route was restarted from the routing stage's saved database with the
+``flow/repair.tcl`` and ``flow/post_route.tcl`` of 484b32a (the routed antenna repair
+accepting congestion, the post-route stage's full global route), which no earlier stage
+reads. Synthesis, placement and the tree are those of R5 and T7, figure for figure
+(49,215 cells; clk skew 0.342 ns on the tree stage's global route).
+
+What changed against R5
+-----------------------
+
+* Tree nets over the fanout limit split by place (:doc:`t6_tree_splits`, T7).
+* SRAM inputs over their own slew limit (0.6 ns at the slow corner) get a buffer between
+  the two banks that they feed, in the routing stage's repair and in the post-route stage.
+* After the detailed route, the routed antennas are repaired until none is left.
+* One round of the post-route stage (:doc:`q1_post_route`).
+
+Stage figures
+-------------
+
+Slow-corner setup, fast-corner hold and electrical misses in each stage's own timing
+(``func`` constraints with the test controls free).
+
+==================================== ========= ========= ========= ======= ===== ======
+stage                                setup ns  TNS ns    hold ns   slew    cap   fanout
+==================================== ========= ========= ========= ======= ===== ======
+tree, placement parasitics           +0.015    0         -0.044    n/a     n/a   0
+routing stage, before repair (GR)    -1.903    -86.3     -0.096    469     95    6
+routing stage, after repair (GR)     -1.775    -9.0      -0.096    8       0     0
+routed, extracted                    -1.313    -36.6     -0.073    43      67    7
+post-route round 1, extracted        -1.083    -12.0     -0.020    12      28    2
+==================================== ========= ========= ========= ======= ===== ======
+
+The routing stage's global route overflowed by 52 after its repair (35 before it), at the
+channels' east mouths. The detailed route left no violation; 36 nets broke the antenna
+rule on the routed wires, one after the first repair round and none after the second.
+The post-route round changed 616 nets; its global route overflowed by 1 and its detailed
+route and antenna repair ended clean.
+
+The worst path after the round is a write enable into a bank of channel 2:
+
+.. code-block:: text
+
+     8    0.25    1.56    1.14    8.17 ^ fanout21664/X (sg13g2_buf_1)
+     ...
+                  0.36    0.00    9.79 ^ u_channel_2.g_banks.u_ref_bank_p1_b2.u_macro/A_WEN
+                                 -1.08   slack (VIOLATED)
+
+``fanout21664`` was added by the round on the placement estimate of its net, which the new
+route made 250 fF. A second round repairs it on its extraction; the stage now runs in
+rounds (run Q5).
+
+Clock report after routing
+--------------------------
+
+.. code-block:: text
+
+   clk       all            slow    5221     3.281     3.461     3.695     0.414
+   clk       all            fast    5221     1.448     1.548     1.679     0.231
+   ring_clk  all            slow     151     1.353     1.451     1.688     0.335
+   clock nets across the stack: 0
+   FAIL clk skew 0.414 ns at the slow corner, over 0.35 ns
+
+Every SRAM leads its launch and capture flops by 1.200 to 1.289 ns at the slow corner and
+0.522 to 0.551 ns at the fast one. The zones' own skew rose with the split leaves (the
+south band 0.360 ns, the east column 0.344 ns).
+
+Project checks
+--------------
+
+Scan flush (16 chains, 1,252 bits compared) and the four-state reset check pass on R6's
+netlist; the clock report fails on the skew above.
