@@ -60,10 +60,10 @@ for {set round 0} {1} {incr round} {
     set output $build/5_3_round_[expr {$round + 1}].odb
     set round_summary $reports/5_3_round_[expr {$round + 1}].txt
     set log $build/logs/5_3_round_[expr {$round + 1}].log
-    set env [list ROUND=[expr {$round + 1}] ROUND_INPUT=$database ROUND_SPEF=$spef ROUND_OUTPUT=$output \
+    set round_env [list ROUND=[expr {$round + 1}] ROUND_INPUT=$database ROUND_SPEF=$spef ROUND_OUTPUT=$output \
         ROUND_SUMMARY=$round_summary]
     file delete $output
-    if {[catch {exec env {*}$env openroad -no_init -no_splash -exit flow/post_route_round.tcl > $log 2>@1} message]
+    if {[catch {exec env {*}$round_env openroad -no_init -no_splash -exit flow/post_route_round.tcl > $log 2>@1} message]
             || ![file exists $output]} {
         close $summary
         fail "post-route round [expr {$round + 1}] failed: $message, see $log"

@@ -38,8 +38,9 @@ Q3  full global route, detailed route keeps the other overflow 3; detailed route
     nets' wires                                       violations in round 0, none after 4
                                                       rounds; stopped in the antenna repair
                                                       (DRT-0352, guides congested)
-Q4  Q3 with the antenna repair's own incremental      see below
-    route accepting congestion
+Q4  Q3 with the antenna repair's own incremental      overflow 3; detailed route and antenna
+    route accepting congestion                        repair clean (43 antenna nets, then 3,
+                                                      then none)
 === ================================================= ========================================
 
 Started on a routed database, the global router's incremental mode set up a grid of half
@@ -49,3 +50,15 @@ route then routes the nets without wires and leaves the others' wires in place. 
 antenna repair inserts diodes and routes their nets with its own incremental global route,
 which must accept the congestion, or the detailed route that follows stops on congested
 guides.
+
+Q4 after its one round, on its own extraction:
+
+.. code-block:: text
+
+   after    func  setup slow  -3.893 (  -34.406)  hold slow   0.234  fast   0.048 (    0.000)  slew   38  cap   35  fanout    7  clock   11
+
+The round met hold and cut the total negative slack from -59.2 to -34.4 ns, but the worst
+path got worse: the changed nets were repaired on their placement estimates and then
+routed round the stack again. One round is not enough; on R6's database the rounds went
+-1.083, -0.336 and -0.141 ns (run Q5, :doc:`r6_post_route_stage`), and the stage now runs
+in rounds, each in a session of its own.

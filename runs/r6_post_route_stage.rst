@@ -49,8 +49,30 @@ The worst path after the round is a write enable into a bank of channel 2:
                                  -1.08   slack (VIOLATED)
 
 ``fanout21664`` was added by the round on the placement estimate of its net, which the new
-route made 250 fF. A second round repairs it on its extraction; the stage now runs in
-rounds (run Q5).
+route made 250 fF. A second round repairs it on its extraction.
+
+Further rounds (Q5)
+-------------------
+
+Run Q5 ran the post-route stage again on R6's post-route database, in rounds in one
+session:
+
+==================== ========= ========= ========= ======= ===== ====== =============
+after round          setup ns  TNS ns    hold ns   slew    cap   fanout nets changed
+==================== ========= ========= ========= ======= ===== ====== =============
+1 (R6)               -1.083    -12.0     -0.020    12      28    2      616
+2                    -0.336    -1.175    -0.021    4       24    0      101
+3                    -0.141    -0.234    -0.022    4       24    0      28
+==================== ========= ========= ========= ======= ===== ====== =============
+
+Each round's global route overflowed by 0 and its detailed route and antenna repair ended
+clean. The fourth round stopped in the repair with RSZ-0074 (a net's global route that the
+resizer could not follow): once a session has run a global route, the resizer builds its
+trees from the global routes. The stage now runs each round in a session of its own. The
+misses that the rounds leave are the reference port register's bits
+(``u_ref_in.data_q[48]`` at 0.74 pF against 0.6 pF), a few SRAM data outputs at 0.07 pF
+against 0.06 pF, and a scan input's hold into ``u_ref_in.data_q[32]`` (-0.022 ns at the
+fast corner), which the repairs leave alone.
 
 Clock report after routing
 --------------------------

@@ -51,6 +51,14 @@ T4    zone delay ahead of taps, legalized  tree's GR       +0.066    0         +
 T5    T4, roots matched on a global route  tree's GR       -0.174    -0.898    -0.089    32        n/a    812,494
 R4    T5 by make signoff, 100 GR rounds    routing's GR    n/a       n/a       -0.913    14        n/a    812,494
 R5    T5 by make signoff, 30 GR rounds     GDS, sign-off   -3.318    -123.1    met       52        0      812,494
+G6    R5's tree, nets split at mouths      routing's GR    -1.987    -26.8     -0.912    851       n/a    812,494
+T6    tree nets split, leaves over 150 um  tree's GR       n/a       n/a       n/a       n/a       n/a    812,494
+T7    tree nets split, leaves over 300 um  tree            +0.015    0         -0.044    n/a       n/a    812,494
+Q1    R5 post-route, incremental GR        post-route DR   n/a       n/a       n/a       560       691    812,494
+Q3    R5 post-route, full GR               post-route DR   n/a       n/a       n/a       3         0      812,494
+Q4    Q3, antenna repair with congestion   post-route      -3.893    -34.4     +0.048    3         0      812,494
+R6    T7 by make signoff, post-route stage GDS, sign-off   -1.318    -24.65    met       52        0      812,494
+Q5    R6, post-route rounds 2 and 3        post-route      -0.141    -0.234    -0.022    0         0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
 
 Hold is the worst of both corners. From C1 on, slack in a row whose stage is a global
@@ -59,7 +67,9 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`p2_transport_fences`, :doc:`p3_line_memory_fence`, :doc:`p4_taller_channels`,
 :doc:`p5_west_channel_fence`, :doc:`p6_write_path_and_buffers` (P6 to P10), :doc:`p12_buffers_pins_and_chains` (P12 to P19c), :doc:`r1_first_full_pass`, :doc:`r2_release_pass`,
 :doc:`p21_line_memory_and_west_channel` (P21 to P26), :doc:`r3_clean_route` (R3 and P27),
-:doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5). P4 to P19c were run on copies of the flow with the settings
+:doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5),
+:doc:`g6_strip_split`, :doc:`t6_tree_splits` (T6 and T7), :doc:`q1_post_route` (Q1 to Q4),
+:doc:`r6_post_route_stage` (R6, Q5). P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -76,3 +86,8 @@ clean checkouts (R4 of 73cd124, R5 of 73cd124 with the routing stage of 89fa553)
 with ``ALLOW_OVERFLOW=1``; R4 was stopped in the routing stage's hold repair, and R5's
 overflow column is the routing stage's global route after its repair. R5's slack is
 sign-off's at the slow corner; its hold, recovery and removal pass at every corner.
+G6, T6, T7 and Q1 to Q5 ran single stages on copies of R5's or R6's databases. Slack in the
+Q rows is the post-route stage's own, on OpenRCX extraction at the slow corner; R6's is
+sign-off's (the stage's own: -1.083 ns). R6 is ``make signoff`` with ``ALLOW_OVERFLOW=1``
+on a clean checkout of 2a8ab66, its detailed route onward with the scripts of 484b32a; its
+overflow column is the routing stage's global route after its repair.
