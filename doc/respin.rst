@@ -12,8 +12,8 @@ covers how they are built in metal.
 
 Figures marked *E1* come from ``make eco xor ECO_A0=<copy of R3> A1_CHANGES=change2``
 and those marked *E2* from ``make eco xor xor-bad ECO_A0=<copy of R3>``, both run on a
-copy of run R3's final database (see Runs below). The final A0, with the clock tree now
-being redesigned, has not been through these steps yet.
+copy of run R3's final database. Runs E3 to E6 built A1 from R5's database and E7 from
+R6's (see Runs below).
 
 
 Targets
@@ -225,8 +225,9 @@ Activ, Cont, pSD, NWell and the diode recognition layer (149 s).
 Runs
 ----
 
-All runs start from a copy of run R3's final database, views and GDS (``ECO_A0``), with
-the patches in ``eco/`` as generated from the patched RTL of both changes.
+E1 and E2 start from a copy of run R3's final database, views and GDS (``ECO_A0``), E3 to
+E6 from R5's and E7 from R6's, with the patches in ``eco/`` as generated from the patched
+RTL of both changes.
 
 ==== ==================================================================================
 run  command
@@ -234,6 +235,11 @@ run  command
 E0   development versions of the step, with earlier spare choices (not kept)
 E1   ``make eco xor ECO_A0=<R3 copy> ECO_BUILD=<E1> A1_CHANGES=change2``
 E2   ``make eco xor xor-bad ECO_A0=<R3 copy> ECO_BUILD=<E2>``
+E3   ``make eco xor xor-bad ECO_A0=<R5 copy>``, then ``signoff run signoff/mbaff_a1.toml``
+E4   E3's steps with the tap windows (stopped after one try)
+E5   E4 with the tap shorts not counted (stopped on a script error)
+E6   E5 (stopped, no free spare AND gate left for change 2)
+E7   ``make signoff-a1`` on a copy of R6's build
 ==== ==================================================================================
 
 Timing figures are the flow's own final report (``6_final_timing.txt``, slow corner, OpenRCX
@@ -274,6 +280,33 @@ in 31 rules, all from the cut itself, since R3 is clean on the whole layout. Eac
 took 15.5 min on two processes. This is how the Metal2 and Metal3 pads under the minimum
 area were found in E0, and E2 has none.
 
-Not run on A1: the sign-off (``signoff``), the kit's DRC on the whole layout, LVS, and the
-ECO on the final A0, whose clock tree is being redesigned. The patches must be generated
-again on that A0 (``make eco-gates``), because change 1 names A0's mode gate.
+Sign-off of A1 on later databases
+---------------------------------
+
+``make eco-gates`` on R5's final netlist wrote the same two patches as on R3's, so the
+committed ones serve R5 and R6 as they are.
+
+E3 built A1 from R5's database with both changes (change 2 on its second try) and ran
+``signoff run signoff/mbaff_a1.toml``. The XOR passed (34 layers, nothing below Metal1
+differs) and so did its bad case; ``frozen`` (placement, base layers, pins, outline and
+clock tree against A0's final database), ``equiv`` against the patched RTL and ``goals``
+(no cell added, moved or resized) passed. ``routing`` and ``lvs`` failed on shorts that the
+step's own route had not reported:
+
+.. code-block:: text
+
+   fail shorts: 7 shorts: change2_g23 to net17710 on Metal2 at 1146.240 839.160 um, ...
+   fail shorts: 3 shorts: change2_g25 [spare_146_16/A2 (962.16, 867.51)] with net17710 [...], ...
+
+A tapped A0 net's segment was left out of the route's fixed shapes whole, and only the
+tap's pin window around its access point stood for it, so other new nets were routed
+across the rest of the segment. The step now keeps the segment as a fixed shape outside a
+window of the pin and 0.3 um either side (too narrow for another wire), and it no longer
+counts the router's short between a net and its own tap, which the join removes. E4 to E6
+were development runs of that change on R5's database. E4 was stopped after its first
+try, whose route reported seven violations, five of them between a net and its own tap.
+E5 stopped on a script error. In E6 the first try left two real violations with A0 nets
+after 12 routing rounds, the step left out the 11 spares near them, and the second try
+found no free spare AND gate. The route now takes up to 30 rounds.
+
+E7_RESULT

@@ -63,10 +63,14 @@ for {set round 0} {1} {incr round} {
     set round_env [list ROUND=[expr {$round + 1}] ROUND_INPUT=$database ROUND_SPEF=$spef ROUND_OUTPUT=$output \
         ROUND_SUMMARY=$round_summary]
     file delete $output
+    # A round that fails leaves the last round's database as the stage's result, and the
+    # summary and the log say so; sign-off then judges what that round left. One such
+    # round stopped in repair_timing with a segmentation fault (run Q6).
     if {[catch {exec env {*}$round_env openroad -no_init -no_splash -exit flow/post_route_round.tcl > $log 2>@1} message]
             || ![file exists $output]} {
-        close $summary
-        fail "post-route round [expr {$round + 1}] failed: $message, see $log"
+        puts $summary "round [expr {$round + 1}] FAILED ($message), see $log; the stage keeps round $round's database"
+        puts "post-route round [expr {$round + 1}] failed, see $log; the stage keeps round $round's database"
+        break
     }
     set fh [open $round_summary]
     puts -nonewline $summary [read $fh]
