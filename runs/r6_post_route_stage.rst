@@ -94,3 +94,31 @@ Project checks
 
 Scan flush (16 chains, 1,252 bits compared) and the four-state reset check pass on R6's
 netlist; the clock report fails on the skew above.
+
+A round in a session of its own (Q6)
+------------------------------------
+
+Run Q6 ran the stage with each round in a session of its own on Q5's last database. Its
+first round stopped with a segmentation fault in ``repair_timing -setup``, on the first
+move, so the stage kept its input, which is Q5's layout. The stage now keeps the last
+round's database when a round fails and says so in its summary. Q6 then wrote the final
+views and GDS, and ``signoff run signoff/mbaff.toml --only slack,electrical,clocks,antenna``
+judged Q5's layout:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.33841 ns (at least 0), u_ref_in.refill_x[4]$_DFFE_PN0P_/Q to u_channel_0.g_banks.u_ref_bank_p0_b0.u_macro/A_WEN; 45 of 11132 endpoints miss, by 4.403 ns in all
+   fail slew/func/slow_1p08V_125C: 28 pins over; worst u_ref_in.g572/A1 3.525 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 49 pins over; worst u_ref_in.data_q[48]$_DFF_P_/Q 825 fF (at most 600)
+
+Hold passed in both modes at every corner, and so did the clocks check and the antennas.
+
+======================================= ============= =============
+sign-off, slow corner                   R6 (1 round)  Q6 (3 rounds)
+======================================= ============= =============
+setup worst / total                     -1.318 ns     -0.338 ns
+                                        -24.65 ns     -4.403 ns
+endpoints missing setup                 91            45
+slew / capacitance misses               46 / 51       28 / 49
+hold                                    met           met
+======================================= ============= =============

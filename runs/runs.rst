@@ -59,6 +59,7 @@ Q3    R5 post-route, full GR               post-route DR   n/a       n/a       n
 Q4    Q3, antenna repair with congestion   post-route      -3.893    -34.4     +0.048    3         0      812,494
 R6    T7 by make signoff, post-route stage GDS, sign-off   -1.318    -24.65    met       52        0      812,494
 Q5    R6, post-route rounds 2 and 3        post-route      -0.141    -0.234    -0.022    0         0      812,494
+Q6    Q5, a round in a session of its own  sign-off        -0.338    -4.403    met       n/a       n/a    812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
 
 Hold is the worst of both corners. From C1 on, slack in a row whose stage is a global
@@ -69,7 +70,7 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`p21_line_memory_and_west_channel` (P21 to P26), :doc:`r3_clean_route` (R3 and P27),
 :doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5),
 :doc:`g6_strip_split`, :doc:`t6_tree_splits` (T6 and T7), :doc:`q1_post_route` (Q1 to Q4),
-:doc:`r6_post_route_stage` (R6, Q5). P4 to P19c were run on copies of the flow with the settings
+:doc:`r6_post_route_stage` (R6, Q5, Q6). P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -79,15 +80,16 @@ the finish stage, at the slow corner.
 R1's hold figure is the slow corner's -0.908 ns; the fast corner's -0.555 ns stood here
 before.
 
-``6_final.png`` is the routed layout of run R3 and ``3_place.png`` the placed layout of run
+``6_final.png`` is the routed layout of run R6 and ``3_place.png`` the placed layout of run
 P3, both written by ``flow/image.py``.
 T1 to T5 ran the tree stage on R3's stitched database. R4 and R5 are ``make signoff`` on
 clean checkouts (R4 of 73cd124, R5 of 73cd124 with the routing stage of 89fa553), both
 with ``ALLOW_OVERFLOW=1``; R4 was stopped in the routing stage's hold repair, and R5's
 overflow column is the routing stage's global route after its repair. R5's slack is
 sign-off's at the slow corner; its hold, recovery and removal pass at every corner.
-G6, T6, T7 and Q1 to Q5 ran single stages on copies of R5's or R6's databases. Slack in the
-Q rows is the post-route stage's own, on OpenRCX extraction at the slow corner; R6's is
-sign-off's (the stage's own: -1.083 ns). R6 is ``make signoff`` with ``ALLOW_OVERFLOW=1``
+G6, T6, T7 and Q1 to Q6 ran single stages on copies of R5's or R6's databases. Slack in the
+Q rows is the post-route stage's own, on OpenRCX extraction at the slow corner; R6's and
+Q6's are sign-off's (the stage's own: -1.083 and -0.141 ns). Q6's round stopped, so its
+layout is Q5's, signed off for slack, electrical, clocks and antennas only. R6 is ``make signoff`` with ``ALLOW_OVERFLOW=1``
 on a clean checkout of 2a8ab66, its detailed route onward with the scripts of 484b32a; its
 overflow column is the routing stage's global route after its repair.

@@ -21,12 +21,12 @@ sign-off of R6 is open on setup and on the electrical limits, and A1 has not pas
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.52 ns, setup slack >= 0 | -1.318 ns at sign-off (91 endpoints, TNS -24.65 ns; met at the typical and fast corners; R5: -3.318 ns); the post-route stage's own extraction gave -1.083 ns after its round, and -0.336 and -0.141 ns after two more (Q5) | R6, Q5 |
+| core clock, slow corner | 7.52 ns, setup slack >= 0 | -1.318 ns at sign-off after one post-route round (91 endpoints, TNS -24.65 ns; met at the typical and fast corners; R5: -3.318 ns); -0.338 ns at sign-off after two more rounds (45 endpoints, TNS -4.40 ns) | R6, Q6 |
 | hold, recovery, removal | slack >= 0 in both modes at every corner | met at sign-off in both modes at every corner | R6 |
 | port register skew, clock slew | within 0.5 ns of the mean; 150 ps at the typical corner | both met at sign-off (clocks check passes; R5: clock slew 163 ps) | R6 |
 | `clk` skew, slow corner | 0.35 ns between any two flops | 0.342 ns on the tree stage's global route; 0.414 ns on the extracted layout (R5: 0.419 ns, R3: 2.28 ns) | T7, R6 |
 | SRAM clock lead | about 0.85 ns slow, at least 0.35 ns fast, over launch and capture flops | 1.200 to 1.289 ns slow, 0.522 to 0.551 ns fast on the extracted layout; no clock net crosses the stack | R6 |
-| electrical | slew, capacitance and fanout within Liberty's limits | fanout met; 46 slew and 51 capacitance misses at the slow corner at sign-off (R5: 329, 110 and 11 fanout); 4 slew and 24 capacitance misses after two more post-route rounds on the stage's own extraction | R6, Q5 |
+| electrical | slew, capacitance and fanout within Liberty's limits | fanout met; 46 slew and 51 capacitance misses at the slow corner at sign-off (R5: 329, 110 and 11 fanout); 28 and 49 after two more post-route rounds | R6, Q6 |
 | antennas | no net over the ratio | none at sign-off (R5: 28); the kit's stricter deck marks 8 gates, worst ratio 201.46, none over the allowance of 220 | R6 |
 | throughput | at most 800 cycles a pair | 708 cycles a pair | bench `test=workload` |
 | decision latency | at most 8 cycles after the last accumulation | 7 cycles, held by an RTL assertion in every run | bench |
@@ -36,7 +36,7 @@ sign-off of R6 is open on setup and on the electrical limits, and A1 has not pas
 | spares | at least 4% of cell area, every cell within 75 um | 235 groups, 5.93%, every row position within 69.4 um | CI floorplan check |
 | scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15; flushed through all 5,372 flops | CI floorplan check, R6 |
 | routing | Metal1 to Metal5, no overflow | 52 in the routing stage's global route after its repair (35 before it); no detailed-route violation; routing check passes | R6 |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 pairs cross the straps | IR_DROP_R6 | R6 |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 pairs cross the straps | 0.25% on VDD, 0.26% on VSS with TopMetal2 pairs at a 200 um pitch (96 feed points a rail) | R6 |
 | DRC, LVS | clean | DRC_R6; LVS matches | R6 |
 | function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 19 of 20 caught; lines 100%, branches 99.7% | CI |
 | configuration crossing | the four cases of the second review | all pass, at two ring clock phases | `make config-cases` in CI |
@@ -88,7 +88,8 @@ Open (each failing sign-off item stands in `signoff/pending` with its figure and
 - Setup: -1.318 ns at the slow corner at sign-off of R6 (91 endpoints), after one
   post-route round; the worst path is a write enable into a channel 2 bank through a
   buffer that the round sized on its placement estimate. Two further rounds reached
-  -0.141 ns on the stage's own extraction (Q5); Q6_SETUP. The flow now runs the rounds,
+  -0.141 ns on the stage's own extraction (Q5) and -0.338 ns at sign-off (45 endpoints,
+  Q6). The flow now runs the rounds,
   but no `make signoff` has run them yet.
 - Electrical: 46 slew and 51 capacitance misses at the slow corner (R6), most on the
   reference port register's bits, which fan out to three channels, and on nets rerouted by
