@@ -89,11 +89,35 @@ Every SRAM leads its launch and capture flops by 1.200 to 1.289 ns at the slow c
 0.522 to 0.551 ns at the fast one. The zones' own skew rose with the split leaves (the
 south band 0.360 ns, the east column 0.344 ns).
 
+Sign-off
+--------
+
+``signoff run signoff/mbaff.toml -j 8 --record`` ended ``SIGNOFF FAIL mbaff (not signed off):
+24 passed; failed: antenna, clocks; open: slack, electrical``. Antenna and clocks failed
+only on their pending rows, which nothing failed under any more:
+
+.. code-block:: text
+
+   fail pending/*: nothing fails under the pending row mbaff:antenna: remove the row
+   fail pending/*: nothing fails under the pending row mbaff:clocks: remove the row
+   fail setup/func/slow_1p08V_125C: -1.3181 ns (at least 0), u_ref_in.refill_x[4]$_DFFE_PN0P_/Q to u_channel_2.g_banks.u_ref_bank_p1_b2.u_macro/A_WEN; 91 of 11132 endpoints miss, by 24.65 ns in all
+   fail slew/func/slow_1p08V_125C: 46 pins over; worst u_ref_in.g572/A1 3.518 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 51 pins over; worst u_ref_in.data_q[48]$_DFF_P_/Q 820.1 fF (at most 600)
+
+Both rows are gone. Every other check passed, drc (3,172 s; density not checked), lvs,
+routing, ir (0.25% on VDD, 0.26% on VSS at the 96 feed points a rail) and mutants
+included. Against R5: no antenna net (28), no fanout miss (11), clock slew met (163 ps on
+5 pins), setup -1.318 ns (-3.318 ns), slew and capacitance misses 46 and 51 (329 and 110).
+``runs/signoff.csv`` holds R6's figures. ``make signoff`` then started A1 and was stopped;
+A1 was built from R6's database in runs of its own (``doc/respin.rst``).
+
 Project checks
 --------------
 
 Scan flush (16 chains, 1,252 bits compared) and the four-state reset check pass on R6's
-netlist; the clock report fails on the skew above.
+netlist; the clock report fails on the skew above. The kit's stricter antenna deck
+(``make antenna-strict``) marks 8 gates on R6's GDS, worst ratio 201.46, none over the
+allowance of 220 (ratio 200 plus 10%).
 
 A round in a session of its own (Q6)
 ------------------------------------

@@ -37,7 +37,7 @@ sign-off of R6 is open on setup and on the electrical limits, and A1 has not pas
 | scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15; flushed through all 5,372 flops | CI floorplan check, R6 |
 | routing | Metal1 to Metal5, no overflow | 52 in the routing stage's global route after its repair (35 before it); no detailed-route violation; routing check passes | R6 |
 | static IR drop | 3% per rail, fed where the chip's TopMetal2 pairs cross the straps | 0.25% on VDD, 0.26% on VSS with TopMetal2 pairs at a 200 um pitch (96 feed points a rail) | R6 |
-| DRC, LVS | clean | DRC_R6; LVS matches | R6 |
+| DRC, LVS | clean | the kit's DRC deck finds nothing on R6 (density not checked); LVS matches | R6 |
 | function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 19 of 20 caught; lines 100%, branches 99.7% | CI |
 | configuration crossing | the four cases of the second review | all pass, at two ring clock phases | `make config-cases` in CI |
 | respin A1, function | bench on the patched RTL | lock, design and bench pass with change 2 alone and with both changes | CI |
