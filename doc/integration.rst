@@ -8,18 +8,19 @@ pins are TopMetal1 straps. ``make views`` writes what the chip needs beside the 
 abstract LEF, the netlist with and without supply connections, the SPEF, the SDC of both
 modes (``func`` and ``shift``) and a Liberty model for each corner.
 
-The block is not signed off yet. The latest sign-off run is R3, in which setup, hold,
-clock skew, slew, capacitance and antennas are still open. Every figure below names its
-run, and the figures of R3 will be replaced by those of the closing run. What is seen at
-the pins, cycle by cycle, is specified in :doc:`interface`.
+The block is not signed off yet. The newest layout is run R6 (``make signoff`` with
+``ALLOW_OVERFLOW=1``). Its sign-off leaves setup at the slow corner, slew and capacitance
+open, and the project's clock report fails on the ``clk`` skew. Every figure below names
+its run, and the figures of R6 will be replaced by those of the closing run. What is seen
+at the pins, cycle by cycle, is specified in :doc:`interface`.
 
 
 Pins
 ----
 
 Every signal pin is a 0.2 um by 1.0 um rectangle on the die edge, on a routing track.
-Positions are pin centres from the die's lower-left corner, read from R3's final
-database. The south edge has no pin.
+Positions are pin centres from the die's lower-left corner, read from R6's final
+database, where every pin lies exactly as in R3. The south edge has no pin.
 
 ======= ======== ========================================================== ========================
 edge    layer    pins, in order                                             span (um)
@@ -57,7 +58,7 @@ from the pin. The chip should therefore clock its registers on the block's ports
 one insertion delay later than the ``clk`` pin of the block, or take the difference out
 of the budget.
 
-.. list-table:: Insertion delay, ns (figures of run R3, to be replaced by the closing run)
+.. list-table:: Insertion delay, ns (figures of run R6, to be replaced by the closing run)
    :header-rows: 1
 
    * - clock
@@ -67,42 +68,41 @@ of the budget.
      - latest register
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 2.609
-     - 1.867
-     - 4.145
+     - 3.344
+     - 3.281
+     - 3.695
    * - ``clk``
      - typical, 1.20 V, 25 C
-     - 1.705
+     - 2.107
      - not measured
      - not measured
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 1.185
-     - 0.818
-     - 2.359
+     - 1.420
+     - 1.448
+     - 1.679
    * - ``ring_clk``
      - slow
-     - 1.372
-     - 1.348
-     - 1.503
+     - 1.435
+     - 1.353
+     - 1.688
    * - ``ring_clk``
      - typical
-     - 0.847
+     - 0.883
      - not measured
      - not measured
    * - ``ring_clk``
      - fast
-     - 0.559
-     - 0.596
-     - 0.677
+     - 0.579
+     - 0.593
+     - 0.750
 
-The mean is sign-off's clock arrival figure for R3 on the extracted parasitics, the same
+The mean is sign-off's clock arrival figure for R6 on the extracted parasitics, the same
 in both modes, taken midway between the early and late arrivals with their 5% derates.
-The earliest and latest are late arrivals from R3's clock report (``make
+The earliest and latest are late arrivals from R6's clock report (``make
 clock-report``), which covers the slow and fast corners only, so the two measures need
-not nest. The ``clk`` spread of 2.28 ns at the slow corner is R3's open clock-tree
-problem. With the SRAM clock change of run P27 it is 1.77 ns, but P27 has had no sign-off
-run.
+not nest. The ``clk`` spread at the slow corner is 0.414 ns in R6, over the 0.35 ns that
+the clock report allows, so that check fails on R6.
 
 
 Port budgets
@@ -137,8 +137,10 @@ path inside the block is logic, not a single flop.
 ``rst_n`` and ``ring_rst_n`` have no budget against a clock. The block bounds only its own
 wire from each pin to the reset synchroniser, at one core period.
 
-In R3 the budgets were missed by up to 2.39 ns (``scan_out[7]``), and the port registers
-were 1.27 ns apart against 0.5 ns allowed. The R3 record traces both to the clock tree.
+In R6's sign-off every output meets its budget in both modes at every corner, and so
+does every input except ``dec_ready``, which misses by 0.014 ns at the slow corner in
+``func``. The ``clk`` port registers lie within 0.194 ns of the mean, against 0.5 ns
+allowed.
 
 
 Resets
@@ -198,7 +200,7 @@ a lockup latch. In shift, ``scan_en`` holds every clock gate open, and
 tester holds ``rst_n`` and ``ring_rst_n`` high while it shifts.
 
 ====== ============ ============================
-chain  clock        flops (run R3)
+chain  clock        flops (run R6)
 ====== ============ ============================
 0-13   ``clk``      348 each
 14     ``clk``      349
@@ -206,7 +208,7 @@ chain  clock        flops (run R3)
 ====== ============ ============================
 
 The chains are stitched by location, so their order changes with every placement and is
-read from the stitch report of the delivered build. R3's final netlist was flushed through
+read from the stitch report of the delivered build. R6's final netlist was flushed through
 all 5,372 flops with both resets high and both clocks pulsed together (``make
 project-checks``). The block defines no capture mode and ships no test patterns.
 
@@ -260,30 +262,32 @@ checks again.
 Measured drop
 ~~~~~~~~~~~~~
 
-``signoff run signoff/mbaff.toml --only power,ir`` on R3's final database, at the
-workload's 104.4 mW (typical corner, ``clk`` at 7.52 ns):
+R6's sign-off (``signoff run signoff/mbaff.toml``) measures the drop from the 96 feed
+points, at the workload's 110.6 mW (typical corner, ``clk`` at 7.52 ns). The whole-strap
+row is R3's own sign-off, at its 104.4 mW, since later runs feed the block at the feed
+points only:
 
-=================================== ===================== =====================
-sources                             VDD                   VSS
-=================================== ===================== =====================
-whole TopMetal1 straps, as in R3    0.270% (3.23 mV)      0.263% (3.15 mV)
-96 feed points, 200 um TopMetal2    0.281% (3.37 mV)      0.280% (3.36 mV)
-=================================== ===================== =====================
+=========================================== ===================== =====================
+sources                                     VDD                   VSS
+=========================================== ===================== =====================
+whole TopMetal1 straps (run R3)             0.270% (3.23 mV)      0.263% (3.15 mV)
+96 feed points, 200 um TopMetal2 (run R6)   0.248% (2.97 mV)      0.265% (3.18 mV)
+=========================================== ===================== =====================
 
-The limit is 3% on each rail. The worst instances lie midway between two straps of the
-net, next to the clock tree's delay buffers above the bank stack (``delaybuf_4_clk`` at
-(639.6, 1164.8) um for VDD), where R3's tree packs its latency chains. The drop is
-therefore set by the Metal1 rails, and the feed points add only 0.14 mV on VDD and
-0.21 mV on VSS.
+The limit is 3% on each rail. In R6 the worst instances lie between two straps of the
+net, next to clock tree buffers (``clkbuf_4_2_0_clk_root_north_band_12_net`` at
+(832.8, 1201.6) um for VDD, ``rebuffer21722`` at (898.0, 1259.0) um for VSS). On R3's
+layout the feed points added only 0.14 mV on VDD and 0.21 mV on VSS to the whole-strap
+drop, so the drop is set by the Metal1 rails.
 
 The chip's own drop, from its pads to the feed points, adds to the block's. The block's
-share is 0.3% of the 3% (0.28% measured), which leaves 2.7% to the chip for its grid and
-package.
+share is 0.3% of the 3% (0.26% measured in R6), which leaves 2.7% to the chip for its
+grid and package.
 
-Sign-off does not judge current density. In the same run the largest currents were
-0.20 mA in a Metal1 rail (the kit allows 1 mA per um, 0.44 mA for the 0.44 um rail) and
-0.80 mA in a TopMetal1 strap next to a feed (33 mA for 2.2 um), as read from the run's
-current files. The vias were not compared with their limits.
+Sign-off does not judge current density. In R6's sign-off the largest currents were
+0.17 mA in a Metal1 rail (the kit allows 1 mA per um, 0.44 mA for the 0.44 um rail) and
+1.09 mA in a TopMetal1 strap at a feed (33 mA for 2.2 um), as read from the run's current
+files. The vias were not compared with their limits.
 
 
 Keep-outs and routing over the block
@@ -309,3 +313,4 @@ cell's placement and size stay as in A0, and the changes use the spare cells alr
 placed. The outline, the pins and the supply straps do not change, so the chip's
 floorplan and power connection stay valid. The list of changed masks will be given here
 from the KLayout XOR of A0 and A1 once A1 is built, together with A1's sign-off figures.
+A1 is now being built on R6's database.
