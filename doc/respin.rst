@@ -240,6 +240,7 @@ E4   E3's steps with the tap windows (stopped after one try)
 E5   E4 with the tap shorts not counted (stopped on a script error)
 E6   E5 (stopped, no free spare AND gate left for change 2)
 E7   ``make signoff-a1`` on a copy of R6's build
+E8   ``make signoff-a1 A1_CHANGES=change2`` on a copy of R6's build, from E7's change 2 step
 ==== ==================================================================================
 
 Timing figures are the flow's own final report (``6_final_timing.txt``, slow corner, OpenRCX
@@ -309,4 +310,47 @@ E5 stopped on a script error. In E6 the first try left two real violations with 
 after 12 routing rounds, the step left out the 11 spares near them, and the second try
 found no free spare AND gate. The route now takes up to 30 rounds.
 
-E7_RESULT
+E7 built A1 from R6's database with both changes. Change 2 routed clean on its second try
+and change 1 on its third, each try leaving out the spares at the last try's violations
+(a spare pin under ``scan_out[7]``'s Metal2, and pins beside A0 nets that the route could
+not clear in 30 rounds). E8 took E7's change 2 step alone, as A1 would be built if change 1
+were withdrawn. The XOR of E8 against R6:
+
+.. code-block:: text
+
+   8/0      Metal1.drawing       metal        19        0.137
+   10/0     Metal2.drawing       metal       374      711.817
+   19/0     Via1.drawing         metal        69        1.945
+   29/0     Via2.drawing         metal       539       19.300
+   30/0     Metal3.drawing       metal       261      622.491
+   49/0     Via3.drawing         metal         2        0.072
+   50/0     Metal4.drawing       metal         1        0.814
+   changed masks: Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+   XOR PASS 34 layers compared, no layer below Metal1 differs
+
+Metal1 and Via1 change at the spare pins, as in E1 and E2, and Metal2, Via2 and Metal3
+carry the new routes. The two Via3 cuts and the Metal4 shape
+(0.81 um2) are old wiring that the step removed: it routes a spare group's tie net again
+whole on Metal2 and Metal3 when the net cannot keep its wires, and one such A0 tie route
+had climbed to Metal4. Which tie net it was has not been traced, so Via3 and Metal4 stay on
+the list of changed masks for change 2.
+
+The XOR of E7 (both changes) against R6 changes the same masks, and no layer below Metal1:
+
+.. code-block:: text
+
+   8/0      Metal1.drawing       metal        30        0.194
+   10/0     Metal2.drawing       metal       819     1601.288
+   19/0     Via1.drawing         metal       132        3.854
+   29/0     Via2.drawing         metal      1188       42.659
+   30/0     Metal3.drawing       metal       564     1304.166
+   49/0     Via3.drawing         metal         2        0.072
+   50/0     Metal4.drawing       metal         1        0.814
+   changed masks: Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+   XOR PASS 34 layers compared, no layer below Metal1 differs
+
+``xor-bad`` failed the XOR on E7's GDS with one cell moved, as it must (Activ, pSD, Cont
+and the diode recognition layer differ). E7 and E8 kept all 130,917 instances of R6 in
+place (65,128 of them fill) and took 28 spare gates for change 2 and 35 for change 1.
+
+E7_SIGNOFF

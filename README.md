@@ -41,7 +41,7 @@ sign-off of R6 is open on setup and on the electrical limits, and A1 has not pas
 | function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 19 of 20 caught; lines 100%, branches 99.7% | CI |
 | configuration crossing | the four cases of the second review | all pass, at two ring clock phases | `make config-cases` in CI |
 | respin A1, function | bench on the patched RTL | lock, design and bench pass with change 2 alone and with both changes | CI |
-| respin A1, layout | metal-only, sign-off to A0's limits | A1_R6 | A1 on R6 |
+| respin A1, layout | metal-only, sign-off to A0's limits | built from R6 with both changes (E7) and with change 2 alone (E8): no cell added, moved or resized, nothing below Metal1 changed (XOR), changed masks Metal1 to Metal4 and Via1 to Via3; E8's sign-off passes frozen, equiv, lvs, antenna and placement and is open on A0's setup and electrical misses | E7, E8 |
 
 ## Status
 
@@ -101,7 +101,11 @@ Open (each failing sign-off item stands in `signoff/pending` with its figure and
   route clears them. With 100 congestion rounds the overflow fell to 14, but clock nets
   detoured and hold read -0.91 ns (run R4). Splitting the nets that join bank channels at
   the channels' mouths made it worse (run G6).
-- Respin A1: A1_OPEN
+- Respin A1: A1 inherits A0's open setup and electrical items, so it is not signed off
+  either; the sign-off of E7 (both changes) had not ended at landing. Metal4 and Via3
+  change because the ECO routes a spare group's tie net again on Metal2 and Metal3, and one
+  such A0 route had climbed to Metal4 (not traced to its net). A1's figures are not in
+  `runs/signoff.csv` (its sign-off ran without `--record`).
 - Release 1.0: not made. `signoff run --release` was not run, since A0 is not signed off;
   no release notes are written.
 - Mutants: the predictor mutant above stays a survivor in sign-off's count.
