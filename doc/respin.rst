@@ -353,13 +353,14 @@ The XOR of E7 (both changes) against R6 changes the same masks, and no layer bel
 and the diode recognition layer differ). E7 and E8 kept all 130,917 instances of R6 in
 place (65,128 of them fill) and took 28 spare gates for change 2 and 35 for change 1.
 
-E8 ran ``signoff run signoff/mbaff_a1.toml -j 4`` on A1 with change 2 alone. At landing
-these checks had passed: design, size, structure, crossings, frozen (placement, base
-layers, pins, outline and clock tree against R6's final database), placement, antenna,
-equiv (against the patched RTL), power, grid, lvs, bench, parasitics, corners, coverage,
-constrained, exceptions, clocks, sdc, routing and ir. Unlike E3, routing and LVS find no
-short. Slack and electrical fail on A0's own misses, which A1 inherits (setup -1.318 ns,
-91 endpoints, 24.68 ns in all against A0's 24.65 ns; 46 slew and 51 capacitance misses);
-change 2's new path into the status flag meets setup by 0.674 ns and hold by 0.753 ns at
-the slow corner. The drc, macros, rtl, gatesim, mutants and goals checks had not ended, and
-E7's sign-off (both changes) was still running.
+E8 ran ``signoff run signoff/mbaff_a1.toml -j 4`` on A1 with change 2 alone and ended
+``SIGNOFF FAIL mbaff_a1 (not signed off): 27 passed; failed: slack, electrical, record``.
+Frozen (placement, base layers, pins, outline and clock tree against R6's final database),
+goals (no cell added, moved or resized), equiv against the patched RTL, drc, lvs, routing,
+antenna, clocks, gatesim and mutants passed; unlike E3, routing and LVS find no short.
+Slack and electrical fail on A0's own misses, which A1 inherits (setup -1.318 ns, 91
+endpoints, 24.68 ns in all against A0's 24.65 ns; 46 slew and 51 capacitance misses), and
+now stand in ``signoff/pending`` for A1 too. Change 2's new path into the status flag meets
+setup by 0.674 ns and hold by 0.753 ns at the slow corner. Record failed because the run
+was made without ``--record`` and ``runs/signoff.csv`` holds no A1 figures. E7's sign-off
+(both changes) had not ended at landing.

@@ -41,7 +41,7 @@ sign-off of R6 is open on setup and on the electrical limits, and A1 has not pas
 | function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 19 of 20 caught; lines 100%, branches 99.7% | CI |
 | configuration crossing | the four cases of the second review | all pass, at two ring clock phases | `make config-cases` in CI |
 | respin A1, function | bench on the patched RTL | lock, design and bench pass with change 2 alone and with both changes | CI |
-| respin A1, layout | metal-only, sign-off to A0's limits | built from R6 with both changes (E7) and with change 2 alone (E8): no cell added, moved or resized, nothing below Metal1 changed (XOR), changed masks Metal1 to Metal4 and Via1 to Via3; E8's sign-off passes frozen, equiv, lvs, antenna and placement and is open on A0's setup and electrical misses | E7, E8 |
+| respin A1, layout | metal-only, sign-off to A0's limits | built from R6 with both changes (E7) and with change 2 alone (E8): no cell added, moved or resized, nothing below Metal1 changed (XOR), changed masks Metal1 to Metal4 and Via1 to Via3; E8's sign-off: 27 checks pass (frozen, goals, equiv, drc, lvs and routing among them), slack and electrical fail on A0's inherited misses, record fails (no A1 figures recorded) | E7, E8 |
 
 ## Status
 
