@@ -2,7 +2,7 @@ BUILD ?= build/mbaff
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 OPENROAD = openroad -no_init -no_splash -exit
 LOGS = $(BUILD)/logs
-COMMON = flow/settings.tcl flow/load.tcl constraints/func.sdc constraints/boundary.sdc constraints/crossings.sdc
+COMMON = flow/settings.tcl flow/load.tcl flow/corners.tcl constraints/func.sdc constraints/boundary.sdc constraints/crossings.sdc
 
 export BUILD
 export RTL_FILES

@@ -18,7 +18,7 @@ write_sdc -no_timestamp $build/6_final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+read_spef [corner_spef $build/6_final.spef slow]
 set fh [open $reports/6_final_timing.txt w]
 puts $fh [format "%-18s %10.3f ns" worst_slack [sta::worst_slack -max]]
 puts $fh [format "%-18s %10.3f ns" total_negative [sta::total_negative_slack -max]]

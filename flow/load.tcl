@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/zones.tcl
+source flow/corners.tcl
 if {[info exists ::env(FLOW_VARIANT)]} {
     source $::env(FLOW_VARIANT)
 }
@@ -44,7 +45,7 @@ proc read_constraints {} {
         puts $sdc_log
         fail "constraints/func.sdc: [lindex $problems 0]"
     }
-    source $platform/setRC.tcl
+    apply_corner_rc
 }
 
 proc load_stage {odb} {
@@ -60,7 +61,9 @@ proc load_stage_corners {odb} {
         $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
         $kit/sg13g2_sram/lib/${sram_bank}_fast_1p32V_m55C.lib \
         $kit/sg13g2_sram/lib/${sram_line}_fast_1p32V_m55C.lib]
-    define_corners slow fast
+    global stage_corners
+    set stage_corners {slow fast}
+    define_corners {*}$stage_corners
     foreach lib $slow_libs {
         read_liberty -corner slow $lib
     }

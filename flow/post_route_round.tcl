@@ -37,13 +37,11 @@ proc net_signatures {} {
 
 set summary [open $::env(ROUND_SUMMARY) w]
 # REPAIR
-# The extraction stands for every net that the repair leaves alone; a net that it
-# adds or changes gets the placement estimate beneath it.
+# The extraction, scaled for each corner, stands for every net that the repair leaves
+# alone; a net that it adds or changes gets the placement estimate beneath it.
 remove_fillers
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
+read_corner_spefs $spef $stage_corners
 set snapshot [placement_snapshot]
 set signatures [net_signatures]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin

@@ -11,7 +11,8 @@ set fast_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/${sram_bank}_fast_1p32V_m55C.lib \
     $kit/sg13g2_sram/lib/${sram_line}_fast_1p32V_m55C.lib]
-define_corners slow fast
+set stage_corners {slow fast}
+define_corners {*}$stage_corners
 foreach lib $slow_libs {
     read_liberty -corner slow $lib
 }
@@ -28,9 +29,7 @@ if {![file exists $spef]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
 }
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
+read_corner_spefs $spef $stage_corners
 
 # CONSTRAINTS
 # The port budgets count from the register nearest the mean clock arrival, which is

@@ -1,7 +1,8 @@
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES = func shift
-LAYOUT_VIEWS = $(VIEWS)/mbaff.lef $(VIEWS)/mbaff.v $(VIEWS)/mbaff_pg.v $(VIEWS)/mbaff.spef
+SPEF_VIEWS = $(VIEW_CORNERS:%=$(VIEWS)/mbaff_%.spef)
+LAYOUT_VIEWS = $(VIEWS)/mbaff.lef $(VIEWS)/mbaff.v $(VIEWS)/mbaff_pg.v $(SPEF_VIEWS)
 
 .PHONY: views
 
@@ -10,15 +11,15 @@ views: $(LAYOUT_VIEWS) $(VIEW_MODES:%=$(VIEWS)/%.sdc) $(VIEW_CORNERS:%=$(VIEWS)/
 
 $(LAYOUT_VIEWS) &: $(BUILD)/6_final.odb flow/views.tcl $(COMMON)
 	mkdir -p $(LOGS)
-	VIEW=layout CORNER=slow_1p08V_125C $(OPENROAD) flow/views.tcl > $(LOGS)/views_layout.log 2>&1 \
+	VIEW=layout CORNER=slow_1p08V_125C VIEW_CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/views.tcl > $(LOGS)/views_layout.log 2>&1 \
 		|| (tail -20 $(LOGS)/views_layout.log; rm -f $(LAYOUT_VIEWS); exit 1)
 
-$(VIEWS)/%.sdc: $(VIEWS)/mbaff.spef constraints/%.sdc flow/views.tcl $(COMMON)
+$(VIEWS)/%.sdc: $(VIEWS)/mbaff_slow_1p08V_125C.spef constraints/%.sdc flow/views.tcl $(COMMON)
 	VIEW=constraints MODE=$* CORNER=slow_1p08V_125C $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
 		|| (tail -20 $(LOGS)/views_$*.log; rm -f $@; exit 1)
 
 # One session a corner: with several corners loaded, write_timing_model gives the fast
 # view the slow corner's clock-to-output.
-$(VIEWS)/mbaff_%.lib: $(VIEWS)/mbaff.spef flow/views.tcl $(COMMON)
+$(VIEWS)/mbaff_%.lib: $(VIEWS)/mbaff_%.spef flow/views.tcl $(COMMON)
 	VIEW=liberty CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
 		|| (tail -20 $(LOGS)/views_$*.log; rm -f $@; exit 1)

@@ -17,8 +17,8 @@ read_db $build/6_final.odb
 # from the mean clock arrival of the routed tree. As in the flow, any warning of the read
 # stops the stage.
 proc read_mode {mode} {
-    global views top
-    read_spef $views/$top.spef
+    global views top corner
+    read_spef $views/${top}_$corner.spef
     tee -quiet -variable sdc_log [list read_sdc constraints/$mode.sdc]
     set problems [regexp -all -inline -line -nocase {^.*(warning|error).*$} $sdc_log]
     if {[llength $problems]} {
@@ -44,12 +44,18 @@ switch $::env(VIEW) {
         write_verilog -include_pwr_gnd -remove_cells $fill_cells $views/${top}_pg.v
 
         # PARASITICS
-        # The platform's rules hold a single extraction corner, so one SPEF serves every
-        # timing corner.
+        # The platform's rules hold a single, nominal extraction corner. Each timing
+        # corner gets its own SPEF, the nominal capacitance scaled as sign-off scales it
+        # (times 1.12 at the slow corner, 1.0 at the typical, 0.88 at the fast).
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $views/$top.spef
-        set outputs [list $top.lef $top.v ${top}_pg.v $top.spef]
+        set outputs [list $top.lef $top.v ${top}_pg.v]
+        foreach view_corner $::env(VIEW_CORNERS) {
+            corner_spef $views/$top.spef $view_corner
+            lappend outputs ${top}_$view_corner.spef
+        }
+        file delete $views/$top.spef
     }
     constraints {
         # The constraints are written as loaded, so that the file stands alone: the

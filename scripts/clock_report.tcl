@@ -25,6 +25,7 @@ if {![info exists clock_report]} {
     set clock_report $::env(CLOCK_REPORT)
     source flow/settings.tcl
     source flow/zones.tcl
+    source flow/corners.tcl
     set ::clock_alone 1
     proc fail {message} {
         clock_fail $message
@@ -34,7 +35,8 @@ if {![info exists clock_report]} {
         $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
         $kit/sg13g2_sram/lib/${sram_bank}_fast_1p32V_m55C.lib \
         $kit/sg13g2_sram/lib/${sram_line}_fast_1p32V_m55C.lib]
-    define_corners slow fast
+    set stage_corners {slow fast}
+    define_corners {*}$stage_corners
     foreach lib $slow_libs {
         read_liberty -corner slow $lib
     }
@@ -47,7 +49,7 @@ if {![info exists clock_report]} {
     }
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc
-    source $platform/setRC.tcl
+    apply_corner_rc
 
     # A routed database is extracted, a placed one estimated.
     set routed 0
@@ -62,9 +64,7 @@ if {![info exists clock_report]} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         set spef [file join [file dirname $clock_report] clock_report.spef]
         write_spef $spef
-        foreach corner {slow fast} {
-            read_spef -corner $corner $spef
-        }
+        read_corner_spefs $spef $stage_corners
         set parasitics "extracted"
     } else {
         estimate_parasitics -placement
