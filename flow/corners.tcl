@@ -17,8 +17,9 @@ proc corner_factor {corner} {
     fail "no capacitance factor for corner $corner"
 }
 
-# The platform's table, scaled for each corner that the session defines.
-proc apply_corner_rc {} {
+# The platform's table, scaled for each corner that the session defines. A detour factor
+# above 1 lengthens every estimated wire, in resistance and capacitance alike.
+proc apply_corner_rc {{detour 1.0}} {
     global platform stage_corners
     set fh [open $platform/setRC.tcl]
     set table [read $fh]
@@ -29,8 +30,12 @@ proc apply_corner_rc {} {
         set where [expr {[llength $stage_corners] ? [list -corner $corner] : {}}]
         foreach line [split $table "\n"] {
             if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
-                if {[regexp {(-capacitance\s+)(\S+)} $arguments -> flag value]} {
-                    regsub {(-capacitance\s+)\S+} $arguments "\\1[expr {$value * $factor}]" arguments
+                set wire [expr {![regexp -- {-via\s} $arguments]}]
+                if {[regexp -- {-capacitance\s+(\S+)} $arguments -> value]} {
+                    regsub -- {(-capacitance\s+)\S+} $arguments "\\1[expr {$value * $factor * $detour}]" arguments
+                }
+                if {$wire && [regexp -- {-resistance\s+(\S+)} $arguments -> value]} {
+                    regsub -- {(-resistance\s+)\S+} $arguments "\\1[expr {$value * $detour}]" arguments
                 }
                 $command {*}$arguments {*}$where
                 incr scaled

@@ -84,16 +84,23 @@ check-clock-report-bad: $(BUILD)/6_final.odb scripts/clock_report.tcl
 	grep -q "FAIL clock net .* spans the stack" $(BUILD)/checks/clock_span_bad.txt
 
 # SIGN-OFF
-# A0's hand-off views, every project check and the whole sign-off run, then A1's
-# (signoff-a1 in flow/eco.mk), each even after a failure, so that one run lists every
-# miss; the target fails if any of them failed.
-SIGNOFF_FLAGS ?= -j 8 --record
+# A0's hand-off views, every project check and the whole sign-off run, and beside them
+# A1's (signoff-a1 in flow/eco.mk, which needs only A0's final database), each even after
+# a failure, so that one run lists every miss; the target fails if any of them failed.
+# A1's output goes to its own log, printed when it ends. Each sign-off run takes seven
+# jobs, so that the two together fit the machine's cores.
+SIGNOFF_FLAGS ?= -j 7 --record
 signoff: $(BUILD)/6_final.gds
+	mkdir -p $(LOGS)
 	status=0; \
+	( $(MAKE) signoff-a1 > $(LOGS)/signoff_a1.log 2>&1; echo $$? > $(LOGS)/signoff_a1.status ) & \
+	a1=$$!; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	signoff run signoff/mbaff.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) signoff-a1 || status=1; \
+	wait $$a1; \
+	cat $(LOGS)/signoff_a1.log; \
+	[ "$$(cat $(LOGS)/signoff_a1.status)" = 0 ] || status=1; \
 	exit $$status
 
 # STRICT ANTENNA CHECK

@@ -12,6 +12,13 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 free_test_controls
+# A net that the repair adds or changes is timed on its placement estimate until it is
+# routed. On R6's extracted layout the routed wires carried 1.29 times the estimate's
+# capacitance in all, 1.34 times on average on nets estimated over 100 fF and up to twice
+# on a tenth of those, where they run round the stack; the estimate is lengthened by
+# detour_factor so that the repair sizes such nets for their routes.
+set detour_factor 1.25
+apply_corner_rc $detour_factor
 # The route stage took the fences away, so a new cell joins none.
 proc join_fences {} {}
 
