@@ -141,7 +141,12 @@ foreach zone [dict keys $gates] {
 # driven ahead of the flops that launch into it and capture its data. The banks of a
 # channel have a branch of their own from the trunk's node at the channel's mouth, the
 # line memory one from the trunk's root, each delayed below to lead every flop by sram_lead.
-set sram_lead 0.95
+# The lead is set on placement estimates and grew by 0.11 to 0.22 ns to the routed layout
+# (run R6: 1.03 to 1.09 ns here, 1.20 to 1.29 ns at the slow corner and 0.52 to 0.55 ns
+# at the fast one after routing). Every path into an SRAM loses the lead from its setup
+# budget, the worst paths of R6 among them, so the lead here aims at about 1.0 ns after
+# routing: 0.15 ns over the 0.85 ns needed at the slow corner.
+set sram_lead 0.80
 dict for {zone pins} $srams {
     lassign [dict get $feeds $zone] feed feed_x feed_y
     set sum 0.0
@@ -181,10 +186,14 @@ clock_tree_synthesis \
 # 163 ps of slew at the typical corner). The loads of such a net are split by place, in
 # halves along the longer side, until each group has at most cluster_size loads and, on a
 # leaf net, spans at most leaf_span; each group then gets a buffer of the driver's size at
-# its centroid. The zone matching below evens out the added stage at the roots. A span of
+# its centroid. The zone matching below evens out an added stage at the roots. A span of
 # 150 um split 184 leaf nets, whose added stage the matching cannot see inside a root:
 # clk skew on the global route rose from 0.332 to 0.439 ns (run T6); the span is therefore
-# set to catch only leaves that join distant groups of sinks.
+# set to catch only leaves that join distant groups of sinks. Even so, the 108 flops
+# below split leaves in run R6 arrived up to 0.28 ns after the rest of their roots on
+# the extracted layout, and made the latest arrivals of clk. A split leaf therefore keeps
+# its level where its parent net has room: the new buffers join the parent net beside
+# the driver instead of hanging below it.
 set leaf_span 300.0
 proc split_load_groups {loads limit span} {
     set xs [lmap load $loads {lindex $load 1}]
@@ -206,6 +215,7 @@ proc split_load_groups {loads limit span} {
 proc split_tree_nets {limit span} {
     set block [ord::get_db_block]
     set added 0
+    set copied 0
     set nets {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -231,13 +241,31 @@ proc split_tree_nets {limit span} {
         set groups [split_load_groups $loads $limit [expr {$leaf ? $span : ""}]]
         if {[llength $groups] < 2} continue
         set master [[$driver getInst] getMaster]
+        # A leaf whose parent net has room for the new buffers keeps its stage count: the
+        # driver keeps the first group, moved to its centroid, and each other group gets a
+        # copy of the driver on the parent net. Elsewhere the groups hang below the driver.
+        set parent [[[$driver getInst] findITerm A] getNet]
+        set parent_loads [llength [lmap term [$parent getITerms] {
+            if {![$term isInputSignal]} continue
+            set term
+        }]]
+        set copy [expr {$leaf && $parent_loads + [llength $groups] - 1 <= $limit}]
+        set first 1
         foreach group $groups {
             set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
             set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
+            set location [list [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+                [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]]
+            if {$copy && $first} {
+                set first 0
+                [$driver getInst] setLocation {*}$location
+                [$driver getInst] setPlacementStatus PLACED
+                incr copied
+                continue
+            }
             set name [[$driver getInst] getName]_split_$added
             set inst [odb::dbInst_create $block $master $name]
-            $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
-                [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+            $inst setLocation {*}$location
             $inst setPlacementStatus PLACED
             set output [odb::dbNet_create $block ${name}_net]
             $output setSigType CLOCK
@@ -246,11 +274,12 @@ proc split_tree_nets {limit span} {
                 $term disconnect
                 $term connect $output
             }
-            [$inst findITerm A] connect $net
+            [$inst findITerm A] connect [expr {$copy ? $parent : $net}]
             [$inst findITerm X] connect $output
             incr added
         }
     }
+    puts "tree nets split: $added buffers added, $copied leaf nets split at their own level"
     return $added
 }
 set tree_splits [split_tree_nets $cluster_size $leaf_span]

@@ -66,7 +66,12 @@ set setup_margin 0.0
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set top_signal_layer Metal5
-set layer_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# The global route's overflow lies at the bank channels' east mouths, where every net that
+# leaves a channel for the east column crosses on Metal3 or Metal5, the only horizontal
+# layers there (23 to 25 tracks a 7.2 um cell against 24 to 29 wanted, run R6). Metal5 holds
+# no straps over the channels, so the route takes 95% of its tracks and 80% of Metal3's:
+# the tree stage's database of R6 then routed with no overflow (28 with 0.3 and 0.15).
+set layer_adjustment {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.05}
 set route_threads 12
 set groute_repair 1
 set route_iterations_dirty 12
