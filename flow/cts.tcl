@@ -418,25 +418,45 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 30 -allow_congestion
-for {set round 0} {$round < 3} {incr round} {
+# The smallest delay cell adds 0.149 ns, so roots matched by delay cells alone stay up to
+# that far apart: in run T9 the east column's roots ended with mid-ranges 0.14 ns apart
+# and clk skew 0.356 ns on the global route. A root whose deficit is below one delay cell
+# but at least root_step has its own buffer made one size smaller instead, one size a
+# round, which delays its whole tree by a few tens of picoseconds.
+set root_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set root_step 0.03
+set trim_rounds 6
+for {set round 0} {$round < $trim_rounds} {incr round} {
     set ranges [measure_roots global_routing]
     set latest [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {middle $range}]]
     set low [tcl::mathfunc::min {*}[lmap range [dict values $ranges] {lindex $range 0}]]
     set high [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]]
     set pads {}
+    set smaller {}
     dict for {net range} $ranges {
-        set chosen [pad_choice [expr {$latest - [middle $range]}]]
+        set deficit [expr {$latest - [middle $range]}]
+        set chosen [pad_choice $deficit]
         if {[llength $chosen]} {
             dict set pads $net $chosen
+        } elseif {$deficit >= $root_step} {
+            set driver [[lindex [dict get $roots $net] 1] getInst]
+            set size [lsearch -exact $root_sizes [[$driver getMaster] getName]]
+            if {$size >= 0 && $size < [llength $root_sizes] - 1} {
+                dict set smaller $net [lindex $root_sizes [expr {$size + 1}]]
+            }
         }
     }
-    puts $fh_trim [format "global route round %d  clk skew %6.3f ns  roots padded %d" $round [expr {$high - $low}] [dict size $pads]]
-    if {![dict size $pads]} break
+    puts $fh_trim [format "global route round %d  clk skew %6.3f ns  roots padded %d  root buffers made smaller %d" \
+        $round [expr {$high - $low}] [dict size $pads] [dict size $smaller]]
+    if {![dict size $pads] && ![dict size $smaller]} break
     global_route -start_incremental
     set trim_snapshot [placement_snapshot]
     dict for {net chosen} $pads {
         lassign [dict get $roots $net] zone input
         pad_input $input $chosen clk_trim_$zone
+    }
+    dict for {net master} $smaller {
+        [[lindex [dict get $roots $net] 1] getInst] swapMaster [[ord::get_db] findMaster $master]
     }
     legalize_changes $trim_snapshot
     connect_supplies
@@ -445,6 +465,12 @@ for {set round 0} {$round < 3} {incr round} {
 set ranges [measure_roots global_routing]
 puts $fh_trim [format "global route final  clk skew %6.3f ns" \
     [expr {[tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]] - [tcl::mathfunc::min {*}[lmap range [dict values $ranges] {lindex $range 0}]]}]]
+puts $fh_trim ""
+puts $fh_trim [format "%-34s %-14s %-14s %8s %8s" root zone buffer min_ns max_ns]
+dict for {net range} $ranges {
+    puts $fh_trim [format "%-34s %-14s %-14s %8.3f %8.3f" [$net getName] [lindex [dict get $roots $net] 0] \
+        [[[[lindex [dict get $roots $net] 1] getInst] getMaster] getName] {*}$range]
+}
 close $fh_trim
 set clock_report $reports/4_cts_clocks_groute.txt
 set clock_parasitics "from the global route"
