@@ -6,7 +6,12 @@ set spef $::env(ROUND_SPEF)
 load_stage_corners $::env(ROUND_INPUT)
 set block [ord::get_db_block]
 set_thread_count $route_threads
-set_dont_use $place_dont_use
+# A buffer that a round adds is sized on its net's estimate, and a net whose loads lie in
+# more than one bank channel routes round the stack at several times that: round 1 of run
+# R7 put a buf_1 on eight loads in three channels (1.05 pF routed, setup -3.87 ns), and R6's
+# worst path at sign-off ran through a buf_1 on 271 fF. The rounds therefore add no buffer
+# smaller than sg13g2_buf_4.
+set_dont_use [concat $place_dont_use sg13g2_buf_1 sg13g2_buf_2]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
