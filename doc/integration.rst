@@ -5,8 +5,11 @@ ADRASTEA-MBAFF integration notes
 1,587.60 um tall, with nine SRAMs of the kit inside. It runs on two asynchronous clocks
 (``clk`` at 7.52 ns, ``ring_clk`` at 40 ns) from one supply of 1.2 V nominal, and its supply
 pins are TopMetal1 straps. ``make views`` writes what the chip needs beside the GDS: the
-abstract LEF, the netlist with and without supply connections, the SPEF, the SDC of both
-modes (``func`` and ``shift``) and a Liberty model for each corner.
+abstract LEF, the netlist with and without supply connections, a SPEF for each corner, the
+SDC of both modes (``func`` and ``shift``) and a Liberty model for each corner. The kit's
+extraction rules hold one nominal corner; as in sign-off, the slow corner's SPEF carries
+the nominal capacitance times 1.12 and the fast corner's times 0.88 (resistance
+unchanged), and each corner's Liberty model is timed on its own SPEF.
 
 The block is not signed off yet. The newest layout is run R6 (``make signoff`` with
 ``ALLOW_OVERFLOW=1``). Its sign-off leaves setup at the slow corner, slew and capacitance

@@ -60,6 +60,12 @@ Q4    Q3, antenna repair with congestion   post-route      -3.893    -34.4     +
 R6    T7 by make signoff, post-route stage GDS, sign-off   -1.318    -24.65    met       52        0      812,494
 Q5    R6, post-route rounds 2 and 3        post-route      -0.141    -0.234    -0.022    0         0      812,494
 Q6    Q5, a round in a session of its own  sign-off        -0.338    -4.403    met       n/a       n/a    812,494
+R7    R6 post-route, corner parasitics    post-route 1    -3.872    -24.24    -0.035    7         0      812,494
+G7    R6's tree, Metal3 0.2, Metal5 0.05   routing's GR    -1.567    -139.1    -0.050    0         n/a    812,494
+T8b   R6's stitch, corner parasitics       tree's GR       -0.108    -0.322    -0.041    n/a       n/a    812,494
+T8    T8b, split leaves at own level       tree's GR       -0.128    -0.157    -0.052    n/a       n/a    812,494
+T9    T8, SRAM lead 0.80 ns                tree's GR       -0.154    -0.233    -0.034    n/a       n/a    812,494
+G8    T8's tree, whole routing stage       routing's GR    +0.051    0         -0.029    0         n/a    812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
 
 Hold is the worst of both corners. From C1 on, slack in a row whose stage is a global
@@ -70,7 +76,8 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`p21_line_memory_and_west_channel` (P21 to P26), :doc:`r3_clean_route` (R3 and P27),
 :doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5),
 :doc:`g6_strip_split`, :doc:`t6_tree_splits` (T6 and T7), :doc:`q1_post_route` (Q1 to Q4),
-:doc:`r6_post_route_stage` (R6, Q5, Q6). P4 to P19c were run on copies of the flow with the settings
+:doc:`r6_post_route_stage` (R6, Q5, Q6), :doc:`r7_corner_parasitics` (R7, R7b),
+:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9). P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -93,3 +100,11 @@ Q6's are sign-off's (the stage's own: -1.083 and -0.141 ns). Q6's round stopped,
 layout is Q5's, signed off for slack, electrical, clocks and antennas only. R6 is ``make signoff`` with ``ALLOW_OVERFLOW=1``
 on a clean checkout of 2a8ab66, its detailed route onward with the scripts of 484b32a; its
 overflow column is the routing stage's global route after its repair.
+From R7 on, every figure of the flow's own is on parasitics with the slow corner's
+capacitance times 1.12 and the fast corner's times 0.88, as sign-off takes them. R7 and
+R7b ran R6's databases from the post-route stage onward (R7 stopped after its first
+round); its slack is the stage's own after that round. G7's row is the first global route
+of the routing stage alone, without SRAM pin diodes; G8's is the routing stage's last
+global route after its repair. T8b, T8 and T9 ran the tree stage on R6's stitched
+database; their slack and hold are the tree stage's own after its repair, on placement
+parasitics.

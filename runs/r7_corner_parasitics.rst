@@ -1,0 +1,81 @@
+R7: corner parasitics as sign-off takes them
+==========================================
+
+Diagnosis
+---------
+
+R6's post-route stage ended its round with setup -1.083 ns and 28 capacitance misses on
+its own extraction; sign-off read -1.318 ns and 51 misses on the same layout. Sign-off
+extracts with the same rules and writes one SPEF per corner whose only difference is the
+capacitance unit:
+
+.. code-block:: text
+
+   parasitics/slow_1p08V_125C.spef:  *C_UNIT 1.12 PF
+   parasitics/typ_1p20V_25C.spef:    *C_UNIT 1 PF
+
+Its note says so (``IHP_rcx_patterns.rules is nominal only: max and min RC are its
+capacitance times 1.12 and 0.88``). The flow read its nominal extraction at both corners
+and estimated every unrouted wire with the platform's nominal table, so its slow corner
+was 12% light on wire capacitance everywhere: the repairs stopped short of sign-off's
+limits.
+
+The post-route rounds also repair on placement estimates for every net that they add or
+change. On R6's final layout, timed at the slow corner, the routed wire capacitance against
+the placement estimate of the same nets was:
+
+============================ ======= ======= ======= =======
+estimated wire capacitance   nets    median  mean    p90
+============================ ======= ======= ======= =======
+under 20 fF                  42,257  1.08    1.08    1.38
+20 to 50 fF                  3,312   1.08    1.10    1.30
+50 to 100 fF                 1,779   1.12    1.18    1.40
+100 to 300 fF                1,603   1.18    1.34    1.90
+over 300 fF                  13      1.13    1.35    1.99
+all nets (sum)               61,329                  1.29
+============================ ======= ======= ======= =======
+
+Fix
+---
+
+``flow/corners.tcl``: every estimate takes the platform's wire table with the capacitance
+scaled by the corner (1.12 slow, 0.88 fast; a session with one corner loads the slow
+libraries and takes 1.12), and every extraction that the flow reads (post-route timing and
+rounds, the clock report, the final report) is read through a copy of the SPEF whose
+capacitance unit is scaled the same way. The hand-off views carry one SPEF per corner,
+made the same way. The post-route rounds lengthen their estimates by a detour factor of
+1.25 (``flow/post_route_round.tcl``), so that a net that a round adds or changes is sized
+for a route rather than a Steiner tree.
+
+R7 and R7b
+----------
+
+R7 is ``make signoff ALLOW_OVERFLOW=1`` in a clone of 825f869 that holds R6's databases up
+to the detailed route, so that it ran the post-route stage onward with the corner
+parasitics (without the detour factor). It was stopped in its second round, after what
+its first round showed:
+
+.. code-block:: text
+
+   round 0  func  setup slow  -1.956 ( -130.399)  hold slow  -0.101  fast  -0.068 (   -0.410)  slew  125  cap   99  fanout    7
+   round 1 repaired       setup slow   0.052 (    0.000)  hold slow   0.173  fast   0.051 (    0.000)  slew   16  cap   21  fanout    0
+   round 1: 1217 nets changed, 1 SRAM input nets buffered, global route overflow 7, router violations 0, antenna nets 0
+   round 1  func  setup slow  -3.872 (  -24.241)  hold slow   0.036  fast  -0.035 (   -0.037)  slew   41  cap   29  fanout    6
+
+Round 0 is R6's detailed route timed with the scaled capacitance (R6's own figure on the
+nominal extraction: -1.313 ns, 43 slew and 67 capacitance misses). After round 1, the
+worst path runs through a buffer that the round's design repair added for fanout:
+
+.. code-block:: text
+
+     5    0.39    0.27    0.30    6.68 ^ wire18119/X (sg13g2_buf_8)
+     8    1.05    6.55    3.84   10.52 ^ fanout21675/X (sg13g2_buf_1)
+     1    0.01    0.88    3.16   13.68 v u_channel_0.g13/Y (sg13g2_nand2_1)
+
+Its eight loads lie in three bank channels, and the route runs round the stack: 1.05 pF
+against a placement estimate that a buf_1 could drive. R6's worst path at sign-off had the
+same cause (``fanout21664``, a buf_1 on 271 fF). The rounds now add no buffer smaller than
+``sg13g2_buf_4`` (commit 27d0518), beside the detour factor.
+
+R7b is the same as R7 in a clone of 27d0518: R6's databases up to the detailed route, then
+``make signoff`` from the post-route stage onward.

@@ -110,7 +110,7 @@ Open (each failing sign-off item stands in `signoff/pending` with its figure and
   no release notes are written.
 - Mutants: the predictor mutant above stays a survivor in sign-off's count.
 
-## Layout of the repository## Layout of the repository
+## Layout of the repository
 
 | folder | contents |
 |---|---|
