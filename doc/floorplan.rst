@@ -317,18 +317,25 @@ channel, each bank channel and the line memory.
   400 um.
 * Each zone has a tap at the centroid of its flops. The tap drives a root buffer for each
   group of at most 150 flops and each of the zone's clock gates, and each gate drives a
-  root buffer for each group of its own flops. The tool builds a tree below each root
-  (``-clk_nets``), so no net below a tap leaves its zone. ``scripts/clock_report.tcl``
+  root buffer for each group of its own flops. Each root stands at the centroid of its
+  group; clock buffers join a placement fence only where they stand, never by their
+  neighbours, so that a root is not drawn into its tap's fence. The tool builds a tree
+  below each root (``-clk_nets``), so no net below a tap leaves its zone. A leaf net over
+  the fanout limit or wider than 300 um is split by place; where its parent net has room,
+  the new buffers join the parent beside the driver, so every flop keeps its stage count. ``scripts/clock_report.tcl``
   fails on any clock net that joins a driver and a load on opposite sides of a strip
   by more than 50 um of detour.
 * Delay cells match the roots, first a zone's common delay ahead of its tap, then each
   root's remainder, in rounds that are legalized before they are measured. The roots are
-  then matched again on a global route of the built tree.
+  then matched again on a global route of the built tree, where a root short of the
+  latest by less than the smallest delay cell (0.149 ns) gets a smaller root buffer.
 * Each channel's banks have a branch of their own from the trunk node at the channel's
   mouth, and the line memory one from the trunk's root. Each is delayed so that every
-  SRAM leads the earliest ``clk`` flop by 0.95 ns at the slow corner. That lead is set
-  by the SRAM inputs' hold (about 1.06 ns at the slow corner against a flop's clock to
-  output of 0.39 ns), not by the read path, which gains from it.
+  SRAM leads the earliest ``clk`` flop by 0.80 ns at the slow corner on placement
+  estimates, which became 1.02 to 1.12 ns on the tree stage's global route (run T9). That
+  lead is set by the SRAM inputs' hold (about 1.06 ns at the slow corner against a flop's
+  clock to output of 0.39 ns), not by the read path, which gains from it; every path into
+  an SRAM loses it.
 
 The insertion delay is about 3.45 ns at the slow corner, because the south band's trunk
 runs about 2 mm and every other zone is delayed to match it. Port budgets count from the

@@ -195,10 +195,20 @@ proc join_fences {} {
     # BUFFERS BY NEIGHBOURS
     set buffers {}
     set is_buffer {}
+    # A clock buffer joins no fence by its neighbours: a root buffer's only grouped
+    # neighbour is its zone's tap, so the east column's roots joined the north band with the
+    # upper levels of their trees, and stood some 700 um from their flops (clk skew 0.482 ns
+    # inside one root on the tree stage's global route, run R8). Clock buffers are placed
+    # where their loads are, and join a fence only by location, below.
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
         if {[string first . [$inst getName]] >= 0} continue
         if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm Y]
+        }
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
         lappend buffers $inst
         dict set is_buffer $inst 1
     }
