@@ -7,23 +7,18 @@ load_stage_corners $::env(ROUND_INPUT)
 set block [ord::get_db_block]
 set_thread_count $route_threads
 # A buffer that a round adds is sized on its net's estimate, and a net whose loads lie in
-# more than one bank channel routes round the stack at several times that: round 1 of run
-# R7 put a buf_1 on eight loads in three channels (1.05 pF routed, setup -3.87 ns), and R6's
-# worst path at sign-off ran through a buf_1 on 271 fF. The rounds therefore add no buffer
-# smaller than sg13g2_buf_4.
+# more than one bank channel routes round the stack: round 1 of run R7, repairing on
+# placement estimates, put a buf_1 on eight loads in three channels (1.05 pF routed, setup
+# -3.87 ns), and R6's worst path at sign-off ran through a buf_1 on 271 fF. The rounds add
+# no buffer smaller than sg13g2_buf_4, and no delay cell except in the hold repair (with
+# buf_1 and buf_2 barred, R7b's design repair drove such a net with a dlygate4sd3_1).
 set_dont_use [concat $place_dont_use sg13g2_buf_1 sg13g2_buf_2]
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 free_test_controls
-# A net that the repair adds or changes is timed on its placement estimate until it is
-# routed. On R6's extracted layout the routed wires carried 1.29 times the estimate's
-# capacitance in all, 1.34 times on average on nets estimated over 100 fF and up to twice
-# on a tenth of those, where they run round the stack; the estimate is lengthened by
-# detour_factor so that the repair sizes such nets for their routes.
-set detour_factor 1.25
-apply_corner_rc $detour_factor
 # The route stage took the fences away, so a new cell joins none.
 proc join_fences {} {}
 
@@ -49,13 +44,21 @@ proc net_signatures {} {
 
 set summary [open $::env(ROUND_SUMMARY) w]
 # REPAIR
-# The extraction, scaled for each corner, stands for every net that the repair leaves
-# alone; a net that it adds or changes gets the placement estimate beneath it.
+# The repair runs on global-route parasitics, as the routing stage's does: every net gets
+# a global route with the routed wires standing, the extraction, scaled for each corner,
+# then stands for every net as routed, and a net that the repair adds or changes is routed
+# globally as it goes, so that a net across the stack is sized for its detour. On
+# placement estimates the first round of R6's database ended at -3.87 ns (R7) and -4.98 ns
+# (R7b, with the estimates 1.25 times longer), both on new buffers driving loads in three
+# channels through 1.05 to 1.10 pF of routed wire.
 remove_fillers
-estimate_parasitics -placement
+tee -variable guide_log [list global_route -congestion_iterations 30 -allow_congestion -verbose]
+estimate_parasitics -global_routing
 read_corner_spefs $spef $stage_corners
 set snapshot [placement_snapshot]
 set signatures [net_signatures]
+global_route -start_incremental -congestion_iterations 2 -allow_congestion
+set_dont_use $delay_cells
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set sram_nets [buffer_sram_inputs]
 repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100
@@ -65,10 +68,12 @@ if {[dict get [repair_figures] setup_slow] < 0 && [remove_rebuffer_chains]} {
 # Taking buffers out leaves drivers over the fanout and slew limits, so the design
 # repair runs again before the hold repair.
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $post_route_hold_margin
 puts $summary [figures_line "round $round repaired" [repair_figures]]
 legalize_changes $snapshot
 connect_supplies
+global_route -end_incremental -congestion_iterations 30 -allow_congestion
 
 # ROUTE AGAIN
 # Only the nets whose pins changed lose their wires; a global route of the whole
