@@ -47,8 +47,8 @@ made the same way. The post-route rounds lengthen their estimates by a detour fa
 1.25 (``flow/post_route_round.tcl``), so that a net that a round adds or changes is sized
 for a route rather than a Steiner tree.
 
-R7 and R7b
-----------
+R7, R7b and R7c
+---------------
 
 R7 is ``make signoff ALLOW_OVERFLOW=1`` in a clone of 825f869 that holds R6's databases up
 to the detailed route, so that it ran the post-route stage onward with the corner
@@ -77,5 +77,25 @@ against a placement estimate that a buf_1 could drive. R6's worst path at sign-o
 same cause (``fanout21664``, a buf_1 on 271 fF). The rounds now add no buffer smaller than
 ``sg13g2_buf_4`` (commit 27d0518), beside the detour factor.
 
-R7b is the same as R7 in a clone of 27d0518: R6's databases up to the detailed route, then
-``make signoff`` from the post-route stage onward.
+R7b is the same as R7 in a clone of 27d0518 (the detour factor of 1.25 and no buffer under
+``sg13g2_buf_4``). It was stopped in its second round:
+
+.. code-block:: text
+
+   round 1 repaired       setup slow   0.051 (    0.000)  hold slow   0.173  fast   0.051 (    0.000)  slew   16  cap    9  fanout    0
+   round 1: 1361 nets changed, 0 SRAM input nets buffered, global route overflow 8, router violations 0, antenna nets 0
+   round 1  func  setup slow  -4.982 (  -22.734)  hold slow   0.029  fast  -0.042 (   -0.042)  slew   47  cap   20  fanout    6
+
+     3    0.97    0.36    0.34    6.70 ^ wire18119/X (sg13g2_buf_8)
+     8    1.10    6.89    4.98   11.68 ^ fanout21684/X (sg13g2_dlygate4sd3_1)
+
+With the small buffers barred, the design repair took a delay cell as its fanout buffer,
+on the same eight loads in three channels. A longer estimate cannot stand for such a net:
+its estimate runs straight over the banks, its route round them at several times the
+length. The rounds now repair as the routing stage does, on global-route parasitics: a full
+global route with the routed wires standing, the scaled extraction read over it for every
+routed net, and the nets that the repair adds or changes routed globally as it goes
+(``global_route -start_incremental``); delay cells are barred outside the hold repair
+(commit 01bc0a1). The detour factor is gone with the placement estimates.
+
+R7c is R7b's setting with the scripts of 01bc0a1.

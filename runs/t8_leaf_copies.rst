@@ -1,5 +1,5 @@
-T8, T8b and T9: split leaves at their own level, a shorter SRAM lead
-===================================================================
+T8, T8b, T9 and T10: split leaves, SRAM lead, root buffers out of the fences
+==========================================================================
 
 All three ran the tree stage (``flow/cts.tcl``) on R6's stitched database with the corner
 parasitics of 825f869 (slow capacitance times 1.12, as sign-off takes it). T8b is that
@@ -62,3 +62,41 @@ for another reason: its trim left the east column's roots with mid-ranges 0.14 n
 the global route now also makes a root buffer one size smaller (``sg13g2_buf_8`` to
 ``_4`` to ``_2``) where a root is short by 0.03 ns to one delay cell (commit 1dfaf22);
 run R8 is the first to use it.
+
+T10: root buffers drawn into their tap's fence
+----------------------------------------------
+
+R8 (``make signoff`` on a clean checkout of 1dfaf22, the trim above included) ended its
+tree stage with clk skew 0.482 ns on the global route, all of it inside one root:
+
+.. code-block:: text
+
+   clk_root_east_column_1_net         east_column    sg13g2_buf_8      3.240    3.721
+
+That root's 128 flops stand at y = 393 to 560 um in the east column, but the root buffer
+stood at (958.6, 1156.7) um, in the north band, with the first levels of its tree; seven
+of its eight third-level buffers stood at y = 1156 to 1315 um and drove leaves 700 um
+south, the eighth stood among the flops, and the leaves below it arrived 0.15 to 0.28 ns
+earlier. The root buffer and its tree's upper levels were members of the ``north_band``
+group. The legalizer's fence step (``join_fences`` in ``flow/load.tcl``) adds a buffer to
+a fence when all its grouped neighbours are in it: once the tree is built, a root buffer's
+only grouped neighbour is its tap, which stands in the north band, so the root joined the
+north band and each tree buffer above the leaves followed it. R6's east column roots stood
+there too (y = 1160 to 1176 um).
+
+Clock buffers now join a fence only by where they stand. T10 ran R8's tree stage again on
+R8's stitched database with that change:
+
+====================================== ============== ==============
+figure (tree stage, global route)      R8             T10
+====================================== ============== ==============
+clk skew, slow                         0.482 ns       0.260 ns
+east column's own skew                 0.482 ns       0.131 ns
+south band's own skew                  0.261 ns       0.260 ns
+SRAM lead, slow                        n/a            1.055-1.110 ns
+SRAM lead, fast                        n/a            0.435-0.472 ns
+setup slow after the tree's repair     -0.019 ns      -0.012 ns
+hold fast after the tree's repair      -0.015 ns      -0.023 ns
+====================================== ============== ==============
+
+The south band's own 0.260 ns is now the largest zone skew.
