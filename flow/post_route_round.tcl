@@ -44,20 +44,20 @@ proc net_signatures {} {
 
 set summary [open $::env(ROUND_SUMMARY) w]
 # REPAIR
-# The repair runs on global-route parasitics, as the routing stage's does: every net gets
-# a global route with the routed wires standing, the extraction, scaled for each corner,
-# then stands for every net as routed, and a net that the repair adds or changes is routed
-# globally as it goes, so that a net across the stack is sized for its detour. On
-# placement estimates the first round of R6's database ended at -3.87 ns (R7) and -4.98 ns
-# (R7b, with the estimates 1.25 times longer), both on new buffers driving loads in three
-# channels through 1.05 to 1.10 pF of routed wire.
+# The extraction, scaled for each corner, stands for every net that the repair leaves
+# alone; a net that it adds or changes gets the placement estimate beneath it. A repair on
+# global-route parasitics, as in the routing stage, cannot run here: the global route
+# leaves the routed nets without routes of its own, and the repair then stopped on the
+# first such net that it changed (RSZ-0074, run R7c). Nets across the stack, whose
+# estimates miss their routes by several times, are first split at the channels' mouths
+# (split_stack_nets in flow/repair.tcl).
 remove_fillers
-tee -variable guide_log [list global_route -congestion_iterations 30 -allow_congestion -verbose]
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_corner_spefs $spef $stage_corners
 set snapshot [placement_snapshot]
 set signatures [net_signatures]
-global_route -start_incremental -congestion_iterations 2 -allow_congestion
+set crossing [stack_crossing_nets]
+set mouth_buffers [split_stack_nets $crossing]
 set_dont_use $delay_cells
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set sram_nets [buffer_sram_inputs]
@@ -73,7 +73,6 @@ repair_timing -hold -hold_margin $post_route_hold_margin
 puts $summary [figures_line "round $round repaired" [repair_figures]]
 legalize_changes $snapshot
 connect_supplies
-global_route -end_incremental -congestion_iterations 30 -allow_congestion
 
 # ROUTE AGAIN
 # Only the nets whose pins changed lose their wires; a global route of the whole
@@ -105,7 +104,7 @@ set antenna_nets [repair_routed_antennas $drc 64]
 set violations [detailed_route_num_drvs]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
-puts $summary "round $round: $changed nets changed, $sram_nets SRAM input nets buffered, global route overflow $overflow, router violations $violations, antenna nets $antenna_nets"
+puts $summary "round $round: [llength $crossing] nets across the stack split by $mouth_buffers mouth buffers, $changed nets changed, $sram_nets SRAM input nets buffered, global route overflow $overflow, router violations $violations, antenna nets $antenna_nets"
 flush $summary
 if {$violations > 0} {
     close $summary

@@ -189,3 +189,113 @@ proc repair_routed_antennas {drc_report route_iterations {antenna_rounds 4}} {
     }
     return $count
 }
+
+# NETS ACROSS THE STACK
+# Metal1 to Metal3 and Metal5 do not cross a bank, so a net whose pins lie in more than
+# one bank channel runs round the stack's end, while the repair's estimate of a net that
+# it adds runs straight over the banks. A post-route round that split such a net for
+# fanout put its new buffer on loads in three channels, estimated for a buf_1 and routed at
+# 1.05 pF (run R7). Before the repair, each such net that breaks a limit or lies on a
+# failing path therefore gets a buffer at the mouth of each channel that it enters, on the
+# side of the stack where its driver stands; the driver then drives the mouths and its own
+# channel's loads, and each buffer its channel's loads, so that every estimate follows the
+# route. Returns the number of buffers added.
+proc stack_channel {regions inst} {
+    set zone [zone_of_inst $regions $inst]
+    return [expr {[string match channel_* $zone] ? $zone : ""}]
+}
+
+proc stack_crossing_nets {} {
+    set block [ord::get_db_block]
+    set regions [floorplan_regions]
+    set candidates {}
+    tee -quiet -variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -max_count 1000000}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq ""} continue
+        set net [sta::sta_to_db_net [$pin net]]
+        if {$net ne "NULL"} {
+            dict set candidates [$net getName] $net
+        }
+    }
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set net [$pin net]
+            if {$net eq "NULL" || $net eq ""} continue
+            set db_net [sta::sta_to_db_net $net]
+            if {$db_net ne "NULL"} {
+                dict set candidates [$db_net getName] $db_net
+            }
+        }
+    }
+    set crossing {}
+    dict for {name net} $candidates {
+        if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        set channels {}
+        foreach term [$net getITerms] {
+            set channel [stack_channel $regions [$term getInst]]
+            if {$channel ne ""} {
+                dict set channels $channel 1
+            }
+        }
+        if {[dict size $channels] >= 2} {
+            lappend crossing $net
+        }
+    }
+    return $crossing
+}
+
+proc split_stack_nets {nets {master sg13g2_buf_8}} {
+    global stack_split_count
+    if {![info exists stack_split_count]} {
+        set stack_split_count 0
+    }
+    set block [ord::get_db_block]
+    set regions [floorplan_regions]
+    lassign [dict get $regions channel_0] stack_x0 - stack_x1
+    set cell [[ord::get_db] findMaster $master]
+    set width [ord::dbu_to_microns [$cell getWidth]]
+    set added 0
+    foreach net $nets {
+        set driver ""
+        set by_channel {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+                continue
+            }
+            if {![$term isInputSignal]} continue
+            set channel [stack_channel $regions [$term getInst]]
+            if {$channel ne ""} {
+                dict lappend by_channel $channel $term
+            }
+        }
+        if {$driver eq ""} continue
+        set own [stack_channel $regions [$driver getInst]]
+        lassign [inst_centre [$driver getInst]] driver_x driver_y
+        set east [expr {$driver_x > ($stack_x0 + $stack_x1) / 2.0}]
+        dict for {channel terms} $by_channel {
+            if {$channel eq $own} continue
+            lassign [dict get $regions $channel] - y0 - y1
+            set x [expr {$east ? $stack_x1 + 4.0 : $stack_x0 - 4.0 - $width}]
+            set y [expr {($y0 + $y1) / 2.0}]
+            set name stack_mouth_[incr stack_split_count]
+            while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+                set name stack_mouth_[incr stack_split_count]
+            }
+            set inst [odb::dbInst_create $block $cell $name]
+            $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            $inst setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${name}_net]
+            foreach term $terms {
+                $term disconnect
+                $term connect $output
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $output
+            incr added
+        }
+    }
+    return $added
+}
