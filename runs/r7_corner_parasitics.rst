@@ -43,12 +43,12 @@ scaled by the corner (1.12 slow, 0.88 fast; a session with one corner loads the 
 libraries and takes 1.12), and every extraction that the flow reads (post-route timing and
 rounds, the clock report, the final report) is read through a copy of the SPEF whose
 capacitance unit is scaled the same way. The hand-off views carry one SPEF per corner,
-made the same way. The post-route rounds lengthen their estimates by a detour factor of
-1.25 (``flow/post_route_round.tcl``), so that a net that a round adds or changes is sized
-for a route rather than a Steiner tree.
+made the same way. R7b's post-route rounds lengthened their estimates by a detour factor
+of 1.25 on that measurement; that did not serve (below), and the rounds now split the nets
+across the stack instead.
 
-R7, R7b and R7c
----------------
+R7 to R7d
+---------
 
 R7 is ``make signoff ALLOW_OVERFLOW=1`` in a clone of 825f869 that holds R6's databases up
 to the detailed route, so that it ran the post-route stage onward with the corner
@@ -98,4 +98,20 @@ routed net, and the nets that the repair adds or changes routed globally as it g
 (``global_route -start_incremental``); delay cells are barred outside the hold repair
 (commit 01bc0a1). The detour factor is gone with the placement estimates.
 
-R7c is R7b's setting with the scripts of 01bc0a1.
+R7c, R6's databases with the scripts of 01bc0a1, stopped in its first round's repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout17754/X' and
+   net 'net17735' at grid (1062000, 212400): found route to 6 pins, expected 8
+
+The global route with the wires standing routed no net (usage 0.00%), so a routed net that
+the repair changed had no global route for the resizer to follow. The rounds are back on
+placement estimates (commit 098bd69), and a net across the stack is now split before the
+repair: every net whose pins lie in two or more bank channels and that breaks a limit or
+lies on a failing path gets a ``sg13g2_buf_8`` at the mouth of each channel that it
+enters, on its driver's side of the stack, driving that channel's loads. On R6's detailed
+route, 47 nets qualified (the reference port register's bits among them) and took 106
+mouth buffers; setup on the estimates went from -1.956 to -1.605 ns before any repair.
+
+R7d is R6's databases with the scripts of 098bd69.
