@@ -17,9 +17,8 @@ proc corner_factor {corner} {
     fail "no capacitance factor for corner $corner"
 }
 
-# The platform's table, scaled for each corner that the session defines. A detour factor
-# above 1 lengthens every estimated wire, in resistance and capacitance alike.
-proc apply_corner_rc {{detour 1.0}} {
+# The platform's table, scaled for each corner that the session defines.
+proc apply_corner_rc {} {
     global platform stage_corners
     set fh [open $platform/setRC.tcl]
     set table [read $fh]
@@ -30,12 +29,8 @@ proc apply_corner_rc {{detour 1.0}} {
         set where [expr {[llength $stage_corners] ? [list -corner $corner] : {}}]
         foreach line [split $table "\n"] {
             if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
-                set wire [expr {![regexp -- {-via\s} $arguments]}]
                 if {[regexp -- {-capacitance\s+(\S+)} $arguments -> value]} {
-                    regsub -- {(-capacitance\s+)\S+} $arguments "\\1[expr {$value * $factor * $detour}]" arguments
-                }
-                if {$wire && [regexp -- {-resistance\s+(\S+)} $arguments -> value]} {
-                    regsub -- {(-resistance\s+)\S+} $arguments "\\1[expr {$value * $detour}]" arguments
+                    regsub -- {(-capacitance\s+)\S+} $arguments "\\1[expr {$value * $factor}]" arguments
                 }
                 $command {*}$arguments {*}$where
                 incr scaled
