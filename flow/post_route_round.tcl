@@ -58,6 +58,14 @@ set snapshot [placement_snapshot]
 set signatures [net_signatures]
 set crossing [stack_crossing_nets]
 set mouth_buffers [split_stack_nets $crossing]
+# The split is made in the database, under the resizer's parasitics, which then stop the
+# repair (EST-0104, run R7d): every net is estimated again and the extraction read again.
+# A split net keeps its extracted wire to the far channels, less the pins that it lost
+# (the reader warns of each, STA-1651), until the route that follows replaces it.
+if {$mouth_buffers} {
+    estimate_parasitics -placement
+    read_corner_spefs $spef $stage_corners
+}
 set_dont_use $delay_cells
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set sram_nets [buffer_sram_inputs]
