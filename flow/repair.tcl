@@ -21,14 +21,30 @@ proc repair_figures {} {
         if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> name]} {
             set check $name
         } elseif {$check ne "" && [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+            if {$check eq "fanout" && [regexp {^\S+\s+(\d+)\s+\d+} $line -> limit]
+                    && [fanout_without_diodes $pin] <= $limit} continue
             dict incr figures [expr {[on_clock_net $pin] ? "clock" : $check}]
         }
     }
     return $figures
 }
 
+# Sign-off counts an antenna diode as capacitance but not as fanout, and so do these
+# figures: a net with eight loads and the eight diodes of the routing stage's antenna
+# repair (clk_gate_south_band_5_out in run R8) is within the limit.
+proc fanout_without_diodes {pin} {
+    set term [pin_term $pin]
+    set loads 0
+    foreach other [[$term getNet] getITerms] {
+        if {[$other isInputSignal] && [[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 # A pin as the timing reports print it, with the brackets of instance names unescaped.
-proc on_clock_net {pin} {
+proc pin_term {pin} {
     set block [ord::get_db_block]
     set slash [string last / $pin]
     if {$slash < 0} {
@@ -43,7 +59,11 @@ proc on_clock_net {pin} {
     if {$term eq "NULL" || [$term getNet] eq "NULL"} {
         fail "no net for $pin in the electrical report"
     }
-    return [expr {[[$term getNet] getSigType] eq "CLOCK"}]
+    return $term
+}
+
+proc on_clock_net {pin} {
+    return [expr {[[[pin_term $pin] getNet] getSigType] eq "CLOCK"}]
 }
 
 proc figures_line {label figures} {
