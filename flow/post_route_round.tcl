@@ -108,8 +108,9 @@ foreach line [split $route_log "\n"] {
 }
 set drc $reports/5_3_round_${round}_drc.rpt
 detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+reroute_violations $drc 64
 set antenna_nets [repair_routed_antennas $drc 64]
-set violations [detailed_route_num_drvs]
+set violations [reroute_violations $drc 64]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
 puts $summary "round $round: [llength $crossing] nets across the stack split by $mouth_buffers mouth buffers, $changed nets changed, $sram_nets SRAM input nets buffered, global route overflow $overflow, router violations $violations, antenna nets $antenna_nets"

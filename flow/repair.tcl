@@ -319,3 +319,45 @@ proc split_stack_nets {nets {master sg13g2_buf_8}} {
     }
     return $added
 }
+
+# STUBBORN VIOLATIONS
+# A detailed route of a few changed nets among routed ones can end its iterations with a
+# handful of shorts: round 1 of run R7e left 6 on Metal5 over a bank, between split nets
+# that jogged across the bank's supply straps, and the round was lost. The nets named in
+# the router's violations lose their wires and are routed again from a new global route,
+# up to reroute_tries times, as a routed ECO does with nets that it cannot finish.
+proc violating_nets {drc_report} {
+    set names {}
+    if {![file exists $drc_report]} {
+        return $names
+    }
+    set fh [open $drc_report]
+    while {[gets $fh line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                dict set names $name 1
+            }
+        }
+    }
+    close $fh
+    return [dict keys $names]
+}
+
+proc reroute_violations {drc_report route_iterations {reroute_tries 2}} {
+    set block [ord::get_db_block]
+    for {set try 0} {$try < $reroute_tries && [detailed_route_num_drvs] > 0} {incr try} {
+        set destroyed 0
+        foreach name [violating_nets $drc_report] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+        puts "stubborn violations: [detailed_route_num_drvs], $destroyed nets routed again (try $try)"
+        if {!$destroyed} break
+        global_route -congestion_iterations 30 -allow_congestion
+        detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+    }
+    return [detailed_route_num_drvs]
+}
