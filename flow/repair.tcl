@@ -219,7 +219,10 @@ proc repair_routed_antennas {drc_report route_iterations {antenna_rounds 4}} {
 # failing path therefore gets a buffer at the mouth of each channel that it enters, on the
 # side of the stack where its driver stands; the driver then drives the mouths and its own
 # channel's loads, and each buffer its channel's loads, so that every estimate follows the
-# route. Returns the number of buffers added.
+# route. Only drivers east of the stack's middle take part: the west channel is 75 um wide,
+# and R7e's split of the reference port register's bits there overflowed its vertical
+# tracks by 183 in all (x = 0 to 150 um) and left 6 shorts over a bank. Returns the number
+# of buffers added.
 proc stack_channel {regions inst} {
     set zone [zone_of_inst $regions $inst]
     return [expr {[string match channel_* $zone] ? $zone : ""}]
@@ -295,6 +298,7 @@ proc split_stack_nets {nets {master sg13g2_buf_8}} {
         set own [stack_channel $regions [$driver getInst]]
         lassign [inst_centre [$driver getInst]] driver_x driver_y
         set east [expr {$driver_x > ($stack_x0 + $stack_x1) / 2.0}]
+        if {!$east} continue
         dict for {channel terms} $by_channel {
             if {$channel eq $own} continue
             lassign [dict get $regions $channel] - y0 - y1
