@@ -47,7 +47,7 @@ made the same way. R7b's post-route rounds lengthened their estimates by a detou
 of 1.25 on that measurement; that did not serve (below), and the rounds now split the nets
 across the stack instead.
 
-R7 to R7d
+R7 to R7f
 ---------
 
 R7 is ``make signoff ALLOW_OVERFLOW=1`` in a clone of 825f869 that holds R6's databases up
@@ -114,4 +114,25 @@ enters, on its driver's side of the stack, driving that channel's loads. On R6's
 route, 47 nets qualified (the reference port register's bits among them) and took 106
 mouth buffers; setup on the estimates went from -1.956 to -1.605 ns before any repair.
 
-R7d is R6's databases with the scripts of 098bd69.
+R7d, R6's databases with the scripts of 098bd69, stopped at the first repair after the
+split (``[ERROR EST-0104] inconsistent parasitics state``): the split is made in the
+database beneath the resizer's parasitics. Every net is now estimated again and the
+extraction read again after the split (commit 492e19e; the reader warns of each pin that
+a split net lost, STA-1651). Run on R6's detailed route in a session of its own, the
+design repair then left 20 slew and 32 capacitance misses of 87 and 123.
+
+R7e, R6's databases with the scripts of 492e19e, repaired and routed its first round, but
+the detailed route ended its 64 iterations with 6 shorts, all on Metal5 over bank
+``u_ref_bank_p1_b1`` near its west end, where split nets from the reference port register
+jogged across the bank's supply straps:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:VDD net:u_ref_in.data_q\[55\]
+   	bbox = (129.4600, 897.9800) - (129.6600, 900.1800) on Layer Metal5
+
+The antenna repair's routes that followed did not clear them either, and R7e was stopped.
+A round now routes again, from a new global route, the nets named in the router's
+remaining violations, up to two tries after the route and again after the antenna repair
+(commit 937fc04). R7f is R6's databases with the scripts of 937fc04.

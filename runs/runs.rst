@@ -67,8 +67,11 @@ T8    T8b, split leaves at own level       tree's GR       -0.128    -0.157    -
 T9    T8, SRAM lead 0.80 ns                tree's GR       -0.154    -0.233    -0.034    n/a       n/a    812,494
 G8    T8's tree, whole routing stage       routing's GR    +0.051    0         -0.029    0         n/a    812,494
 R7b   R7, no buffer under buf_4            post-route 1    -4.982    -22.73    -0.042    8         0      812,494
-R8    clean checkout of 1dfaf22            tree's GR       -0.019    -0.036    -0.015    0         n/a    812,494
+R8    clean checkout of 1dfaf22            detailed route  -1.125    -13.44    -0.071    0         0      812,494
 T10   R8's stitch, clock buffers unfenced  tree's GR       -0.012    -0.012    -0.023    n/a       n/a    812,494
+R7c   R7b, repair on global-route RC       post-route 1    n/a       n/a       n/a       n/a       n/a    812,494
+R7d   R7b, nets split at the mouths        post-route 1    n/a       n/a       n/a       n/a       n/a    812,494
+R7e   R7d, estimates again after the split post-route 1    n/a       n/a       n/a       8         6      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
 
 Hold is the worst of both corners. From C1 on, slack in a row whose stage is a global
@@ -79,8 +82,8 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`p21_line_memory_and_west_channel` (P21 to P26), :doc:`r3_clean_route` (R3 and P27),
 :doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5),
 :doc:`g6_strip_split`, :doc:`t6_tree_splits` (T6 and T7), :doc:`q1_post_route` (Q1 to Q4),
-:doc:`r6_post_route_stage` (R6, Q5, Q6), :doc:`r7_corner_parasitics` (R7, R7b),
-:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10). P4 to P19c were run on copies of the flow with the settings
+:doc:`r6_post_route_stage` (R6, Q5, Q6), :doc:`r7_corner_parasitics` (R7 to R7f),
+:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`. P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -110,4 +113,5 @@ round); its slack is the stage's own after that round. G7's row is the first glo
 of the routing stage alone, without SRAM pin diodes; G8's is the routing stage's last
 global route after its repair. T8b, T8 and T9 ran the tree stage on R6's stitched
 database; their slack and hold are the tree stage's own after its repair, on placement
-parasitics.
+parasitics. R8's slack and hold are its post-route stage's own at round 0 (its detailed
+route, not yet repaired); its overflow is the routing stage's after its repair.
