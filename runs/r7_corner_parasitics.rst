@@ -135,4 +135,24 @@ jogged across the bank's supply straps:
 The antenna repair's routes that followed did not clear them either, and R7e was stopped.
 A round now routes again, from a new global route, the nets named in the router's
 remaining violations, up to two tries after the route and again after the antenna repair
-(commit 937fc04). R7f is R6's databases with the scripts of 937fc04.
+(commit 937fc04). R7f, R6's databases with the scripts of 937fc04, was stopped in its
+round 0 when R7e's congestion report showed where the split had gone wrong: its global
+route overflowed by 183, all but a few tracks vertical in the west channel beside bank
+``u_ref_bank_p1_b1`` (x = 0 to 150 um, y = 800 to 950 um). The reference port register's
+bits stand at the west edge, and the split had sent each of them up and down the 75 um west
+channel to three channel mouths. Only drivers east of the stack's middle are now split, at
+the east mouths, where the east column is 355 um wide (commit 6dc08aa).
+
+R7g, R6's databases with the scripts of 6dc08aa:
+
+.. code-block:: text
+
+   round 0  func  setup slow  -1.956 ( -130.399)  hold slow  -0.101  fast  -0.068 (   -0.410)  slew  125  cap   99  fanout    0
+   round 1 repaired       setup slow  -0.140 (   -0.140)  hold slow   0.173  fast   0.051 (    0.000)  slew   16  cap   22  fanout    0
+   round 1: 47 nets across the stack split by 11 mouth buffers, 1134 nets changed, 1 SRAM input nets buffered, global route overflow 5, router violations 0, antenna nets 0
+   round 1  func  setup slow  -1.612 (  -24.746)  hold slow   0.037  fast  -0.034 (   -0.034)  slew   40  cap   30  fanout    0
+
+The first round now routes clean and ends at -1.612 ns, against -3.872 (R7) and -4.982 ns
+(R7b) on the same database; slew and capacitance misses fell from 125 and 99 to 40 and 30,
+and hold misses to one endpoint at the fast corner (-0.034 ns). The fanout column reads
+0 since commit 35015ba, which leaves antenna diodes out.

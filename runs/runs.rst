@@ -71,7 +71,8 @@ R8    clean checkout of 1dfaf22            detailed route  -1.125    -13.44    -
 T10   R8's stitch, clock buffers unfenced  tree's GR       -0.012    -0.012    -0.023    n/a       n/a    812,494
 R7c   R7b, repair on global-route RC       post-route 1    n/a       n/a       n/a       n/a       n/a    812,494
 R7d   R7b, nets split at the mouths        post-route 1    n/a       n/a       n/a       n/a       n/a    812,494
-R7e   R7d, estimates again after the split post-route 1    n/a       n/a       n/a       8         6      812,494
+R7e   R7d, estimates again after the split post-route 1    n/a       n/a       n/a       183       6      812,494
+R7g   R7e, east mouths only, rerouting     post-route 1    -1.612    -24.75    -0.034    5         0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
 
 Hold is the worst of both corners. From C1 on, slack in a row whose stage is a global

@@ -11,21 +11,25 @@ kit, built with 12 candidates per engine.
 
 The routed layout of run R6, written by `flow/image.py` from the final DEF.
 
-Figures are from the runs named (records in `runs/`, table in `runs/runs.rst`). R6 is
-`make signoff` with `ALLOW_OVERFLOW=1` from a clean checkout of commit 2a8ab66; its
-detailed route was restarted with the scripts of commit 484b32a (the routed antenna repair
-and the post-route stage's full global route), which no earlier stage reads. R6 ran one
-post-route round; the flow now runs the rounds until both modes meet their limits, and
-runs Q5 and Q6 ran further rounds on R6's database. The design is not signed off: A0's
-sign-off of R6 is open on setup and on the electrical limits, and A1 has not passed.
+Figures are from the runs named (records in `runs/`, table in `runs/runs.rst`). The last
+layout through sign-off is still R6: `make signoff` with `ALLOW_OVERFLOW=1` from a clean
+checkout of commit 2a8ab66, its detailed route restarted with the scripts of commit 484b32a,
+one post-route round; runs Q5 and Q6 ran further rounds on its database. The design is not
+signed off: A0's sign-off of R6 is open on setup and on the electrical limits, and A1 has
+not passed. Since R6 the flow times every corner as sign-off does (slow capacitance times
+1.12, fast times 0.88), routes without overflow (runs G7, G8, R8, R9), builds the clock
+trees with the roots beside their flops (T10, R9), and splits nets across the stack in its
+post-route rounds (R7g); these are measured stage by stage below, and no `make signoff` has
+yet carried them to sign-off. R9 is `make signoff` on a clean checkout of commit 492e19e,
+through the detailed route at this writing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.52 ns, setup slack >= 0 | -1.318 ns at sign-off after one post-route round (91 endpoints, TNS -24.65 ns; met at the typical and fast corners; R5: -3.318 ns); -0.338 ns at sign-off after two more rounds (45 endpoints, TNS -4.40 ns) | R6, Q6 |
+| core clock, slow corner | 7.52 ns, setup slack >= 0 | -1.318 ns at sign-off after one post-route round (91 endpoints, TNS -24.65 ns; met at the typical and fast corners; R5: -3.318 ns); -0.338 ns at sign-off after two more rounds (45 endpoints, TNS -4.40 ns); on R6's detailed route with sign-off's corner capacitance, the post-route stage's own -1.956 ns before its rounds and -1.612 ns after the first round with the nets across the stack split | R6, Q6, R7g |
 | hold, recovery, removal | slack >= 0 in both modes at every corner | met at sign-off in both modes at every corner | R6 |
 | port register skew, clock slew | within 0.5 ns of the mean; 150 ps at the typical corner | both met at sign-off (clocks check passes; R5: clock slew 163 ps) | R6 |
-| `clk` skew, slow corner | 0.35 ns between any two flops | 0.342 ns on the tree stage's global route; 0.414 ns on the extracted layout (R5: 0.419 ns, R3: 2.28 ns) | T7, R6 |
-| SRAM clock lead | about 0.85 ns slow, at least 0.35 ns fast, over launch and capture flops | 1.200 to 1.289 ns slow, 0.522 to 0.551 ns fast on the extracted layout; no clock net crosses the stack | R6 |
+| `clk` skew, slow corner | 0.35 ns between any two flops | 0.414 ns on R6's extracted layout (R5: 0.419 ns, R3: 2.28 ns); on the tree stage's global route with sign-off's corner capacitance, 0.260 ns since the roots stand beside their flops (R8 before that fix: 0.482 ns) | R6, T10, R9 |
+| SRAM clock lead | about 0.85 ns slow, at least 0.35 ns fast, over launch and capture flops | 1.200 to 1.289 ns slow, 0.522 to 0.551 ns fast on R6's extracted layout; 1.055 to 1.110 ns slow, 0.435 to 0.472 ns fast on the tree stage's global route with the lead aimed at 0.80 ns; no clock net crosses the stack | R6, T10 |
 | electrical | slew, capacitance and fanout within Liberty's limits | fanout met; 46 slew and 51 capacitance misses at the slow corner at sign-off (R5: 329, 110 and 11 fanout); 28 and 49 after two more post-route rounds | R6, Q6 |
 | antennas | no net over the ratio | none at sign-off (R5: 28); the kit's stricter deck marks 8 gates, worst ratio 201.46, none over the allowance of 220 | R6 |
 | throughput | at most 800 cycles a pair | 708 cycles a pair | bench `test=workload` |
@@ -35,7 +39,7 @@ sign-off of R6 is open on setup and on the electrical limits, and A1 has not pas
 | outline | die at most 1,947,033 um2, height 1.3 x width | 1,226.40 x 1,587.60 um die (1,947,033 um2), core aspect 1.299, fixed at the freeze | CI floorplan check |
 | spares | at least 4% of cell area, every cell within 75 um | 235 groups, 5.93%, every row position within 69.4 um | CI floorplan check |
 | scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15; flushed through all 5,372 flops | CI floorplan check, R6 |
-| routing | Metal1 to Metal5, no overflow | 52 in the routing stage's global route after its repair (35 before it); no detailed-route violation; routing check passes | R6 |
+| routing | Metal1 to Metal5, no overflow | no overflow in the routing stage's global route before or after its repair, and no detailed-route violation, on clean builds (R6: 52 after the repair, with `ALLOW_OVERFLOW=1`); R6's routing check passes | R8, R9, R6 |
 | static IR drop | 3% per rail, fed where the chip's TopMetal2 pairs cross the straps | 0.25% on VDD, 0.26% on VSS with TopMetal2 pairs at a 200 um pitch (96 feed points a rail) | R6 |
 | DRC, LVS | clean | the kit's DRC deck finds nothing on R6 (density not checked); LVS matches | R6 |
 | function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 19 of 20 caught; lines 100%, branches 99.7% | CI |
@@ -73,7 +77,16 @@ Closed:
   kit's stricter deck (`make antenna-strict`, with its bad case) passes on R6's GDS.
 - Post-route stage (`flow/post_route.tcl`): rounds of repair on extracted parasitics in
   both modes, each in a session of its own, with the changed nets routed again and the
-  antennas repaired, until both modes meet their limits.
+  antennas repaired, until both modes meet their limits. Before each round's repair, a net
+  across the stack whose driver stands east of it is split at the channels' east mouths,
+  and nets that the router leaves in violation are routed again.
+- Corner parasitics as sign-off takes them: every estimate and every extraction that the
+  flow reads scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one
+  (`flow/corners.tcl`); the hand-off views carry a SPEF for each corner. The flow's own
+  fanout figures leave antenna diodes out, as sign-off does.
+- Routing without overflow: Metal3 and Metal5 adjustments of 0.2 and 0.05 give the channel
+  mouths the tracks that they need; the routing stage of clean builds R8 and R9 had no
+  overflow before or after its repair (runs G7, G8).
 - Supply feed points for the drop check where the chip's TopMetal2 would cross the
   block's straps (`scripts/feed_points.tcl`).
 - Respin A1, function: both changes as patches in `eco/` with their model, specification,
@@ -86,26 +99,24 @@ Closed:
 Open (each failing sign-off item stands in `signoff/pending` with its figure and cause):
 
 - Setup: -1.318 ns at the slow corner at sign-off of R6 (91 endpoints), after one
-  post-route round; the worst path is a write enable into a channel 2 bank through a
-  buffer that the round sized on its placement estimate. Two further rounds reached
-  -0.141 ns on the stage's own extraction (Q5) and -0.338 ns at sign-off (45 endpoints,
-  Q6). The flow now runs the rounds,
-  but no `make signoff` has run them yet.
+  post-route round; -0.338 ns after two more rounds (Q6). On R6's detailed route timed with
+  sign-off's corner capacitance, the rounds on placement estimates ended their first round
+  at -3.87 ns (R7) and -4.98 ns (R7b), each on a new fanout buffer over loads in three
+  channels, and a repair on global-route parasitics stopped at RSZ-0074 (R7c). With the
+  nets across the stack split at the east mouths, the first round reached -1.612 ns (R7g).
+  No `make signoff` has yet run the rounds to sign-off with these changes.
 - Electrical: 46 slew and 51 capacitance misses at the slow corner (R6), most on the
-  reference port register's bits, which fan out to three channels, and on nets rerouted by
-  the post-route round.
-- Clock: `clk` skew 0.414 ns after routing against 0.35 ns; the zones' own skew rose with
-  the split leaves (south band 0.360 ns). The clock report fails on it.
-- Routing: the routing stage's global route overflows by 52 tracks after its repair, at
-  the channels' east mouths, so `make signoff` runs with `ALLOW_OVERFLOW=1`; the detailed
-  route clears them. With 100 congestion rounds the overflow fell to 14, but clock nets
-  detoured and hold read -0.91 ns (run R4). Splitting the nets that join bank channels at
-  the channels' mouths made it worse (run G6).
+  reference port register's bits, which fan out from the west edge to three channels, and
+  on nets rerouted by the post-route round. Splitting those bits at the west mouths
+  overflowed the west channel (R7e), so they stay with the repair.
+- Clock: `clk` skew 0.414 ns on R6's routed layout against 0.35 ns; the clock report fails
+  on it. The tree stage of R9 reaches 0.260 ns on its global route; its routed figure is
+  not yet measured.
 - Respin A1: A1 inherits A0's open setup and electrical items, so it is not signed off
-  either; the sign-off of E7 (both changes) had not ended at landing. Metal4 and Via3
-  change because the ECO routes a spare group's tie net again on Metal2 and Metal3, and one
-  such A0 route had climbed to Metal4 (not traced to its net). A1's figures are not in
-  `runs/signoff.csv` (its sign-off ran without `--record`).
+  either. Metal4 and Via3 change in E7 because the ECO routes a spare group's tie net again
+  on Metal2 and Metal3, and one such A0 route had climbed to Metal4 (not traced to its net).
+  A1's figures are not in `runs/signoff.csv` (E8's sign-off ran without `--record`; the
+  flow's sign-off now records both).
 - Release 1.0: not made. `signoff run --release` was not run, since A0 is not signed off;
   no release notes are written.
 - Mutants: the predictor mutant above stays a survivor in sign-off's count.
@@ -159,7 +170,7 @@ empty HOME, while the machine also ran a sign-off, an ECO and a post-route run.
 | `make groute image` | global-route estimate and the layout picture |
 | `make flow-ci` | the CI part of the flow with the floorplan check |
 | `make stitch cts route post-route final gds` | scan stitching, clock trees, routing, the post-route rounds, final views, GDS |
-| `make views` | hand-off views: abstract LEF, netlists with and without supplies, SPEF, SDC of both modes, a Liberty model for each corner |
+| `make views` | hand-off views: abstract LEF, netlists with and without supplies, a SPEF and a Liberty model for each corner, SDC of both modes |
 | `make project-checks` | scan flush, four-state reset check, clock report and the kit's stricter antenna deck on the final layout |
 | `make check-antenna-strict-bad` | the stricter antenna deck on a gate under a long Metal2 wire; passes only if the deck fails |
 | `make check-clock-report-bad` | the clock report on a late SRAM and on a clock net round the stack; passes only if it fails on both |
@@ -167,10 +178,11 @@ empty HOME, while the machine also ran a sign-off, an ECO and a post-route run.
 | `make a1-synth` | synthesis of the patched sources |
 | `make eco xor xor-bad` | A1's database, views and GDS from A0's routed database in `build/a1/`, the XOR of both GDS, and the XOR's bad case |
 | `make signoff-a1` | A1 from A0's final database: patched sources, ECO steps, XOR and its bad case, A1's views, `signoff run signoff/mbaff_a1.toml` |
-| `make signoff` | everything above from a clean build, the hand-off views, the project checks, then `signoff run signoff/mbaff.toml -j 8 --record`, then `make signoff-a1` (each part runs even after another fails) |
+| `make signoff` | everything above from a clean build: A0's hand-off views, the project checks and `signoff run signoff/mbaff.toml -j 7 --record`, with `make signoff-a1` running beside them into `build/mbaff/logs/signoff_a1.log` (each part runs even after another fails) |
 
 Build results go to `build/mbaff/` and A1's to `build/a1/`, the hand-off views
 (`make views`) to `views/` in each. The routing stage stops when the global route after
 the tree overflows; `ALLOW_OVERFLOW=1` goes on into the detailed route, so that every
-later check runs and lists its failures (runs R5, R6). The design is flat, so its own sign-off timing is
+later check runs and lists its failures (runs R5, R6). Since the global-route adjustments
+of run G7, the routing stage of a clean build has had no overflow (run R8). The design is flat, so its own sign-off timing is
 the flat timing.
