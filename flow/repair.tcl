@@ -219,16 +219,18 @@ proc repair_routed_antennas {drc_report route_iterations {antenna_rounds 4}} {
 # failing path therefore gets a buffer at the mouth of each channel that it enters, on the
 # side of the stack where its driver stands; the driver then drives the mouths and its own
 # channel's loads, and each buffer its channel's loads, so that every estimate follows the
-# route. Only drivers east of the stack's middle take part: the west channel is 75 um wide,
-# and R7e's split of the reference port register's bits there overflowed its vertical
-# tracks by 183 in all (x = 0 to 150 um) and left 6 shorts over a bank. Returns the number
-# of buffers added.
+# route. West of the stack's middle only nets on failing paths take part: the west channel
+# is 75 um wide, and R7e's split of every such net there, the reference port register's
+# bits among them, overflowed its vertical tracks by 183 in all (x = 0 to 150 um) and left
+# 6 shorts over a bank; R7g's worst path after its first round ran through an unsplit
+# west-side write enable over 1.26 pF. Returns the number of buffers added.
 proc stack_channel {regions inst} {
     set zone [zone_of_inst $regions $inst]
     return [expr {[string match channel_* $zone] ? $zone : ""}]
 }
 
 proc stack_crossing_nets {} {
+    set ::stack_timing_nets {}
     set block [ord::get_db_block]
     set regions [floorplan_regions]
     set candidates {}
@@ -249,6 +251,7 @@ proc stack_crossing_nets {} {
             set db_net [sta::sta_to_db_net $net]
             if {$db_net ne "NULL"} {
                 dict set candidates [$db_net getName] $db_net
+                dict set ::stack_timing_nets [$db_net getName] 1
             }
         }
     }
@@ -298,7 +301,7 @@ proc split_stack_nets {nets {master sg13g2_buf_8}} {
         set own [stack_channel $regions [$driver getInst]]
         lassign [inst_centre [$driver getInst]] driver_x driver_y
         set east [expr {$driver_x > ($stack_x0 + $stack_x1) / 2.0}]
-        if {!$east} continue
+        if {!$east && ![dict exists $::stack_timing_nets [$net getName]]} continue
         dict for {channel terms} $by_channel {
             if {$channel eq $own} continue
             lassign [dict get $regions $channel] - y0 - y1
