@@ -78,8 +78,9 @@ Closed:
 - Post-route stage (`flow/post_route.tcl`): rounds of repair on extracted parasitics in
   both modes, each in a session of its own, with the changed nets routed again and the
   antennas repaired, until both modes meet their limits. Before each round's repair, a net
-  across the stack whose driver stands east of it is split at the channels' east mouths,
-  and nets that the router leaves in violation are routed again.
+  across the stack that breaks a limit or lies on a failing path is split with a buffer at
+  the mouth of each channel that it enters (west of the stack only on a failing path), and
+  nets that the router leaves in violation are routed again.
 - Corner parasitics as sign-off takes them: every estimate and every extraction that the
   flow reads scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one
   (`flow/corners.tcl`); the hand-off views carry a SPEF for each corner. The flow's own
@@ -103,7 +104,9 @@ Open (each failing sign-off item stands in `signoff/pending` with its figure and
   sign-off's corner capacitance, the rounds on placement estimates ended their first round
   at -3.87 ns (R7) and -4.98 ns (R7b), each on a new fanout buffer over loads in three
   channels, and a repair on global-route parasitics stopped at RSZ-0074 (R7c). With the
-  nets across the stack split at the east mouths, the first round reached -1.612 ns (R7g).
+  nets across the stack split at the east mouths, the first round reached -1.612 ns (R7g),
+  its worst path through an unsplit west-side write enable over 1.26 pF; R7h splits those
+  west-side nets that lie on failing paths.
   No `make signoff` has yet run the rounds to sign-off with these changes.
 - Electrical: 46 slew and 51 capacitance misses at the slow corner (R6), most on the
   reference port register's bits, which fan out from the west edge to three channels, and
