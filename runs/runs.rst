@@ -73,6 +73,7 @@ R7c   R7b, repair on global-route RC       post-route 1    n/a       n/a       n
 R7d   R7b, nets split at the mouths        post-route 1    n/a       n/a       n/a       n/a       n/a    812,494
 R7e   R7d, estimates again after the split post-route 1    n/a       n/a       n/a       183       6      812,494
 R7g   R7e, east mouths only, rerouting     post-route 1    -1.612    -24.75    -0.034    5         0      812,494
+R9    clean checkout of 492e19e            routing's GR    +0.050    0         -0.413    0         n/a    812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
 
 Hold is the worst of both corners. From C1 on, slack in a row whose stage is a global
@@ -84,7 +85,7 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5),
 :doc:`g6_strip_split`, :doc:`t6_tree_splits` (T6 and T7), :doc:`q1_post_route` (Q1 to Q4),
 :doc:`r6_post_route_stage` (R6, Q5, Q6), :doc:`r7_corner_parasitics` (R7 to R7f),
-:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`. P4 to P19c were run on copies of the flow with the settings
+:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`. P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -115,4 +116,6 @@ of the routing stage alone, without SRAM pin diodes; G8's is the routing stage's
 global route after its repair. T8b, T8 and T9 ran the tree stage on R6's stitched
 database; their slack and hold are the tree stage's own after its repair, on placement
 parasitics. R8's slack and hold are its post-route stage's own at round 0 (its detailed
-route, not yet repaired); its overflow is the routing stage's after its repair.
+route, not yet repaired); its overflow is the routing stage's after its repair. R9's row
+is its routing stage's last global route after the repair (hold is left to the post-route
+stage).
