@@ -152,7 +152,14 @@ R7g, R6's databases with the scripts of 6dc08aa:
    round 1: 47 nets across the stack split by 11 mouth buffers, 1134 nets changed, 1 SRAM input nets buffered, global route overflow 5, router violations 0, antenna nets 0
    round 1  func  setup slow  -1.612 (  -24.746)  hold slow   0.037  fast  -0.034 (   -0.034)  slew   40  cap   30  fanout    0
 
+Its second round:
+
+.. code-block:: text
+
+   round 2: 14 nets across the stack split by 1 mouth buffers, 217 nets changed, 1 SRAM input nets buffered, global route overflow 0, router violations 0, antenna nets 0
+   round 2  func  setup slow  -0.286 (   -1.232)  hold slow   0.041  fast  -0.034 (   -0.034)  slew   31  cap   26  fanout    0
+
 The first round now routes clean and ends at -1.612 ns, against -3.872 (R7) and -4.982 ns
-(R7b) on the same database; slew and capacitance misses fell from 125 and 99 to 40 and 30,
+(R7b) on the same database, and the second at -0.286 ns (TNS -1.23 ns); slew and capacitance misses fell from 125 and 99 to 40 and 30,
 and hold misses to one endpoint at the fast corner (-0.034 ns). The fanout column reads
 0 since commit 35015ba, which leaves antenna diodes out.
