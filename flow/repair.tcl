@@ -229,7 +229,13 @@ proc repair_routed_antennas {drc_report route_iterations {antenna_rounds 4}} {
 # was left whole, and which the design repair then drove with one buf_4 over 1.04 pF.
 # Returns the number of buffers added.
 proc stack_channel {regions inst} {
-    set zone [zone_of_inst $regions $inst]
+    # A cell that a repair has just added can stand over a bank until it is legalized:
+    # it then counts in no channel.
+    if {[[$inst getMaster] getType] eq "CORE"} {
+        set zone [region_of $regions {*}[inst_centre $inst]]
+    } else {
+        set zone [zone_of_inst $regions $inst]
+    }
     return [expr {[string match channel_* $zone] ? $zone : ""}]
 }
 
