@@ -231,7 +231,7 @@ proc repair_routed_antennas {drc_report route_iterations {antenna_rounds 4}} {
 proc stack_channel {regions inst} {
     # A cell that a repair has just added can stand over a bank until it is legalized:
     # it then counts in no channel.
-    if {[[$inst getMaster] getType] eq "CORE"} {
+    if {![[$inst getMaster] isBlock]} {
         set zone [region_of $regions {*}[inst_centre $inst]]
     } else {
         set zone [zone_of_inst $regions $inst]
