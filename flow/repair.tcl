@@ -335,7 +335,30 @@ proc split_stack_nets {nets {master sg13g2_buf_8}} {
         set own [stack_channel $regions [$driver getInst]]
         lassign [inst_centre [$driver getInst]] driver_x driver_y
         set east [expr {$driver_x > ($stack_x0 + $stack_x1) / 2.0}]
-        if {!$east && $own eq "" && ![dict exists $::stack_timing_nets [$net getName]]} continue
+        if {!$east && $own eq "" && ![dict exists $::stack_timing_nets [$net getName]]} {
+            # Driven from the west channel and off the failing paths, so broken only
+            # electrically (the reference port register's bits, 0.66 to 1.05 pF on a
+            # flop's Q after R10's third round): a buf_8 beside the driver takes every load,
+            # and the net keeps its route and its tracks in the west channel.
+            set name stack_drive_[incr stack_split_count]
+            while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+                set name stack_drive_[incr stack_split_count]
+            }
+            set inst [odb::dbInst_create $block $cell $name]
+            set box [[$driver getInst] getBBox]
+            $inst setLocation [$box xMax] [$box yMin]
+            $inst setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${name}_net]
+            foreach term [$net getITerms] {
+                if {$term eq $driver} continue
+                $term disconnect
+                $term connect $output
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $output
+            incr added
+            continue
+        }
         dict for {channel terms} $by_channel {
             if {$channel eq $own} continue
             lassign [dict get $regions $channel] - y0 - y1
