@@ -76,23 +76,6 @@ if {[dict get [repair_figures] setup_slow] < 0 && [remove_rebuffer_chains]} {
 # Taking buffers out leaves drivers over the fanout and slew limits, so the design
 # repair runs again before the hold repair.
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-# The repair's new and changed nets across the stack are split in their turn (R10's first
-# round drove three channels from one new buf_4), and the design repaired again.
-set repaired {}
-dict for {name pins} [net_signatures] {
-    if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
-        lappend repaired $name
-    }
-}
-set late_crossing [changed_crossing_nets $repaired]
-set late_buffers [split_stack_nets $late_crossing]
-if {$late_buffers} {
-    estimate_parasitics -placement
-    read_corner_spefs $spef $stage_corners
-    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-}
-incr mouth_buffers $late_buffers
-set crossing [concat $crossing $late_crossing]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $post_route_hold_margin
 puts $summary [figures_line "round $round repaired" [repair_figures]]

@@ -219,23 +219,13 @@ proc repair_routed_antennas {drc_report route_iterations {antenna_rounds 4}} {
 # failing path therefore gets a buffer at the mouth of each channel that it enters, on the
 # side of the stack where its driver stands; the driver then drives the mouths and its own
 # channel's loads, and each buffer its channel's loads, so that every estimate follows the
-# route. A net driven from the west channel takes part only on a failing path: the west
-# channel is 75 um wide, and R7e's split of every such net there, the reference port
-# register's bits among them, overflowed its vertical tracks by 183 in all (x = 0 to 150 um)
-# and left 6 shorts over a bank; R7g's worst path after its first round ran through an
-# unsplit west-side write enable over 1.26 pF. A net driven from inside a channel always
-# takes part: R10's worst path after its first round ran through a read-address net driven
-# from the west half of channel 2 into channels 0 to 2, which had broken the slew limit but
-# was left whole, and which the design repair then drove with one buf_4 over 1.04 pF.
-# Returns the number of buffers added.
+# route. West of the stack's middle only nets on failing paths take part: the west channel
+# is 75 um wide, and R7e's split of every such net there, the reference port register's
+# bits among them, overflowed its vertical tracks by 183 in all (x = 0 to 150 um) and left
+# 6 shorts over a bank; R7g's worst path after its first round ran through an unsplit
+# west-side write enable over 1.26 pF. Returns the number of buffers added.
 proc stack_channel {regions inst} {
-    # A cell that a repair has just added can stand over a bank until it is legalized:
-    # it then counts in no channel.
-    if {![[$inst getMaster] isBlock]} {
-        set zone [region_of $regions {*}[inst_centre $inst]]
-    } else {
-        set zone [zone_of_inst $regions $inst]
-    }
+    set zone [zone_of_inst $regions $inst]
     return [expr {[string match channel_* $zone] ? $zone : ""}]
 }
 
@@ -282,30 +272,6 @@ proc stack_crossing_nets {} {
     return $crossing
 }
 
-# Nets that a repair adds or changes are judged on their estimates, which run straight
-# over the banks; any such net whose loads lie in two channels or more is split as well.
-proc changed_crossing_nets {changed_names} {
-    set block [ord::get_db_block]
-    set regions [floorplan_regions]
-    set crossing {}
-    foreach name $changed_names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
-        set channels {}
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} continue
-            set channel [stack_channel $regions [$term getInst]]
-            if {$channel ne ""} {
-                dict set channels $channel 1
-            }
-        }
-        if {[dict size $channels] >= 2} {
-            lappend crossing $net
-        }
-    }
-    return $crossing
-}
-
 proc split_stack_nets {nets {master sg13g2_buf_8}} {
     global stack_split_count
     if {![info exists stack_split_count]} {
@@ -335,30 +301,7 @@ proc split_stack_nets {nets {master sg13g2_buf_8}} {
         set own [stack_channel $regions [$driver getInst]]
         lassign [inst_centre [$driver getInst]] driver_x driver_y
         set east [expr {$driver_x > ($stack_x0 + $stack_x1) / 2.0}]
-        if {!$east && $own eq "" && ![dict exists $::stack_timing_nets [$net getName]]} {
-            # Driven from the west channel and off the failing paths, so broken only
-            # electrically (the reference port register's bits, 0.66 to 1.05 pF on a
-            # flop's Q after R10's third round): a buf_8 beside the driver takes every load,
-            # and the net keeps its route and its tracks in the west channel.
-            set name stack_drive_[incr stack_split_count]
-            while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
-                set name stack_drive_[incr stack_split_count]
-            }
-            set inst [odb::dbInst_create $block $cell $name]
-            set box [[$driver getInst] getBBox]
-            $inst setLocation [$box xMax] [$box yMin]
-            $inst setPlacementStatus PLACED
-            set output [odb::dbNet_create $block ${name}_net]
-            foreach term [$net getITerms] {
-                if {$term eq $driver} continue
-                $term disconnect
-                $term connect $output
-            }
-            [$inst findITerm A] connect $net
-            [$inst findITerm X] connect $output
-            incr added
-            continue
-        }
+        if {!$east && ![dict exists $::stack_timing_nets [$net getName]]} continue
         dict for {channel terms} $by_channel {
             if {$channel eq $own} continue
             lassign [dict get $regions $channel] - y0 - y1
