@@ -74,6 +74,10 @@ R7d   R7b, nets split at the mouths        post-route 1    n/a       n/a       n
 R7e   R7d, estimates again after the split post-route 1    n/a       n/a       n/a       183       6      812,494
 R7g   R7e, east mouths only, rerouting     post-route 1    -1.612    -24.75    -0.034    5         0      812,494
 R9    clean checkout of 492e19e            routing's GR    +0.050    0         -0.413    0         n/a    812,494
+R10   clean checkout of 4b6a3f0            GDS, sign-off   -0.516    -1.587    met       0         0      812,494
+R10b  R10 to sign-off after round 2        GDS, sign-off   -0.881    -3.326    met       6         0      812,494
+R10x  R10 round 1, later split             post-route 1    -2.918    -23.79    -0.056    121       0      812,494
+R10y  R10 round 4, west driver buffers     post-route 4    n/a       n/a       n/a       n/a       n/a    812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
 
 Hold is the worst of both corners. From C1 on, slack in a row whose stage is a global
@@ -85,7 +89,7 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5),
 :doc:`g6_strip_split`, :doc:`t6_tree_splits` (T6 and T7), :doc:`q1_post_route` (Q1 to Q4),
 :doc:`r6_post_route_stage` (R6, Q5, Q6), :doc:`r7_corner_parasitics` (R7 to R7f),
-:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`. P4 to P19c were run on copies of the flow with the settings
+:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y). P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -119,3 +123,7 @@ parasitics. R8's slack and hold are its post-route stage's own at round 0 (its d
 route, not yet repaired); its overflow is the routing stage's after its repair. R9's row
 is its routing stage's last global route after the repair (hold is left to the post-route
 stage).
+R10's and R10b's slack is sign-off's at the slow corner; their overflow is the global route
+of the last post-route round that each kept (R10: round 4, R10b: round 2). R10x and R10y
+each ran one post-route round on a copy of R10's database; their slack and hold are the
+stage's own on extraction with the corner capacitance.

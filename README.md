@@ -9,37 +9,35 @@ kit, built with 12 candidates per engine.
 
 ![routed layout](runs/6_final.png)
 
-The routed layout of run R6, written by `flow/image.py` from the final DEF.
+The routed layout of run R10b (R10's build after its second post-route round), written by `flow/image.py` from the final DEF.
 
 Figures are from the runs named (records in `runs/`, table in `runs/runs.rst`). The last
-layout through sign-off is still R6: `make signoff` with `ALLOW_OVERFLOW=1` from a clean
-checkout of commit 2a8ab66, its detailed route restarted with the scripts of commit 484b32a,
-one post-route round; runs Q5 and Q6 ran further rounds on its database. The design is not
-signed off: A0's sign-off of R6 is open on setup and on the electrical limits, and A1 has
-not passed. Since R6 the flow times every corner as sign-off does (slow capacitance times
-1.12, fast times 0.88), routes without overflow (runs G7, G8, R8, R9), builds the clock
-trees with the roots beside their flops (T10, R9), and splits nets across the stack in its
-post-route rounds (R7g); these are measured stage by stage below, and no `make signoff` has
-yet carried them to sign-off. R9 is `make signoff` on a clean checkout of commit 492e19e,
-through the detailed route at this writing.
+layout through sign-off is R10: `make signoff` on a clean checkout of commit 4b6a3f0, with
+the default flow and no `ALLOW_OVERFLOW`, through four post-route rounds, the final stage,
+GDS, hand-off views, project checks and `signoff run`. Where a figure below names R10b, it
+is from the same build with the post-route stage's result taken from its second round,
+whose whole sign-off had ended when R10's had not. The design is not signed off: A0 is
+open on setup, the electrical limits and the `clk` skew of the clock report, and A1
+inherits them. Runs R10x and R10y tried two changes to the post-route rounds on R10's
+databases (records in `runs/r10_clean_signoff.rst`); neither is in the flow.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 7.52 ns, setup slack >= 0 | -1.318 ns at sign-off after one post-route round (91 endpoints, TNS -24.65 ns; met at the typical and fast corners; R5: -3.318 ns); -0.338 ns at sign-off after two more rounds (45 endpoints, TNS -4.40 ns); on R6's detailed route with sign-off's corner capacitance, the post-route stage's own -1.956 ns before its rounds and -1.612 ns after the first round with the nets across the stack split | R6, Q6, R7g |
-| hold, recovery, removal | slack >= 0 in both modes at every corner | met at sign-off in both modes at every corner | R6 |
-| port register skew, clock slew | within 0.5 ns of the mean; 150 ps at the typical corner | both met at sign-off (clocks check passes; R5: clock slew 163 ps) | R6 |
-| `clk` skew, slow corner | 0.35 ns between any two flops | 0.414 ns on R6's extracted layout (R5: 0.419 ns, R3: 2.28 ns); on the tree stage's global route with sign-off's corner capacitance, 0.260 ns since the roots stand beside their flops (R8 before that fix: 0.482 ns) | R6, T10, R9 |
-| SRAM clock lead | about 0.85 ns slow, at least 0.35 ns fast, over launch and capture flops | 1.200 to 1.289 ns slow, 0.522 to 0.551 ns fast on R6's extracted layout; 1.055 to 1.110 ns slow, 0.435 to 0.472 ns fast on the tree stage's global route with the lead aimed at 0.80 ns; no clock net crosses the stack | R6, T10 |
-| electrical | slew, capacitance and fanout within Liberty's limits | fanout met; 46 slew and 51 capacitance misses at the slow corner at sign-off (R5: 329, 110 and 11 fanout); 28 and 49 after two more post-route rounds | R6, Q6 |
-| antennas | no net over the ratio | none at sign-off (R5: 28); the kit's stricter deck marks 8 gates, worst ratio 201.46, none over the allowance of 220 | R6 |
+| core clock, slow corner | 7.52 ns, setup slack >= 0 | -0.516 ns at sign-off after four post-route rounds (5 of 11,132 endpoints, TNS -1.59 ns, inside the frame engine's pair sums; met at the typical and fast corners and in `shift`; R6: -1.318 ns); -0.881 ns after two rounds | R10, R10b |
+| hold, recovery, removal | slack >= 0 in both modes at every corner | met at sign-off in both modes at every corner | R10, R10b |
+| port register skew, clock slew | within 0.5 ns of the mean; 150 ps at the typical corner | port register skew met; clock slew 150.71 ps at one `ring_clk` pin (`u_config_sync.ring_snapshot[3]`), every other pin within 150 ps (R6: both met) | R10b |
+| `clk` skew, slow corner | 0.35 ns between any two flops | 0.467 ns on R10's extracted layout (0.478 ns on R10b's), one root of the east column 0.33 ns late behind channel 0's capture gate; 0.260 ns on the tree stage's global route (R6: 0.414 ns); the clock report fails on it | R10, R10b |
+| SRAM clock lead | about 0.85 ns slow, at least 0.35 ns fast, over launch and capture flops | 1.007 to 1.080 ns slow, 0.419 to 0.461 ns fast on R10's extracted layout; no clock net crosses the stack | R10 |
+| electrical | slew, capacitance and fanout within Liberty's limits | fanout met; 24 slew and 25 capacitance misses at the slow corner at sign-off, nearly all on the reference port register's bits (R10b: 24 and 26; R6: 46 and 51) | R10, R10b |
+| antennas | no net over the ratio | none at sign-off; the kit's stricter deck marks no gate on R10's GDS | R10 |
 | throughput | at most 800 cycles a pair | 708 cycles a pair | bench `test=workload` |
 | decision latency | at most 8 cycles after the last accumulation | 7 cycles, held by an RTL assertion in every run | bench |
-| size | 31,000 cells planned, 62,000 ceiling | 46,614 logic cells at 12 candidates (49,215 cells) | synthesis, R6 |
+| size | 31,000 cells planned, 62,000 ceiling | 46,614 logic cells at 12 candidates (49,215 cells) | synthesis, R10 |
 | utilization | 56% with spares | 56.1% at the floorplan | CI floorplan check |
 | outline | die at most 1,947,033 um2, height 1.3 x width | 1,226.40 x 1,587.60 um die (1,947,033 um2), core aspect 1.299, fixed at the freeze | CI floorplan check |
 | spares | at least 4% of cell area, every cell within 75 um | 235 groups, 5.93%, every row position within 69.4 um | CI floorplan check |
-| scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15; flushed through all 5,372 flops | CI floorplan check, R6 |
-| routing | Metal1 to Metal5, no overflow | no overflow in the routing stage's global route before or after its repair, and no detailed-route violation, on clean builds (R6: 52 after the repair, with `ALLOW_OVERFLOW=1`); R6's routing check passes | R8, R9, R6 |
+| scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15; the flush passes on R10's layout (16 chains, 1,252 bits compared) | CI floorplan check, R10 |
+| routing | Metal1 to Metal5, no overflow | no overflow in the routing stage's global route before or after its repair, no detailed-route violation, and every post-route round's detailed route clean; sign-off's routing check passes | R10, R10b |
 | static IR drop | 3% per rail, fed where the chip's TopMetal2 pairs cross the straps | 0.25% on VDD, 0.26% on VSS with TopMetal2 pairs at a 200 um pitch (96 feed points a rail) | R6 |
 | DRC, LVS | clean | the kit's DRC deck finds nothing on R6 (density not checked); LVS matches | R6 |
 | function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 19 of 20 caught; lines 100%, branches 99.7% | CI |
@@ -68,13 +66,14 @@ Closed:
   limit split by place, delay padding matched on placement and again on a global route,
   every SRAM on a branch of its own with a designed lead (`doc/floorplan.rst`, Clocking;
   runs T1 to T7). No clock net crosses the stack, and the clock report checks it on every
-  layout and fails on a bad case. Sign-off's clocks check passes (R6).
+  layout and fails on a bad case. Port register skew is met at sign-off (R10b); the skew
+  between flops and one pin's slew are open (below).
 - Reset release by zone through the same trunk and a buffer tree per zone; recovery and
   removal met.
-- Hold at every corner in both modes (R6).
+- Hold, recovery and removal at every corner in both modes (R10, R10b).
 - Antennas: diodes at every SRAM input and every gate on an SRAM output before the global
   route, and repair on the routed wires until none is left; none at sign-off, and the
-  kit's stricter deck (`make antenna-strict`, with its bad case) passes on R6's GDS.
+  kit's stricter deck (`make antenna-strict`, with its bad case) passes on R10's GDS.
 - Post-route stage (`flow/post_route.tcl`): rounds of repair on extracted parasitics in
   both modes, each in a session of its own, with the changed nets routed again and the
   antennas repaired, until both modes meet their limits. Before each round's repair, a net
@@ -86,8 +85,9 @@ Closed:
   (`flow/corners.tcl`); the hand-off views carry a SPEF for each corner. The flow's own
   fanout figures leave antenna diodes out, as sign-off does.
 - Routing without overflow: Metal3 and Metal5 adjustments of 0.2 and 0.05 give the channel
-  mouths the tracks that they need; the routing stage of clean builds R8 and R9 had no
-  overflow before or after its repair (runs G7, G8).
+  mouths the tracks that they need; the routing stage of clean builds R8, R9 and R10 had no
+  overflow before or after its repair (runs G7, G8), and R10's routing check passes with no
+  `ALLOW_OVERFLOW`.
 - Supply feed points for the drop check where the chip's TopMetal2 would cross the
   block's straps (`scripts/feed_points.tcl`).
 - Respin A1, function: both changes as patches in `eco/` with their model, specification,
@@ -99,30 +99,31 @@ Closed:
 
 Open (each failing sign-off item stands in `signoff/pending` with its figure and cause):
 
-- Setup: -1.318 ns at the slow corner at sign-off of R6 (91 endpoints), after one
-  post-route round; -0.338 ns after two more rounds (Q6). On R6's detailed route timed with
-  sign-off's corner capacitance, the rounds on placement estimates ended their first round
-  at -3.87 ns (R7) and -4.98 ns (R7b), each on a new fanout buffer over loads in three
-  channels, and a repair on global-route parasitics stopped at RSZ-0074 (R7c). With the
-  nets across the stack split at the east mouths, the first round reached -1.612 ns (R7g),
-  its worst path through an unsplit west-side write enable over 1.26 pF; R7h splits those
-  west-side nets that lie on failing paths.
-  No `make signoff` has yet run the rounds to sign-off with these changes.
-- Electrical: 46 slew and 51 capacitance misses at the slow corner (R6), most on the
-  reference port register's bits, which fan out from the west edge to three channels, and
-  on nets rerouted by the post-route round. Splitting those bits at the west mouths
-  overflowed the west channel (R7e), so they stay with the repair.
-- Clock: `clk` skew 0.414 ns on R6's routed layout against 0.35 ns; the clock report fails
-  on it. The tree stage of R9 reaches 0.260 ns on its global route; its routed figure is
-  not yet measured.
-- Respin A1: A1 inherits A0's open setup and electrical items, so it is not signed off
-  either. Metal4 and Via3 change in E7 because the ECO routes a spare group's tie net again
-  on Metal2 and Metal3, and one such A0 route had climbed to Metal4 (not traced to its net).
-  A1's figures are not in `runs/signoff.csv` (E8's sign-off ran without `--record`; the
-  flow's sign-off now records both).
+- Setup: -0.516 ns at the slow corner at sign-off of R10 (5 endpoints, TNS -1.59 ns, in
+  the frame engine's pair sums), after four post-route rounds; -0.881 ns after two (R10b).
+  The stage's own figures after rounds 1 to 4 were -2.42, -1.05, -0.65 and -0.67 ns, so the
+  rounds stall. Each round repairs on placement estimates, and the nets that it changes
+  then route longer: round 1's worst path was a read address driven from inside channel 2
+  into channels 0 to 2, left whole by the split and then driven by one new buf_4 over
+  1.04 pF (-2.42 ns). Splitting every net that a round's repair leaves across the stack,
+  after its setup repair, made round 1 worse (-2.92 ns, run R10x), so it is not in the
+  flow.
+- Electrical: 24 slew and 25 capacitance misses at the slow corner at sign-off (R10),
+  nearly all on the reference port register's bits, which fan out from the west channel to
+  three channels (up to 1.06 pF on a flop's Q). They are on no failing path, so the split
+  leaves them whole, and the design repair judges them on an estimate straight over the
+  banks. Splitting them at the west mouths overflowed the west channel (R7e); a buf_8
+  beside each such driver was tried on R10's round 3 (run R10y, see its record).
+- Clock: `clk` skew 0.467 ns on R10's routed layout against 0.35 ns (0.260 ns on the tree
+  stage's global route): one east-column root behind channel 0's capture gate arrives
+  0.33 ns late, through the gate's output buffer driving 0.405 pF of routed wire to a trim
+  buffer 440 um east. The clock report fails on it. One `ring_clk` pin read 150.71 ps of
+  slew at the typical corner against 150 ps in R10b.
+- Respin A1: A1 inherits A0's open setup, electrical and clock items, so it is not signed
+  off either.
 - Release 1.0: not made. `signoff run --release` was not run, since A0 is not signed off;
   no release notes are written.
-- Mutants: the predictor mutant above stays a survivor in sign-off's count.
+- Mutants: the predictor's surviving mutant stays a survivor in sign-off's count.
 
 ## Layout of the repository
 
@@ -187,5 +188,5 @@ Build results go to `build/mbaff/` and A1's to `build/a1/`, the hand-off views
 (`make views`) to `views/` in each. The routing stage stops when the global route after
 the tree overflows; `ALLOW_OVERFLOW=1` goes on into the detailed route, so that every
 later check runs and lists its failures (runs R5, R6). Since the global-route adjustments
-of run G7, the routing stage of a clean build has had no overflow (run R8). The design is flat, so its own sign-off timing is
+of run G7, the routing stage of a clean build has had no overflow (runs R8 to R10). The design is flat, so its own sign-off timing is
 the flat timing.
