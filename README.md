@@ -38,8 +38,8 @@ databases (records in `runs/r10_clean_signoff.rst`); neither is in the flow.
 | spares | at least 4% of cell area, every cell within 75 um | 235 groups, 5.93%, every row position within 69.4 um | CI floorplan check |
 | scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15; the flush passes on R10's layout (16 chains, 1,252 bits compared) | CI floorplan check, R10 |
 | routing | Metal1 to Metal5, no overflow | no overflow in the routing stage's global route before or after its repair, no detailed-route violation, and every post-route round's detailed route clean; sign-off's routing check passes | R10, R10b |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 pairs cross the straps | 0.25% on VDD, 0.26% on VSS with TopMetal2 pairs at a 200 um pitch (96 feed points a rail) | R6 |
-| DRC, LVS | clean | the kit's DRC deck finds nothing on R6 (density not checked); LVS matches | R6 |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 pairs cross the straps | 0.16% on VDD, 0.23% on VSS with TopMetal2 pairs at a 200 um pitch (96 feed points a rail) | R10, R10b |
+| DRC, LVS | clean | the kit's DRC deck finds nothing on R10b (density not checked; R10's deck had not ended at this writing); LVS matches on R10 and R10b | R10, R10b |
 | function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 19 of 20 caught; lines 100%, branches 99.7% | CI |
 | configuration crossing | the four cases of the second review | all pass, at two ring clock phases | `make config-cases` in CI |
 | respin A1, function | bench on the patched RTL | lock, design and bench pass with change 2 alone and with both changes | CI |
@@ -120,7 +120,10 @@ Open (each failing sign-off item stands in `signoff/pending` with its figure and
   buffer 440 um east. The clock report fails on it. One `ring_clk` pin read 150.71 ps of
   slew at the typical corner against 150 ps in R10b.
 - Respin A1: A1 inherits A0's open setup, electrical and clock items, so it is not signed
-  off either.
+  off either. Its figures above are still E7's and E8's, cut from R6: the A1 part of R10
+  and of R10b (`make signoff-a1` beside A0's checks) was in change 1's ECO at this writing,
+  whose first try had left 3 route violations and was being tried again with other spare
+  gates.
 - Release 1.0: not made. `signoff run --release` was not run, since A0 is not signed off;
   no release notes are written.
 - Mutants: the predictor's surviving mutant stays a survivor in sign-off's count.
@@ -160,8 +163,8 @@ predictor-unit predictor-unit-bad`), patches a copy of the sources for respin A1
 global placement with its own checks (`make flow-ci`), runs the stricter antenna deck on
 its bad case (`make check-antenna-strict-bad`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
-checkout of commit 96d66af it passed (9 passed, 0 failed) in 20 min 53 s, as root with an
-empty HOME, while the machine also ran a sign-off, an ECO and a post-route run.
+checkout of commit 4b6a3f0, whose flow and checks this commit keeps unchanged, it passed
+(9 passed, 0 failed) in 15 min 29 s, as root with an empty HOME.
 
 ## Building
 
