@@ -67,7 +67,7 @@ grid, power, corners, parasitics pass                          pass
 equiv, crossings, bench,         pass                          pass
 coverage, sdc, exceptions
 rtl, gatesim                     pass                          pass
-mutants                          not ended at this writing     pass
+mutants                          pass                          pass
 ir                               pass: 0.23% VSS, 0.16% VDD    pass: 0.229% VSS, 0.160% VDD
 drc                              not ended at this writing     pass, 0 (density not checked)
 verdict                          not ended                     SIGNOFF FAIL: 25 passed;

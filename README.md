@@ -163,8 +163,9 @@ predictor-unit predictor-unit-bad`), patches a copy of the sources for respin A1
 global placement with its own checks (`make flow-ci`), runs the stricter antenna deck on
 its bad case (`make check-antenna-strict-bad`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
-checkout of commit 4b6a3f0, whose flow and checks this commit keeps unchanged, it passed
-(9 passed, 0 failed) in 15 min 29 s, as root with an empty HOME.
+checkout of commit 4f32053, whose flow and checks this commit keeps unchanged, it passed
+(9 passed, 0 failed) in 14 min 28 s, as root with an empty HOME, while the machine also ran
+a sign-off and two post-route rounds.
 
 ## Building
 
