@@ -292,7 +292,7 @@ puts "tree nets split: $tree_splits buffers added"
 # up to 151.91 ps of clock slew at the typical corner against 150 ps. A leaf driver
 # farther than leaf_reach from its sinks' centroid is moved to that centroid, where its
 # wire is short, and its parent, a buffer of the same size or larger with few loads,
-# drives the longer wire. The zone matching below then evens out the change.
+# drives the longer wire. Only trees outside the zone matching (ring_clk's) are moved.
 set leaf_reach 300.0
 proc move_far_leaf_drivers {reach} {
     set block [ord::get_db_block]
@@ -316,6 +316,10 @@ proc move_far_leaf_drivers {reach} {
             }
         }
         if {$driver eq "" || !$leaf || ![llength $xs] || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        # A leaf below a matched clk root keeps its place: a move lengthens its parent's
+        # wire inside the root's own tree, which the root matching cannot see (run R12: a
+        # leaf moved 381 um, and its root spanned 0.38 ns in its own tree).
+        if {[string match *clk_root_* [[$driver getInst] getName]]} continue
         set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
         set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
         set inst [$driver getInst]

@@ -298,6 +298,10 @@ proc split_stack_nets {nets {master sg13g2_buf_8}} {
             }
         }
         if {$driver eq ""} continue
+        # A mouth buffer already serves one channel from the stack's edge: splitting its
+        # net again would add a buffer at the same mouth, in series (run R12's worst path
+        # ran through nine).
+        if {[string match stack_mouth_* [[$driver getInst] getName]] && [dict size $by_channel] <= 1} continue
         set own [stack_channel $regions [$driver getInst]]
         lassign [inst_centre [$driver getInst]] driver_x driver_y
         set east [expr {$driver_x > ($stack_x0 + $stack_x1) / 2.0}]
