@@ -108,6 +108,23 @@ file delete $congestion
 set congestion_rounds 30
 tee -variable route_log [list global_route -congestion_iterations $congestion_rounds -allow_congestion -verbose -congestion_report_file $congestion]
 
+# WHOLE ROUTE AFTER AN INCREMENTAL OVERFLOW
+# The incremental route of the repaired nets can leave a track or two over at a channel
+# mouth, where the route of the whole design had found room: in run R11 it left one
+# horizontal track over at channel 1's east mouth after its 30 rounds. The whole design
+# is then routed once more from the start, and the repair runs again on that route: R11's
+# whole route, with no repair after it, left 37 slew and 8 capacitance misses and -0.155 ns
+# on its own parasitics, which the detailed route took to 172 and 94 misses.
+proc route_overflow {route_log} {
+    set overflow ""
+    foreach line [split $route_log "\n"] {
+        if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+            set overflow $total
+        }
+    }
+    return $overflow
+}
+
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # Routed detours lengthen some nets well beyond their placement estimate (-3.4 ns on the
 # frame engine's adder tree in one estimate), and the reference port register's bits,
@@ -116,9 +133,9 @@ tee -variable route_log [list global_route -congestion_iterations $congestion_ro
 # changed nets are routed again. Hold is left to the routed layout: its misses here come
 # from the clock nets' global routes, which the detailed route changes. A first pass of the
 # flow may leave the repair out (groute_repair 0).
-set groute_passes 1
+set groute_passes 2
 set groute_setup_margin 0.05
-set electrical_margin 10
+set electrical_margin 20
 estimate_parasitics -global_routing
 set figures [repair_figures]
 set fh [open $reports/5_1_groute_timing.txt w]
@@ -152,32 +169,19 @@ for {set pass 1} {$groute_repair && $pass <= $groute_passes && ![repair_met $fig
     estimate_parasitics -global_routing
     set figures [repair_figures]
     puts $fh [figures_line "$pass: rerouted" $figures]
+    set incremental_overflow [route_overflow $route_log]
+    if {$incremental_overflow ne "" && $incremental_overflow > 0} {
+        file delete $congestion
+        tee -variable route_log [list global_route -congestion_iterations $congestion_rounds -allow_congestion -verbose \
+            -congestion_report_file $congestion]
+        estimate_parasitics -global_routing
+        set figures [repair_figures]
+        puts $fh [figures_line "$pass: routed again whole" $figures]
+        puts $fh "$pass: incremental route overflow $incremental_overflow, whole route overflow [route_overflow $route_log]"
+    }
     flush $fh
 }
 
-# WHOLE ROUTE AFTER AN INCREMENTAL OVERFLOW
-# The incremental route of the repaired nets can leave a track or two over at a channel
-# mouth, where the route of the whole design had found room: in run R11 it left one
-# horizontal track over at channel 1's east mouth after its 30 rounds. The whole design
-# is then routed once more from the start.
-proc route_overflow {route_log} {
-    set overflow ""
-    foreach line [split $route_log "\n"] {
-        if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
-            set overflow $total
-        }
-    }
-    return $overflow
-}
-set incremental_overflow [route_overflow $route_log]
-if {$incremental_overflow ne "" && $incremental_overflow > 0} {
-    file delete $congestion
-    tee -variable route_log [list global_route -congestion_iterations $congestion_rounds -allow_congestion -verbose \
-        -congestion_report_file $congestion]
-    estimate_parasitics -global_routing
-    puts $fh [figures_line "routed again whole" [repair_figures]]
-    puts $fh "incremental route overflow $incremental_overflow, whole route overflow [route_overflow $route_log]"
-}
 close $fh
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
     -format full_clock_expanded > $reports/5_1_groute_paths.txt
