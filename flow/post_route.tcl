@@ -45,17 +45,54 @@ proc summary_line {label mode figures} {
 # so the rounds go on until both modes meet setup, hold and the electrical limits, or
 # post_route_rounds have run (R6's database: -1.083, -0.336 and -0.141 ns after rounds 1
 # to 3, run Q5). R10's fourth round gained nothing on its third (-0.673 against -0.647 ns),
-# so three rounds are run.
-set post_route_rounds 3
+# so three rounds were run. A round can also end worse than the one before it (R12: -0.920
+# ns after its second round, -1.023 ns after its third), so the stage keeps the best round
+# that it timed, not the last; with that, R13's steady gains (-1.381, -0.576 ns after
+# rounds 1 and 2) are given a fourth round.
+set post_route_rounds 4
+
+# A round's score: first the number of sign-off classes that it misses (setup, hold,
+# electrical limits and clock slew, over both modes), then its worst setup slack, then
+# its count of slew and capacitance misses.
+proc round_score {by_mode} {
+    set misses {setup 0 hold 0 electrical 0 clock 0}
+    set worst inf
+    set electrical 0
+    dict for {mode figures} $by_mode {
+        if {[dict get $figures setup_slow] < 0} { dict set misses setup 1 }
+        if {[dict get $figures hold_slow] < 0 || [dict get $figures hold_fast] < 0} { dict set misses hold 1 }
+        set count [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout]}]
+        if {$count > 0} { dict set misses electrical 1 }
+        if {[dict get $figures clock] > 0} { dict set misses clock 1 }
+        set worst [expr {min($worst, [dict get $figures setup_slow])}]
+        set electrical [expr {max($electrical, $count)}]
+    }
+    return [list [tcl::mathop::+ {*}[dict values $misses]] $worst $electrical]
+}
+proc better_score {a b} {
+    lassign $a misses_a worst_a electrical_a
+    lassign $b misses_b worst_b electrical_b
+    if {$misses_a != $misses_b} { return [expr {$misses_a < $misses_b}] }
+    if {$worst_a != $worst_b} { return [expr {$worst_a > $worst_b}] }
+    return [expr {$electrical_a < $electrical_b}]
+}
+
 set database $build/5_route.odb
+set best ""
 for {set round 0} {1} {incr round} {
     set spef $build/5_3_round_$round.spef
     file delete $spef
     set met 1
+    set by_mode {}
     foreach mode {func shift} {
         set figures [time_database $database $spef $mode round_$round]
         summary_line "round $round" $mode $figures
+        dict set by_mode $mode $figures
         set met [expr {$met && [repair_met $figures] && [dict get $figures clock] == 0}]
+    }
+    set score [round_score $by_mode]
+    if {$best eq "" || [better_score $score [lindex $best 1]]} {
+        set best [list $round $score $database]
     }
     if {$met || $round == $post_route_rounds} break
     set output $build/5_3_round_[expr {$round + 1}].odb
@@ -93,5 +130,9 @@ for {set round 0} {1} {incr round} {
     flush $summary
     set database $output
 }
+lassign $best best_round best_score best_database
+lassign $best_score best_misses best_worst best_electrical
+puts $summary [format "kept round %d: %d classes missed, worst setup %.3f ns, %d electrical misses in the worse mode" \
+    $best_round $best_misses $best_worst $best_electrical]
 close $summary
-file copy -force $database $build/5_3_post_route.odb
+file copy -force $best_database $build/5_3_post_route.odb
