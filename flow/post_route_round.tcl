@@ -30,9 +30,7 @@ proc join_fences {} {}
 # capacitance), is what the setup margin covers.
 set post_route_setup_margin 0.25
 set post_route_hold_margin 0.05
-# The electrical margin is the routing stage's: a changed net's route runs longer than its
-# estimate (R13's rounds left 10 slew misses at a margin of 10%).
-set electrical_margin 20
+set electrical_margin 10
 
 # A net has changed when any of its pins was added, removed, resized or moved.
 proc net_signatures {} {
@@ -72,15 +70,35 @@ read_corner_spefs $spef $stage_corners
 # the layout that the round reads. The extraction still stands for every unchanged net.
 proc sampled_wire_capacitance {nets} {
     set scene [sta::find_scene slow]
-    set caps {}
+    set sum 0.0
     foreach net $nets {
-        lappend caps [$net wire_capacitance $scene max]
+        set sum [expr {$sum + [$net wire_capacitance $scene max]}]
     }
-    return $caps
+    return $sum
 }
-# The platform's table again, its signal wire scaled by ratio for each corner.
-proc scale_signal_wire {ratio} {
+proc estimate_calibration {spef} {
     global platform stage_corners
+    set sample {}
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getITermCount] < 2} continue
+        if {[incr count] % 8} continue
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net ne "" && $sta_net ne "NULL"} {
+            lappend sample $sta_net
+        }
+    }
+    if {[llength $sample] < 1000} {
+        fail "estimate calibration: only [llength $sample] nets sampled"
+    }
+    set extracted [sampled_wire_capacitance $sample]
+    estimate_parasitics -placement
+    set estimated [sampled_wire_capacitance $sample]
+    if {$estimated <= 0.0 || $extracted <= 0.0} {
+        fail "estimate calibration: wire capacitance $extracted extracted, $estimated estimated"
+    }
+    set ratio [expr {$extracted / $estimated}]
+    # The platform's table again, its signal wire scaled by the ratio for each corner.
     set fh [open $platform/setRC.tcl]
     set table [read $fh]
     close $fh
@@ -96,63 +114,13 @@ proc scale_signal_wire {ratio} {
     if {$scaled != [llength $stage_corners]} {
         fail "estimate calibration: no signal wire line of the expected form in $platform/setRC.tcl"
     }
-}
-proc estimate_calibration {spef} {
-    global stage_corners long_net_cap long_net_quantile
-    set sample {}
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getITermCount] < 2} continue
-        if {[incr count] % 8} continue
-        set sta_net [sta::find_net [$net getName]]
-        if {$sta_net ne "" && $sta_net ne "NULL"} {
-            lappend sample $sta_net
-        }
-    }
-    if {[llength $sample] < 1000} {
-        fail "estimate calibration: only [llength $sample] nets sampled"
-    }
-    set extracted_caps [sampled_wire_capacitance $sample]
-    estimate_parasitics -placement
-    set estimated_caps [sampled_wire_capacitance $sample]
-    set extracted [tcl::mathop::+ {*}$extracted_caps]
-    set estimated [tcl::mathop::+ {*}$estimated_caps]
-    if {$estimated <= 0.0 || $extracted <= 0.0} {
-        fail "estimate calibration: wire capacitance $extracted extracted, $estimated estimated"
-    }
-    set ratio [expr {$extracted / $estimated}]
-    # The long nets' own ratios, for the setup repair below.
-    set long_ratios {}
-    foreach e $extracted_caps c $estimated_caps {
-        if {$c >= $long_net_cap} {
-            lappend long_ratios [expr {$e / $c}]
-        }
-    }
-    if {[llength $long_ratios] < 100} {
-        fail "estimate calibration: only [llength $long_ratios] sampled nets of $long_net_cap F or more estimated"
-    }
-    set long_ratios [lsort -real $long_ratios]
-    set long_ratio [lindex $long_ratios [expr {int($long_net_quantile * ([llength $long_ratios] - 1))}]]
-    scale_signal_wire [expr {max($ratio, $long_ratio)}]
     estimate_parasitics -placement
     read_corner_spefs $spef $stage_corners
-    return [list [llength $sample] $extracted $estimated $ratio [llength $long_ratios] $long_ratio]
+    return [list [llength $sample] $extracted $estimated $ratio]
 }
-# LONG NETS
-# The mean ratio leaves the long nets that a repair changes short of their routes: the
-# nets on R10's worst paths read 1.2 to 1.8 times their estimate, and R13's second round
-# ended its repair at +0.148 ns and measured -0.576 ns once routed. The repairs therefore
-# estimate at the ratio that long_net_quantile of the long nets stay under (nets with
-# long_net_cap of estimated wire or more, measured in the same sample), where that is
-# above the mean. Only the nets that a repair adds or changes are estimated; the others
-# keep their extraction.
-set long_net_cap 20e-15
-set long_net_quantile 0.8
-lassign [estimate_calibration $spef] sampled extracted estimated wire_ratio long_nets setup_ratio
+lassign [estimate_calibration $spef] sampled extracted estimated wire_ratio
 puts $summary [format "round %d: estimate calibrated on %d nets: %.1f pF extracted, %.1f pF estimated, signal wire scaled by %.3f" \
     $round $sampled [expr {$extracted * 1e12}] [expr {$estimated * 1e12}] $wire_ratio]
-puts $summary [format "round %d: %d sampled nets of 20 fF or more estimated, %d%% of them under %.3f times their estimate; the repairs estimate at the larger ratio" \
-    $round $long_nets [expr {round($long_net_quantile * 100)}] $setup_ratio]
 flush $summary
 
 set snapshot [placement_snapshot]
@@ -308,9 +276,6 @@ proc drive_west_nets {nets {master sg13g2_buf_8}} {
         if {[dict exists $::stack_timing_nets [$net getName]]} continue
         set driver [net_driver $net]
         if {$driver eq ""} continue
-        # A net that a drive or mouth buffer already drives is not given another in series;
-        # split_stack_nets splits it at the mouths instead.
-        if {[string match stack_drive_* [[$driver getInst] getName]] || [string match stack_mouth_* [[$driver getInst] getName]]} continue
         lassign [inst_centre [$driver getInst]] driver_x driver_y
         if {$driver_x > ($stack_x0 + $stack_x1) / 2.0 || [stack_channel $regions [$driver getInst]] ne ""} continue
         set name stack_drive_[incr stack_split_count]

@@ -305,18 +305,11 @@ proc split_stack_nets {nets {master sg13g2_buf_8}} {
         set own [stack_channel $regions [$driver getInst]]
         lassign [inst_centre [$driver getInst]] driver_x driver_y
         set east [expr {$driver_x > ($stack_x0 + $stack_x1) / 2.0}]
-        # From the west, a net is split when it is on a failing path, or when a drive buffer
-        # (drive_west_nets in flow/post_route_round.tcl) already stands at its driver and the
-        # net still breaks a limit: R13's second round left six slew misses on such nets,
-        # one of them rerouted round the whole stack (1,058 fF).
-        if {!$east && ![dict exists $::stack_timing_nets [$net getName]]
-                && ![string match stack_drive_* [[$driver getInst] getName]]} continue
+        if {!$east && ![dict exists $::stack_timing_nets [$net getName]]} continue
         dict for {channel terms} $by_channel {
             if {$channel eq $own} continue
             lassign [dict get $regions $channel] - y0 - y1
-            # West mouths stand inside the channel's west end: the 75 um west channel is
-            # the crowded corridor, and mouth buffers in it overflowed it (run R7e).
-            set x [expr {$east ? $stack_x1 + 4.0 : $stack_x0 + 8.0}]
+            set x [expr {$east ? $stack_x1 + 4.0 : $stack_x0 - 4.0 - $width}]
             set y [expr {($y0 + $y1) / 2.0}]
             set name stack_mouth_[incr stack_split_count]
             while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
