@@ -215,7 +215,68 @@ proc repair_late_roots {} {
         }
         dict set plans $root [list $excess $saved $elements]
     }
+    # CLOCK ROOTS EARLY ON THE ROUTED LAYOUT
+    # A late root without matching cells left stays late (R13's clk_root_south_band_1, 0.064
+    # ns over after its own buffer went back to buf_8, a round on R13's third round), and
+    # the skew is then closed from the other side: a root whose earliest flop arrives more
+    # than clock_skew_limit less clock_skew_margin before the latest flop that the late
+    # repairs leave gets buf_2 stages in front of it, each timed as the stages already in
+    # front of the roots time on the extraction, but never so many that its latest flop
+    # would come after that latest flop.
+    set latest_after [tcl::mathfunc::max {*}[lmap {root range} $ranges {
+        expr {[dict exists $plans $root] ? [lindex $range 1] - [lindex [dict get $plans $root] 1] : [lindex $range 1]}
+    }]]
+    set stage_delays {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clk_(trim|pad)_} [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_2"} continue
+        set output [cell_output $inst]
+        set input [cell_input $inst]
+        lappend stage_delays [expr {[rise_arrival [sta::find_pin [$inst getName]/[[$output getMTerm] getName]] slow]
+            - [rise_arrival [sta::find_pin [$inst getName]/[[$input getMTerm] getName]] slow]}]
+    }
+    set early_plans {}
+    if {[llength $stage_delays]} {
+        set stage_delay [tcl::mathfunc::max {*}$stage_delays]
+        dict for {root range} $ranges {
+            if {[dict exists $plans $root]} continue
+            set deficit [expr {$latest_after - ($clock_skew_limit - $clock_skew_margin) - [lindex $range 0]}]
+            if {$deficit <= 0} continue
+            set stages [expr {int(ceil($deficit / $stage_delay))}]
+            set room [expr {int(floor(($latest_after - [lindex $range 1]) / $stage_delay))}]
+            set stages [expr {min($stages, $room)}]
+            if {$stages > 0} {
+                dict set early_plans $root [list $deficit $stages $stage_delay]
+            }
+        }
+    }
     set repaired 0
+    set buffer [[ord::get_db] findMaster sg13g2_buf_2]
+    dict for {root plan} $early_plans {
+        lassign $plan deficit stages stage_delay
+        set names {}
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set term [cell_input $root]
+            set net [$term getNet]
+            set index 0
+            while {[$block findInst clk_pad_early_$index] ne "NULL" || [$block findNet clk_pad_early_${index}_net] ne "NULL"} {
+                incr index
+            }
+            set name clk_pad_early_$index
+            set inst [odb::dbInst_create $block $buffer $name]
+            $inst setLocation {*}[$root getLocation]
+            $inst setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            $term disconnect
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $output
+            $term connect $output
+            lappend names $name
+        }
+        puts $summary [format "round %d: clock root %s early by %.3f ns: %d stages of %.3f ns put in front: %s" \
+            $round [$root getName] $deficit $stages $stage_delay [join $names ", "]]
+        incr repaired
+    }
     dict for {root plan} $plans {
         lassign $plan excess saved elements
         set removed {}
@@ -365,9 +426,71 @@ if {$round >= 2} {
 puts $summary "round $round: $path_cells cells on failing paths moved to their nets"
 flush $summary
 
+# NETS OVER A LIMIT AT A CLOCKED DRIVER
+# A flop keeps its size in the rounds (below), so a flop's output over its capacitance or
+# slew limit is left to buffering, which the repair judges on the estimate: after a round
+# on R13's second round, four transport and port registers drove 315 to 351 fF of routed
+# wire against 300 fF, from the east column to a bank channel and a band. Such a net gets a
+# buf_8 beside its flop, which takes every load.
+proc electrical_violator_nets {} {
+    set nets {}
+    tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators -no_line_splits -max_count 1000000}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq ""} continue
+        set net [sta::sta_to_db_net [$pin net]]
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+proc drive_clocked_nets {nets {master sg13g2_buf_8}} {
+    global stack_split_count
+    if {![info exists stack_split_count]} {
+        set stack_split_count 0
+    }
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    set added 0
+    foreach net $nets {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set clocked 0
+        foreach term [[$driver getInst] getITerms] {
+            if {[[$term getMTerm] getSigType] eq "CLOCK"} {
+                set clocked 1
+            }
+        }
+        set loads [net_loads $net]
+        if {!$clocked || [llength $loads] < 2} continue
+        set name stack_drive_[incr stack_split_count]
+        while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+            set name stack_drive_[incr stack_split_count]
+        }
+        set inst [odb::dbInst_create $block $cell $name]
+        set box [[$driver getInst] getBBox]
+        $inst setLocation [expr {[$box xMin] - [$cell getWidth]}] [$box yMin]
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        foreach term $loads {
+            $term disconnect
+            $term connect $output
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+        incr added
+    }
+    return $added
+}
+
+set violators [electrical_violator_nets]
 set crossing [stack_crossing_nets]
 set mouth_buffers [split_stack_nets $crossing]
 set drive_buffers [drive_west_nets $crossing]
+incr drive_buffers [drive_clocked_nets $violators]
 # The split is made in the database, under the resizer's parasitics, which then stop the
 # repair (EST-0104, run R7d): every net is estimated again and the extraction read again.
 # A split net keeps its extracted wire to the far channels, less the pins that it lost

@@ -305,7 +305,10 @@ proc split_stack_nets {nets {master sg13g2_buf_8}} {
         set own [stack_channel $regions [$driver getInst]]
         lassign [inst_centre [$driver getInst]] driver_x driver_y
         set east [expr {$driver_x > ($stack_x0 + $stack_x1) / 2.0}]
-        if {!$east && ![dict exists $::stack_timing_nets [$net getName]]} continue
+        # From the west, only a net on a failing path is split, or one driven from inside a
+        # channel: a buffer that the repair put in channel 2 drove loads in channels 0 and 1
+        # across the banks, at 983 fF routed (a round on R13's second round).
+        if {!$east && $own eq "" && ![dict exists $::stack_timing_nets [$net getName]]} continue
         dict for {channel terms} $by_channel {
             if {$channel eq $own} continue
             lassign [dict get $regions $channel] - y0 - y1
