@@ -394,41 +394,44 @@ proc path_items {path} {
 # is free if no other net's Metal2 comes within a via and its spacing of it; the spare
 # groups' tie nets do not count, since they are routed again. Other nets' wires are read
 # within access_reach of the anchor.
-set reach [ord::microns_to_dbu $access_reach]
-set region [list [expr {[lindex $anchor 0] - $reach}] [expr {[lindex $anchor 1] - $reach}] \
-    [expr {[lindex $anchor 0] + $reach}] [expr {[lindex $anchor 1] + $reach}]]
 set lower_layer [lindex $eco_layers 0]
 set bucket [ord::microns_to_dbu 10.0]
-set foreign {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [regexp {^spare_\d+_\d+_tie$} [$net getName]]} continue
-    set near 0
-    foreach guide [$net getGuides] {
-        lassign $region x0 y0 x1 y1
-        set box [$guide getBox]
-        if {[$box xMin] <= $x1 && $x0 <= [$box xMax] && [$box yMin] <= $y1 && $y0 <= [$box yMax]} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} continue
-    foreach path [wire_paths [$net getWire]] {
-        foreach item [path_items $path] {
-            if {[lindex $item 0] eq "box"} {
-                set boxes [list [lrange $item 1 end]]
-            } else {
-                lassign $item kind name vx vy
-                set boxes {}
-                foreach via_box [[$tech findVia $name] getBoxes] {
-                    lappend boxes [list [[$via_box getTechLayer] getName] [expr {$vx + [$via_box xMin]}] \
-                        [expr {$vy + [$via_box yMin]}] [expr {$vx + [$via_box xMax]}] [expr {$vy + [$via_box yMax]}]]
-                }
+proc read_foreign {reach_um} {
+    global anchor reach region foreign block tech lower_layer bucket
+    set reach [ord::microns_to_dbu $reach_um]
+    set region [list [expr {[lindex $anchor 0] - $reach}] [expr {[lindex $anchor 1] - $reach}] \
+        [expr {[lindex $anchor 0] + $reach}] [expr {[lindex $anchor 1] + $reach}]]
+    set foreign {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [regexp {^spare_\d+_\d+_tie$} [$net getName]]} continue
+        set near 0
+        foreach guide [$net getGuides] {
+            lassign $region x0 y0 x1 y1
+            set box [$guide getBox]
+            if {[$box xMin] <= $x1 && $x0 <= [$box xMax] && [$box yMin] <= $y1 && $y0 <= [$box yMax]} {
+                set near 1
+                break
             }
-            foreach box $boxes {
-                lassign $box layer x0 y0 x1 y1
-                if {$layer ne $lower_layer} continue
-                for {set column [expr {$x0 / $bucket}]} {$column <= $x1 / $bucket} {incr column} {
-                    dict lappend foreign $column [list $x0 $y0 $x1 $y1]
+        }
+        if {!$near} continue
+        foreach path [wire_paths [$net getWire]] {
+            foreach item [path_items $path] {
+                if {[lindex $item 0] eq "box"} {
+                    set boxes [list [lrange $item 1 end]]
+                } else {
+                    lassign $item kind name vx vy
+                    set boxes {}
+                    foreach via_box [[$tech findVia $name] getBoxes] {
+                        lappend boxes [list [[$via_box getTechLayer] getName] [expr {$vx + [$via_box xMin]}] \
+                            [expr {$vy + [$via_box yMin]}] [expr {$vx + [$via_box xMax]}] [expr {$vy + [$via_box yMax]}]]
+                    }
+                }
+                foreach box $boxes {
+                    lassign $box layer x0 y0 x1 y1
+                    if {$layer ne $lower_layer} continue
+                    for {set column [expr {$x0 / $bucket}]} {$column <= $x1 / $bucket} {incr column} {
+                        dict lappend foreign $column [list $x0 $y0 $x1 $y1]
+                    }
                 }
             }
         }
@@ -544,62 +547,90 @@ if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
     close $handle
     note "$step: [llength $avoided] spares left out after an earlier route"
 }
-set free {}
-set blocked 0
-set penalty [ord::microns_to_dbu $access_penalty]
+proc judge_spares {} {
+    global block free blocked high_tied penalty avoided access_penalty scan_flop reach anchor eco_layers
+    set free {}
+    set blocked 0
+    set penalty [ord::microns_to_dbu $access_penalty]
 
-# A spare tied by a net that runs above the repair layers is not taken, because such a tie
-# net that cannot keep its wires is routed whole and loses its shapes there too. Built
-# from A0, change 2 took spare_156_15 and removed the Metal4 and Via3 of spare_156_03_tie.
-set high_ties {}
-foreach net [$block getNets] {
-    if {[regexp {^spare_\d+_\d+_tie$} [$net getName]] && [llength [layers_above $net]]} {
-        dict set high_ties [$net getName] 1
+    # A spare tied by a net that runs above the repair layers is not taken, because such a tie
+    # net that cannot keep its wires is routed whole and loses its shapes there too. Built
+    # from A0, change 2 took spare_156_15 and removed the Metal4 and Via3 of spare_156_03_tie.
+    set high_ties {}
+    foreach net [$block getNets] {
+        if {[regexp {^spare_\d+_\d+_tie$} [$net getName]] && [llength [layers_above $net]]} {
+            dict set high_ties [$net getName] 1
+        }
+    }
+    set high_tied 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_\d+_\d+$} [$inst getName]] || [is_tie $inst] || [$inst getName] in $avoided} continue
+        set master [[$inst getMaster] getName]
+        if {$master eq $scan_flop} {
+            if {![tied [$inst findITerm D]]} continue
+            set pins [list [$inst findITerm D]]
+        } else {
+            set usable 1
+            set pins {}
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal] && ![tied $term]} {
+                    set usable 0
+                }
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1} {
+                    set usable 0
+                }
+                if {[$term isInputSignal] || [$term isOutputSignal]} {
+                    lappend pins $term
+                }
+            }
+            if {!$usable} continue
+        }
+        if {[distance [center [$inst getBBox]] $anchor] >= $reach} continue
+        set high 0
+        foreach term $pins {
+            if {[$term isInputSignal] && [dict exists $high_ties [[$term getNet] getName]]} {
+                set high 1
+            }
+        }
+        if {$high} {
+            incr high_tied
+            continue
+        }
+        set score 1.0
+        foreach term $pins {
+            set score [expr {min($score, [accessible $term])}]
+        }
+        if {$score == 0} {
+            incr blocked
+            continue
+        }
+        dict lappend free $master [list $inst [center [$inst getBBox]] [expr {round((1.0 - $score) * $penalty)}]]
     }
 }
-set high_tied 0
-foreach inst [$block getInsts] {
-    if {![regexp {^spare_\d+_\d+$} [$inst getName]] || [is_tie $inst] || [$inst getName] in $avoided} continue
-    set master [[$inst getMaster] getName]
-    if {$master eq $scan_flop} {
-        if {![tied [$inst findITerm D]]} continue
-        set pins [list [$inst findITerm D]]
-    } else {
-        set usable 1
-        set pins {}
-        foreach term [$inst getITerms] {
-            if {[$term isInputSignal] && ![tied $term]} {
-                set usable 0
-            }
-            if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1} {
-                set usable 0
-            }
-            if {[$term isInputSignal] || [$term isOutputSignal]} {
-                lappend pins $term
-            }
-        }
-        if {!$usable} continue
-    }
-    if {[distance [center [$inst getBBox]] $anchor] >= $reach} continue
-    set high 0
-    foreach term $pins {
-        if {[$term isInputSignal] && [dict exists $high_ties [[$term getNet] getName]]} {
-            set high 1
+
+# A change takes its spares nearest first within access_reach of its anchor. Where fewer
+# free spares of a cell stand there than the change has gates of it, the spares are judged
+# again within half as far again, at most twice: on R13's layout, 128 spares within 250 um
+# of change 1's anchor at the east edge had every access point of a pin under A0's wires,
+# and no free nand2_1 was left for its 15.
+set need {}
+foreach item $patch::gates {
+    dict incr need [lindex $item 1]
+}
+set spare_reach $access_reach
+for {set widen 0} {1} {incr widen} {
+    read_foreign $spare_reach
+    judge_spares
+    set short {}
+    dict for {cell count} $need {
+        set have [expr {[dict exists $free $cell] ? [llength [dict get $free $cell]] : 0}]
+        if {$have < $count} {
+            lappend short "$cell ($have of $count)"
         }
     }
-    if {$high} {
-        incr high_tied
-        continue
-    }
-    set score 1.0
-    foreach term $pins {
-        set score [expr {min($score, [accessible $term])}]
-    }
-    if {$score == 0} {
-        incr blocked
-        continue
-    }
-    dict lappend free $master [list $inst [center [$inst getBBox]] [expr {round((1.0 - $score) * $penalty)}]]
+    if {![llength $short] || $widen == 2} break
+    note "$step: too few free spares within [format %.0f $spare_reach] um of the anchor: [join $short {, }]; judged again within [format %.0f [expr {$spare_reach * 1.5}]] um"
+    set spare_reach [expr {$spare_reach * 1.5}]
 }
 note "$step: $blocked free spares near the anchor have a pin whose access points A0's wires all cover"
 note "$step: $high_tied free spares near the anchor are tied by nets above [lindex $eco_layers end]"
