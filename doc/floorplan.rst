@@ -329,6 +329,15 @@ channel, each bank channel and the line memory.
   root's remainder, in rounds that are legalized before they are measured. The roots are
   then matched again on a global route of the built tree, where a root short of the
   latest by less than the smallest delay cell (0.149 ns) gets a smaller root buffer.
+* On the routed layout each post-route round times every root's flops on the extraction
+  (``flow/post_route_round.tcl``). A root whose latest flop comes more than 0.30 ns after
+  the earliest ``clk`` flop loses matching cells in front of it, nearest first, but never
+  so many that its earliest flop would lead the earliest of ``clk``; a root whose earliest
+  flop comes more than 0.30 ns before the latest gets ``sg13g2_buf_2`` stages in front of
+  it, never so many that its latest flop would come after the latest of ``clk``. A leaf
+  driver of ``ring_clk`` more than 300 um from its sinks' centroid is moved to it in the
+  tree stage; the ``clk`` leaves stay where the tool put them, since a move lengthens a
+  parent net inside a matched root.
 * Each channel's banks have a branch of their own from the trunk node at the channel's
   mouth, and the line memory one from the trunk's root. Each is delayed so that every
   SRAM leads the earliest ``clk`` flop by 0.80 ns at the slow corner on placement

@@ -256,6 +256,7 @@ round setup ns  TNS ns    hold slow hold fast slew  cap   moved   changed GR ove
 2     -0.576    -1.22     +0.218    +0.048    10    4     31      226     1
 ===== ========= ========= ========= ========= ===== ===== ======= ======= ===========
 
-Against R12 (-2.606 and -0.920 ns) both rounds gained. R13's third round and sign-off had
-not ended when this record was written.
+Against R12 (-2.606 and -0.920 ns) both rounds gained. R13's third round was stopped
+with the session that ran it; the rounds run afterwards on R13's second-round layout, and
+their sign-off, are in ``r14_closing_rounds.rst``.
 

@@ -84,6 +84,15 @@ R11   clean checkout of 2fc033b            GDS, sign-off   -1.653    -2.78     m
 R11x  R11 round 2, path cells moved        post-route 2    -0.179    -0.179    +0.051    2         0      812,494
 R12   R11's route, rounds of a31aa57       GDS, sign-off   -0.910    -5.858    met       1         0      812,494
 R13   R11's route, rounds of 4bd1885       post-route 2    -0.576    -1.219    +0.048    1         0      812,494
+G14   routing stage of 59b24c9 on R11      global route    +0.018    0         n/a       0         n/a    812,494
+R13x  R13 round 3, rounds of 13165fd       post-route 3    +0.223    0         +0.045    0         0      812,494
+R13y  R13 round 3, rounds of 47a6068       post-route 3    -0.100    -0.100    +0.042    9         0      812,494
+R13z  R13x round 4, rounds of 1fd95d9      post-route 4    +0.248    0         +0.045    0         0      812,494
+R13w  R13z round 5, early roots            post-route 5    +0.254    0         +0.045    0         0      812,494
+R13s  R13w to sign-off (stale rows)        GDS, sign-off   +0.419    0         met       0         0      812,494
+R13t  R13s's files, rows removed           sign-off PASS   +0.419    0         met       0         0      812,494
+R14   clean checkout of 13165fd            post-route 3    +0.005    0         +0.050    2         0      812,494
+R14s  R14's files, sign-off                sign-off PASS   +0.131    0         met       2         0      812,494
 E9    R10's change 2, change 1 again       A1 change 1     n/a       n/a       n/a       n/a       0      812,494
 E10   R10's A0, ECO of 0233a5d             A1 XOR          -0.673    -2.385    +0.196    n/a       0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
@@ -97,7 +106,7 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5),
 :doc:`g6_strip_split`, :doc:`t6_tree_splits` (T6 and T7), :doc:`q1_post_route` (Q1 to Q4),
 :doc:`r6_post_route_stage` (R6, Q5, Q6), :doc:`r7_corner_parasitics` (R7 to R7f),
-:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y). P4 to P19c were run on copies of the flow with the settings
+:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y), :doc:`r11_calibrated_rounds` (R10z to R13), :doc:`e9_spare_access` (E9, E10), :doc:`r14_closing_rounds` (G14, R13x to R13t, R14, R14s). P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -107,7 +116,7 @@ the finish stage, at the slow corner.
 R1's hold figure is the slow corner's -0.908 ns; the fast corner's -0.555 ns stood here
 before.
 
-``6_final.png`` is the routed layout of run R12 and ``3_place.png`` the placed layout of run
+``6_final.png`` is the routed layout of run R14 and ``3_place.png`` the placed layout of run
 P3, both written by ``flow/image.py``.
 T1 to T5 ran the tree stage on R3's stitched database. R4 and R5 are ``make signoff`` on
 clean checkouts (R4 of 73cd124, R5 of 73cd124 with the routing stage of 89fa553), both
@@ -143,7 +152,17 @@ stopped on one overflowing track with that stage of 673cfa6 and the post-route r
 and its overflow that round's global route. R12 is ``make signoff`` on a copy of R11's
 build through the detailed route, with the scripts of a31aa57; its slack is sign-off's, its overflow its
 third round's global route. R13 is the same with the
-scripts of 4bd1885; its row is the stage's own after its second round, the last that had
-ended at this writing. E9 and E10 are A1's ECO
+scripts of 4bd1885; its row is the stage's own after its second round (its third was
+stopped with the session). E9 and E10 are A1's ECO
 steps (record ``e9_spare_access.rst``); their slack is the flow's own final figure, and
 their DRC column the ECO route's violations.
+G14 ran the routing stage of 59b24c9 on R11's tree-stage database; its row is that stage's
+last global route after its second repair. R13x, R13y, R13z and R13w each ran one
+post-route round on a copy of the database named (record ``r14_closing_rounds.rst``);
+their slack and hold are the stage's own in ``func``. R13s is ``make signoff`` on a copy of
+R13's build with R13w's layout as the post-route result; its sign-off failed only on two
+pending rows that nothing failed under. R13t is ``signoff run`` on R13s's synthesis netlist,
+final database and GDS in a checkout of fceb8c3. R14 is ``make signoff`` on a clean
+checkout of 13165fd, each later script commit taken in before the stage that reads it;
+its row is its post-route stage's own, its overflow that of the round kept (round 3).
+R14s is ``signoff run`` on R14's three sign-off files in a checkout of fceb8c3.
