@@ -11,10 +11,10 @@ extraction rules hold one nominal corner; as in sign-off, the slow corner's SPEF
 the nominal capacitance times 1.12 and the fast corner's times 0.88 (resistance
 unchanged), and each corner's Liberty model is timed on its own SPEF.
 
-The block is not signed off yet. The newest layout is run R6 (``make signoff`` with
-``ALLOW_OVERFLOW=1``). Its sign-off leaves setup at the slow corner, slew and capacitance
-open, and the project's clock report fails on the ``clk`` skew. Every figure below names
-its run, and the figures of R6 will be replaced by those of the closing run. What is seen
+The layout of run R14 (``make signoff`` on a clean checkout, its sign-off R14s) gives
+SIGNOFF PASS for A0: setup +0.131 ns and hold +0.071 ns at their worst, no slew,
+capacitance or fanout miss, DRC and LVS clean. Every figure below names its run; figures
+of the older run R6 are marked as such where R14 has not replaced them. What is seen
 at the pins, cycle by cycle, is specified in :doc:`interface`.
 
 
@@ -61,7 +61,7 @@ from the pin. The chip should therefore clock its registers on the block's ports
 one insertion delay later than the ``clk`` pin of the block, or take the difference out
 of the budget.
 
-.. list-table:: Insertion delay, ns (figures of run R6, to be replaced by the closing run)
+.. list-table:: Insertion delay, ns (run R14)
    :header-rows: 1
 
    * - clock
@@ -71,41 +71,41 @@ of the budget.
      - latest register
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 3.344
-     - 3.281
-     - 3.695
+     - 3.426
+     - 3.302
+     - 3.583
    * - ``clk``
      - typical, 1.20 V, 25 C
-     - 2.107
+     - 2.036 (port registers)
      - not measured
      - not measured
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 1.420
-     - 1.448
-     - 1.679
+     - 1.456
+     - 1.398
+     - 1.535
    * - ``ring_clk``
      - slow
-     - 1.435
-     - 1.353
-     - 1.688
+     - 1.351
+     - 1.319
+     - 1.506
    * - ``ring_clk``
      - typical
-     - 0.883
+     - 0.788 (port registers)
      - not measured
      - not measured
    * - ``ring_clk``
      - fast
-     - 0.579
-     - 0.593
-     - 0.750
+     - 0.547
+     - 0.534
+     - 0.611
 
-The mean is sign-off's clock arrival figure for R6 on the extracted parasitics, the same
-in both modes, taken midway between the early and late arrivals with their 5% derates.
-The earliest and latest are late arrivals from R6's clock report (``make
-clock-report``), which covers the slow and fast corners only, so the two measures need
-not nest. The ``clk`` spread at the slow corner is 0.414 ns in R6, over the 0.35 ns that
-the clock report allows, so that check fails on R6.
+The slow and fast rows are late arrivals at every register from R14's clock report
+(``make clock-report``, on the extracted parasitics), which covers those two corners
+only. The typical means are sign-off's mean arrival at the port registers (R14s's
+``clocks`` check), the arrival that the port budgets count from. The ``clk`` spread at
+the slow corner is 0.281 ns on R14, within the 0.35 ns that the clock report allows;
+sign-off's port register skew is 0.117 ns on ``clk`` and 0.148 ns on ``ring_clk``.
 
 
 Port budgets
@@ -265,8 +265,9 @@ checks again.
 Measured drop
 ~~~~~~~~~~~~~
 
-R6's sign-off (``signoff run signoff/mbaff.toml``) measures the drop from the 96 feed
-points, at the workload's 110.6 mW (typical corner, ``clk`` at 7.52 ns). The whole-strap
+The sign-offs of R6 and R14 (``signoff run signoff/mbaff.toml``) measure the drop from the
+96 feed points, at the workload's 110.6 mW and 107.4 mW (typical corner, ``clk`` at
+7.52 ns). The whole-strap
 row is R3's own sign-off, at its 104.4 mW, since later runs feed the block at the feed
 points only:
 
@@ -275,6 +276,7 @@ sources                                     VDD                   VSS
 =========================================== ===================== =====================
 whole TopMetal1 straps (run R3)             0.270% (3.23 mV)      0.263% (3.15 mV)
 96 feed points, 200 um TopMetal2 (run R6)   0.248% (2.97 mV)      0.265% (3.18 mV)
+96 feed points, 200 um TopMetal2 (R14s)     0.16% (1.98 mV)       0.23% (2.72 mV)
 =========================================== ===================== =====================
 
 The limit is 3% on each rail. In R6 the worst instances lie between two straps of the

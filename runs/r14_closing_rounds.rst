@@ -241,3 +241,36 @@ R14s's worst setup path runs from ``u_ref_in.refill_x[1]`` to channel 1's bank
 register skew is 0.117 ns on ``clk`` and 0.148 ns on ``ring_clk`` at the slow corner, the
 worst clock slew 77.61 ps at the typical corner, and the drop 0.16% on VDD and 0.23% on
 VSS. ``runs/signoff.csv`` and ``runs/6_final.png`` are R14's.
+
+A1 from R14's A0
+----------------
+
+``make signoff-a1`` in R14's build (the ECO of b4ea2a1): change 2's first route left 3
+violations at ``spare_181_15``, which the retry left out; its second route (59 nets) was
+clean with no net over the antenna ratio. Change 1 found enough spares within 250 um and
+routed 71 nets clean. The XOR of A0's and A1's GDS:
+
+.. code-block:: text
+
+   changed masks: Metal1 Via1 Metal2 Via2 Metal3
+   XOR PASS 34 layers compared, no layer below Metal1 differs
+
+The recipe's own A1 views and sign-off were stopped (the sign-off in R14's build would
+not have compared the lock); R14a is ``signoff run signoff/mbaff_a1.toml -j 12 --record``
+on R14's A1 files in a checkout of 1b2684b beside the locked limits. Every check that
+had ended when this record was written passed except ``routing``:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 326 s
+   PASS  equiv        6 of 6 items passed, 124 s
+   PASS  slack        39 of 39 items passed, 263 s
+   PASS  electrical   19 of 19 items passed, 261 s
+   FAIL  routing      5 of 6 items passed, 761 s
+           fail rules/Min_Area/Metal3: 1 in .../routing/violations.txt: _02544_ at 1152.000 732.060 um
+   PASS  lvs          11 of 11 items passed, 844 s
+
+Change 1 cuts ``_02544_`` (``u_decision.g646/Y``) and taps it for its source; the ECO's own
+detailed-route check reported no violation there. The shape has not been traced yet; a
+remainder of the cut wire under the minimum area is the likely cause. The miss stands in
+``signoff/pending`` as ``mbaff_a1:routing``. R14a's DRC had not ended when this record was written.

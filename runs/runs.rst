@@ -93,6 +93,7 @@ R13s  R13w to sign-off (stale rows)        GDS, sign-off   +0.419    0         m
 R13t  R13s's files, rows removed           sign-off PASS   +0.419    0         met       0         0      812,494
 R14   clean checkout of 13165fd            post-route 3    +0.005    0         +0.050    2         0      812,494
 R14s  R14's files, sign-off                sign-off PASS   +0.131    0         met       2         0      812,494
+R14a  A1 from R14's A0, sign-off          A1 sign-off     +0.131    0         met       n/a       n/a    812,494
 E9    R10's change 2, change 1 again       A1 change 1     n/a       n/a       n/a       n/a       0      812,494
 E10   R10's A0, ECO of 0233a5d             A1 XOR          -0.673    -2.385    +0.196    n/a       0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
@@ -165,4 +166,6 @@ pending rows that nothing failed under. R13t is ``signoff run`` on R13s's synthe
 final database and GDS in a checkout of fceb8c3. R14 is ``make signoff`` on a clean
 checkout of 13165fd, each later script commit taken in before the stage that reads it;
 its row is its post-route stage's own, its overflow that of the round kept (round 3).
-R14s is ``signoff run`` on R14's three sign-off files in a checkout of fceb8c3.
+R14s is ``signoff run`` on R14's three sign-off files in a checkout of fceb8c3. R14a is
+``signoff run signoff/mbaff_a1.toml`` on A1 cut from R14's A0, in a checkout of 1b2684b; its
+slack is sign-off's, and its routing check fails on one minimum-area violation.

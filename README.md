@@ -25,7 +25,7 @@ sign-off (R14s) was run on R14's synthesis netlist, final database and GDS in a 
 fceb8c3 beside the locked limits. R14s gave SIGNOFF PASS for `mbaff`, 29 checks passed (`lock` and `goals` among them; `record` wrote `runs/signoff.csv` rather than comparing it), and every project check passed on R14's layout: scan flush, the four-state reset check, the clock report and the stricter antenna deck. R13s, the same scripts' rounds on R11's
 routed database, gave a sign-off that failed only on the pending rows that it no longer
 needed (setup +0.419 ns, no electrical miss, DRC clean); R13t, the same sign-off on R13s's files with those rows removed, gave SIGNOFF PASS with 29 passed. The figures
-below are R14's unless another run is named. A1 is cut from R14's A0 by `make signoff-a1`; its sign-off had not ended at this writing (see Open).
+below are R14's unless another run is named. A1, cut from R14's A0 by the ECO, is not signed off: its sign-off (R14a) fails routing on one minimum-area violation (see Open).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,7 +49,7 @@ below are R14's unless another run is named. A1 is cut from R14's A0 by `make si
 | function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 19 of 20 caught; lines 100%, branches 99.7% | CI |
 | configuration crossing | the four cases of the second review | all pass, at two ring clock phases | `make config-cases` in CI |
 | respin A1, function | bench on the patched RTL | lock, design and bench pass with change 2 alone and with both changes | CI |
-| respin A1, layout | metal-only, sign-off to A0's limits | from R13s's A0 (`make signoff-a1`, A1 ECO of b4ea2a1): both changes route clean, nothing below Metal1 changed (XOR, whose moved-cell case fails as it must), changed masks Metal1, Via1, Metal2, Via2 and Metal3; `signoff run signoff/mbaff_a1.toml` failed only on the two A1 pending rows that nothing failed under (now removed), with 27 checks passed (frozen, equiv, rtl, drc, lvs among them). From R14's A0: running at this writing | R13s, R14 |
+| respin A1, layout | metal-only, sign-off to A0's limits | from R13s's A0 (`make signoff-a1`, A1 ECO of b4ea2a1): both changes route clean, nothing below Metal1 changed (XOR, whose moved-cell case fails as it must), changed masks Metal1, Via1, Metal2, Via2 and Metal3; `signoff run signoff/mbaff_a1.toml` failed only on the two A1 pending rows that nothing failed under (now removed), with 27 checks passed (frozen, equiv, rtl, drc, lvs among them). From R14's A0 (R14a): both changes route clean (change 2 on its second try), XOR clean below Metal1 with the same changed masks, and `signoff run signoff/mbaff_a1.toml` passes frozen, equiv, slack, electrical, lvs and every other check that had ended, but fails routing on one Metal3 minimum-area violation on change 1's tapped net `_02544_` (pending row `mbaff_a1:routing`); its DRC had not ended at this writing | R13s, R14a |
 
 ## Status
 
@@ -113,9 +113,14 @@ Open:
   in before its stage, and its sign-off recipe was finished by hand after its sub-makes began
   to route again (see above); a `make signoff` on a clean checkout of one commit, with
   nothing taken in, has not yet been run on these scripts.
-- Respin A1 from R14's A0: its ECO, XOR, views and sign-off had not ended at this writing.
+- Respin A1 from R14's A0 (R14a): sign-off fails routing on one Metal3 minimum-area
+  violation on net `_02544_` at (1152.000, 732.060) um, which change 1 cuts and taps and
+  which the ECO's own route check did not report; not yet traced. Its DRC had not ended at
+  this writing, and A1's hand-off views from R14 were not made (the recipe's A1 part was
+  stopped after the XOR).
 - Release 1.0: not made. `signoff run --release` has not been run, the integration notes
-  do not yet carry R14's figures, and no release notes are written.
+  carry R14's clock insertion, drop and status but not yet its other figures, and no
+  release notes are written.
 - Mutants: the predictor's surviving mutant stays a survivor in sign-off's count.
 - Setup margin: R14s's worst setup slack is +0.131 ns, on the reference port register's
   path into channel 1's bank write enable; R13s's was +0.419 ns.
