@@ -96,6 +96,7 @@ xor-bad: $(ECO_A0)/6_final.gds $(ECO_BUILD)/6_final.gds scripts/gds_xor.py tests
 # A1 is built from A0's final database: the patched RTL's function checks and synthesis,
 # the ECO steps, the XOR against A0 and its check on a bad input, A1's hand-off views
 # (A0's view rules on A1's build, whose final database the ECO made), and sign-off.
+SIGNOFF_A1_FLAGS ?= -j 7 --record
 signoff-a1: $(ECO_A0)/6_final.gds
 	$(MAKE) a1-function a1-synth
 	$(MAKE) eco
@@ -103,5 +104,5 @@ signoff-a1: $(ECO_A0)/6_final.gds
 	$(MAKE) xor || status=1; \
 	$(MAKE) xor-bad || status=1; \
 	$(MAKE) views BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb || status=1; \
-	signoff run signoff/mbaff_a1.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/mbaff_a1.toml $(SIGNOFF_A1_FLAGS) || status=1; \
 	exit $$status

@@ -88,8 +88,11 @@ check-clock-report-bad: $(BUILD)/6_final.odb scripts/clock_report.tcl
 # A1's (signoff-a1 in flow/eco.mk, which needs only A0's final database), each even after
 # a failure, so that one run lists every miss; the target fails if any of them failed.
 # A1's output goes to its own log, printed when it ends. Each sign-off run takes seven
-# jobs, so that the two together fit the machine's cores.
-SIGNOFF_FLAGS ?= -j 7 --record
+# jobs, so that the two together fit the machine's cores. A0's run compares its main
+# figures with runs/signoff.csv (the record check); after a change that moves them,
+# renew the file with make signoff SIGNOFF_FLAGS="-j 7 --record". A1's figures are
+# recorded on each run (SIGNOFF_A1_FLAGS in flow/eco.mk).
+SIGNOFF_FLAGS ?= -j 7
 signoff: $(BUILD)/6_final.gds
 	mkdir -p $(LOGS)
 	status=0; \

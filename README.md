@@ -184,7 +184,7 @@ sign-off work.
 | `make a1-synth` | synthesis of the patched sources |
 | `make eco xor xor-bad` | A1's database, views and GDS from A0's routed database in `build/a1/`, the XOR of both GDS, and the XOR's bad case |
 | `make signoff-a1` | A1 from A0's final database: patched sources, ECO steps, XOR and its bad case, A1's views, `signoff run signoff/mbaff_a1.toml` |
-| `make signoff` | everything above from a clean build: A0's hand-off views, the project checks and `signoff run signoff/mbaff.toml -j 7 --record`, with `make signoff-a1` running beside them into `build/mbaff/logs/signoff_a1.log` (each part runs even after another fails) |
+| `make signoff` | everything above from a clean build: A0's hand-off views, the project checks and `signoff run signoff/mbaff.toml -j 7` (its record check compares the main figures with `runs/signoff.csv`; `SIGNOFF_FLAGS="-j 7 --record"` renews them), with `make signoff-a1` running beside them into `build/mbaff/logs/signoff_a1.log`, whose sign-off records A1's figures (each part runs even after another fails) |
 
 Build results go to `build/mbaff/` and A1's to `build/a1/`, the hand-off views
 (`make views`) to `views/` in each. The routing stage stops when the global route after
