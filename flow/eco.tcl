@@ -1033,6 +1033,77 @@ proc prune_wire {net removed joining} {
         lset kept $a $attached
     }
 
+    # A via that stays because it reaches above the repair layers (the Via3 of an A0
+    # stack) keeps its pad on a repair layer. Where nothing that stays touches that pad,
+    # the pad alone is under the layer's minimum area (R14's A1: a Min Area violation on
+    # Metal3 under a kept Via3). The pad then gets a patch on its layer, cut from the
+    # removed wire that met it and inside that wire's A0 outline, long enough to meet the
+    # minimum area by itself. With no removed wire there, the net is routed again whole.
+    set routing_repair [lmap name $repair_layers {expr {[[$tech findLayer $name] getType] eq "ROUTING" ? $name : [continue]}}]
+    set dbu [$tech getDbUnitsPerMicron]
+    set grid_step [expr {max(1, [$tech getManufacturingGrid])}]
+    set patches {}
+    for {set a 0} {$a < $count} {incr a} {
+        if {![lindex $kept $a] || [lindex $prunable $a] || [lindex $minor $a]} continue
+        set steps [lindex $paths $a 1]
+        if {[llength $steps] != 2 || [lindex $steps 0 0] ne "point" || [lindex $steps 1 0] ne "via"} continue
+        lassign [lrange [lindex $steps 0] 1 2] px py
+        foreach pad [lindex $shapes $a] {
+            set layer [lindex $pad 0]
+            if {$layer ni $routing_repair} continue
+            set others [concat {*}$terminals]
+            for {set b 0} {$b < $count} {incr b} {
+                if {$b != $a && [lindex $kept $b]} {
+                    lappend others {*}[lsearch -all -inline -index 0 [lindex $shapes $b] $layer]
+                }
+            }
+            foreach patch $patches {
+                lappend others {*}[path_shapes $patch]
+            }
+            if {[touches [list $pad] $others]} continue
+            set best ""
+            for {set b 0} {$b < $count} {incr b} {
+                if {[lindex $kept $b]} continue
+                foreach box [lsearch -all -inline -index 0 [lindex $shapes $b] $layer] {
+                    lassign $box - bx0 by0 bx1 by1
+                    set size [expr {($bx1 - $bx0) * ($by1 - $by0)}]
+                    if {[touches [list $pad] [list $box]] && ($best eq "" || $size > [lindex $best 0])} {
+                        set best [list $size $bx0 $by0 $bx1 $by1]
+                    }
+                }
+            }
+            if {$best eq ""} {
+                note "$step: [$net getName] keeps a bare $layer pad at ([microns $px], [microns $py]) with no removed wire beside it"
+                return -1
+            }
+            lassign $best size bx0 by0 bx1 by1
+            set area [expr {[[$tech findLayer $layer] getArea] * $dbu * $dbu}]
+            if {$bx1 - $bx0 >= $by1 - $by0} {
+                set length [expr {int(ceil($area / ($by1 - $by0) / $grid_step)) * $grid_step}]
+                set bx0 [expr {max($bx0, $px - $length)}]
+                set bx1 [expr {min($bx1, $px + $length)}]
+            } else {
+                set length [expr {int(ceil($area / ($bx1 - $bx0) / $grid_step)) * $grid_step}]
+                set by0 [expr {max($by0, $py - $length)}]
+                set by1 [expr {min($by1, $py + $length)}]
+            }
+            set patch [list $layer [list [list point $px $py] \
+                [list rect [expr {$bx0 - $px}] [expr {$by0 - $py}] [expr {$bx1 - $px}] [expr {$by1 - $py}]]]]
+            lappend patches $patch
+            note "$step: [$net getName] keeps a $layer patch of [format %.3f [ord::dbu_to_microns [expr {$bx1 - $bx0}]]] x [format %.3f [ord::dbu_to_microns [expr {$by1 - $by0}]]] um under its via at ([format %.3f [ord::dbu_to_microns $px]], [format %.3f [ord::dbu_to_microns $py]])"
+        }
+    }
+    foreach patch $patches {
+        lappend paths $patch
+        lappend shapes [path_shapes $patch]
+        lappend minor 1
+        lappend prunable 1
+        lappend kept 1
+        lappend anchored 0
+        lappend neighbours {}
+        incr count
+    }
+
     # The pins that stay must form one group with what stays.
     set group [lrepeat $count -1]
     set next 0
