@@ -13,3 +13,17 @@ mbaff,setup_slack_ns,0.130648
 mbaff,synth_cells,49215
 mbaff,timed_endpoints,23510
 mbaff,wire_length_um,3.86739e+06
+mbaff_a1,bench_pair_cycles,708
+mbaff_a1,cell_area_um2,918620
+mbaff_a1,core_area_um2,1.92259e+06
+mbaff_a1,die_area_um2,1.94703e+06
+mbaff_a1,excepted_endpoints,1338
+mbaff_a1,exceptions,10
+mbaff_a1,hold_slack_ns,0.071172
+mbaff_a1,max_delays_ns,7.52
+mbaff_a1,period_ns,7.52
+mbaff_a1,power_mw,107.427
+mbaff_a1,setup_slack_ns,0.130648
+mbaff_a1,synth_cells,49272
+mbaff_a1,timed_endpoints,23510
+mbaff_a1,wire_length_um,3.88128e+06
