@@ -94,6 +94,8 @@ R13t  R13s's files, rows removed           sign-off PASS   +0.419    0         m
 R14   clean checkout of 13165fd            post-route 3    +0.005    0         +0.050    2         0      812,494
 R14s  R14's files, sign-off                sign-off PASS   +0.131    0         met       2         0      812,494
 R14a  A1 from R14's A0, sign-off          A1 sign-off     +0.131    0         met       n/a       n/a    812,494
+R15   release: clean make signoff 76255fd  A0+A1 PASS      +0.131    0         met       2         0      812,494
+R15r  --release on R15's files, A0 and A1 sign-off PASS   +0.131    0         met       2         0      812,494
 E9    R10's change 2, change 1 again       A1 change 1     n/a       n/a       n/a       n/a       0      812,494
 E10   R10's A0, ECO of 0233a5d             A1 XOR          -0.673    -2.385    +0.196    n/a       0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
@@ -169,3 +171,6 @@ its row is its post-route stage's own, its overflow that of the round kept (roun
 R14s is ``signoff run`` on R14's three sign-off files in a checkout of fceb8c3. R14a is
 ``signoff run signoff/mbaff_a1.toml`` on A1 cut from R14's A0, in a checkout of 1b2684b; its
 slack is sign-off's, and its routing check fails on one minimum-area violation.
+R15 is ``make signoff`` on a clean checkout of 76255fd beside the locked limits with nothing
+taken in; its slack is sign-off's (A0 and A1 alike), and it gave SIGNOFF PASS for both
+configurations. R15r is ``signoff run --release`` on R15's files for both configurations.

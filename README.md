@@ -9,23 +9,9 @@ kit, built with 12 candidates per engine.
 
 ![routed layout](runs/6_final.png)
 
-The routed layout of run R14, written by `flow/image.py` from the final DEF; `runs/signoff.csv` holds the figures that R14s's `signoff run --record` wrote.
+The routed layout of run R15, written by `flow/image.py` from the final DEF (identical to R14's).
 
-Figures are from the runs named (records in `runs/`, table in `runs/runs.rst`; this
-session's record is `runs/r14_closing_rounds.rst`). R14 is `make signoff` on a clean
-checkout of 13165fd, with the default flow and no `ALLOW_OVERFLOW`; each later commit of
-the flow's scripts was taken into its build before the stage that reads it began, so every
-stage ran the scripts of b4ea2a1 (the detailed route read an older `flow/repair.tcl`,
-whose changed procedure only the post-route rounds call). Its post-route stage met setup,
-hold and every electrical limit in both modes in its third round. After its GDS, the
-recipe's sub-makes found `flow/repair.tcl` newer than the routing stage's database and
-began to route again; they were stopped, the finished stages' files kept, and the hand-off
-views, project checks and A1 were made from them by the recipe's own targets, and A0's
-sign-off (R14s) was run on R14's synthesis netlist, final database and GDS in a checkout of
-fceb8c3 beside the locked limits. R14s gave SIGNOFF PASS for `mbaff`, 29 checks passed (`lock` and `goals` among them; `record` wrote `runs/signoff.csv` rather than comparing it), and every project check passed on R14's layout: scan flush, the four-state reset check, the clock report and the stricter antenna deck. R13s, the same scripts' rounds on R11's
-routed database, gave a sign-off that failed only on the pending rows that it no longer
-needed (setup +0.419 ns, no electrical miss, DRC clean); R13t, the same sign-off on R13s's files with those rows removed, gave SIGNOFF PASS with 29 passed. The figures
-below are R14's unless another run is named. A1, cut from R14's A0 by the ECO, is not signed off: its sign-off (R14a) fails routing on one minimum-area violation (see Open).
+**Release run R15**: `make signoff` on a clean checkout of 76255fd beside the locked limits, nothing taken in, default flow, no `ALLOW_OVERFLOW`. It gave **SIGNOFF PASS** for A0 (`mbaff`, 30 passed, `lock`, `goals` and `record` among them) and for A1 (`mbaff_a1`, 30 passed, `frozen` and `equiv` among them), and every project check passed on its layout (scan flush 16 chains, 1,252 bits; four-state reset; clock report, `clk` skew 0.281 ns; stricter antenna deck, 2 gates, worst 200.18, none over). A1's XOR against A0 passes (no layer below Metal1 differs; changed masks Metal1, Via1, Metal2, Via2, Metal3). `signoff run --release` on R15's files (run R15r, checkout of 76255fd) gave SIGNOFF PASS for both (A0 30 passed, A1 31 passed). `make handoff` (528e299) gathered both revisions' views, GDS, netlists and sign-off reports. R15 repeated R14 figure for figure (post-route rounds -0.697, -0.283, -0.706, +0.005 ns), so the table's R14 and R14s figures are R15's; the A1 row below is superseded by R15: change 1's minimum-area miss of R14a was a bare Metal3 pad under a kept Via3, and the ECO now keeps a 0.82 x 0.20 um patch there.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -109,21 +95,9 @@ Closed:
 
 Open:
 
-- A0's closing run: R14 is a clean checkout of 13165fd with each later script commit taken
-  in before its stage, and its sign-off recipe was finished by hand after its sub-makes began
-  to route again (see above); a `make signoff` on a clean checkout of one commit, with
-  nothing taken in, has not yet been run on these scripts.
-- Respin A1 from R14's A0 (R14a): sign-off fails routing on one Metal3 minimum-area
-  violation on net `_02544_` at (1152.000, 732.060) um, which change 1 cuts and taps and
-  which the ECO's own route check did not report; not yet traced. Its DRC had not ended at
-  this writing, and A1's hand-off views from R14 were not made (the recipe's A1 part was
-  stopped after the XOR).
-- Release 1.0: not made. `signoff run --release` has not been run, the integration notes
-  carry R14's clock insertion, drop and status but not yet its other figures, and no
-  release notes are written.
-- Mutants: the predictor's surviving mutant stays a survivor in sign-off's count.
-- Setup margin: R14s's worst setup slack is +0.131 ns, on the reference port register's
-  path into channel 1's bank write enable; R13s's was +0.419 ns.
+- Release notes and the integration notes' refresh to R15's figures are not yet written (R15's figures equal R14's, which those notes carry for insertion delay and drop).
+- Mutants: the predictor's surviving mutant stays a survivor in sign-off's count (caught by the unit testbench).
+- Setup margin: worst setup slack +0.131 ns (R15), on the reference port register's path into channel 1's bank write enable.
 
 ## Layout of the repository
 
