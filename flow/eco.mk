@@ -14,7 +14,7 @@ ECO_RTL_READY ?= $(A1_BUILD)/patched
 ECO_GATES_change2 = --instance u_decision --net ev_vector_edge --output 'tied_pin u_config_sync.flags[3]'
 ECO_GATES_change1 = --instance u_decision --net mode --cut cost_mode --output 'loads_of cut:cost_mode'
 
-.PHONY: eco eco-gates xor xor-bad signoff-a1 FORCE
+.PHONY: eco eco-gates xor xor-bad signoff-a1 a1-project-checks FORCE
 
 # ECO STEPS
 # Each change is one step on the database of the step before it, the first on A0's final
@@ -104,5 +104,18 @@ signoff-a1: $(ECO_A0)/6_final.gds
 	$(MAKE) xor || status=1; \
 	$(MAKE) xor-bad || status=1; \
 	$(MAKE) views BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb || status=1; \
+	$(MAKE) a1-project-checks -o $(ECO_BUILD)/6_final.gds || status=1; \
 	signoff run signoff/mbaff_a1.toml $(SIGNOFF_A1_FLAGS) || status=1; \
 	exit $$status
+
+# PROJECT CHECKS ON A1
+# A1 keeps A0's flops and chains, so the flush reads A0's stitch report.
+a1-project-checks: $(ECO_BUILD)/6_final.gds
+	mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
+	scripts/scan_flush.sh $(ECO_BUILD)/6_final.v $(ECO_A0)/reports/4_1_stitch_chains.tsv $(ECO_BUILD)/checks/scan_flush
+	scripts/reset_x.sh $(ECO_BUILD)/6_final.v $(ECO_BUILD)/checks/reset_x
+	CLOCK_ODB=$(ECO_BUILD)/6_final.odb CLOCK_REPORT=$(ECO_BUILD)/reports/6_final_clocks.txt \
+		$(OPENROAD) scripts/clock_report.tcl > $(ECO_LOGS)/6_final_clocks.log 2>&1 \
+		|| (tail -20 $(ECO_LOGS)/6_final_clocks.log; exit 1)
+	cat $(ECO_BUILD)/reports/6_final_clocks.txt
+	scripts/antenna_strict.sh $(ECO_BUILD)/6_final.gds mbaff $(ECO_BUILD)/checks/antenna_strict
