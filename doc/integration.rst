@@ -11,19 +11,20 @@ extraction rules hold one nominal corner; as in sign-off, the slow corner's SPEF
 the nominal capacitance times 1.12 and the fast corner's times 0.88 (resistance
 unchanged), and each corner's Liberty model is timed on its own SPEF.
 
-The layout of run R14 (``make signoff`` on a clean checkout, its sign-off R14s) gives
-SIGNOFF PASS for A0: setup +0.131 ns and hold +0.071 ns at their worst, no slew,
-capacitance or fanout miss, DRC and LVS clean. Every figure below names its run; figures
-of the older run R6 are marked as such where R14 has not replaced them. What is seen
-at the pins, cycle by cycle, is specified in :doc:`interface`.
+Release 1.0 holds two revisions of the block, A0 and its metal-only respin A1, with the
+same outline, pins, supply straps and clock tree. The figures below are from run R15
+(``make signoff`` on a clean checkout of 76255fd), which gave SIGNOFF PASS for both, and
+from R16, the same command on a clean checkout of 595d99b, which repeated R15. A figure
+that only R16's files hold names R16, and older figures name their run. What is seen at
+the pins, cycle by cycle, is specified in :doc:`interface`.
 
 
 Pins
 ----
 
 Every signal pin is a 0.2 um by 1.0 um rectangle on the die edge, on a routing track.
-Positions are pin centres from the die's lower-left corner, read from R6's final
-database, where every pin lies exactly as in R3. The south edge has no pin.
+Positions are pin centres from the die's lower-left corner, read from R15's final
+database. Every pin has stood in the same place since R3, and A1 keeps them. The south edge has no pin.
 
 ======= ======== ========================================================== ========================
 edge    layer    pins, in order                                             span (um)
@@ -61,7 +62,7 @@ from the pin. The chip should therefore clock its registers on the block's ports
 one insertion delay later than the ``clk`` pin of the block, or take the difference out
 of the budget.
 
-.. list-table:: Insertion delay, ns (run R14)
+.. list-table:: Insertion delay, ns (runs R15 and R16)
    :header-rows: 1
 
    * - clock
@@ -100,12 +101,14 @@ of the budget.
      - 0.534
      - 0.611
 
-The slow and fast rows are late arrivals at every register from R14's clock report
+The slow and fast rows are late arrivals at every register from the clock report
 (``make clock-report``, on the extracted parasitics), which covers those two corners
-only. The typical means are sign-off's mean arrival at the port registers (R14s's
-``clocks`` check), the arrival that the port budgets count from. The ``clk`` spread at
-the slow corner is 0.281 ns on R14, within the 0.35 ns that the clock report allows;
-sign-off's port register skew is 0.117 ns on ``clk`` and 0.148 ns on ``ring_clk``.
+only. The typical means are sign-off's mean arrival at the port registers (``clocks``
+check), the arrival that the port budgets count from. R15 and R16 give the same figures.
+The ``clk`` spread at the slow corner is 0.281 ns, within the 0.35 ns that the clock
+report allows. Sign-off's port register skew at the slow corner is 0.117 ns on ``clk``
+and 0.148 ns on ``ring_clk``. A1's clock tree is A0's, and A1's sign-off reads the same
+mean arrivals to within 1 ps.
 
 
 Port budgets
@@ -140,10 +143,9 @@ path inside the block is logic, not a single flop.
 ``rst_n`` and ``ring_rst_n`` have no budget against a clock. The block bounds only its own
 wire from each pin to the reset synchroniser, at one core period.
 
-In R6's sign-off every output meets its budget in both modes at every corner, and so
-does every input except ``dec_ready``, which misses by 0.014 ns at the slow corner in
-``func``. The ``clk`` port registers lie within 0.194 ns of the mean, against 0.5 ns
-allowed.
+In the sign-offs of R15 and R16 every input and every output meets its budget in both modes
+at every corner, in A0 and in A1. The ``clk`` port registers lie within 0.117 ns of the
+mean, against 0.5 ns allowed.
 
 
 Resets
@@ -203,7 +205,7 @@ a lockup latch. In shift, ``scan_en`` holds every clock gate open, and
 tester holds ``rst_n`` and ``ring_rst_n`` high while it shifts.
 
 ====== ============ ============================
-chain  clock        flops (run R6)
+chain  clock        flops (run R16)
 ====== ============ ============================
 0-13   ``clk``      348 each
 14     ``clk``      349
@@ -211,9 +213,9 @@ chain  clock        flops (run R6)
 ====== ============ ============================
 
 The chains are stitched by location, so their order changes with every placement and is
-read from the stitch report of the delivered build. R6's final netlist was flushed through
-all 5,372 flops with both resets high and both clocks pulsed together (``make
-project-checks``). The block defines no capture mode and ships no test patterns.
+read from the stitch report of the delivered build. R16's final netlist was flushed
+through all 5,372 flops with both resets high and both clocks pulsed together (``make
+project-checks``, 1,252 bits compared at the scan outputs). The block defines no capture mode and ships no test patterns.
 
 
 Power
@@ -265,34 +267,44 @@ checks again.
 Measured drop
 ~~~~~~~~~~~~~
 
-The sign-offs of R6 and R14 (``signoff run signoff/mbaff.toml``) measure the drop from the
+The sign-offs of R6 and R16 (``signoff run signoff/mbaff.toml``) measure the drop from the
 96 feed points, at the workload's 110.6 mW and 107.4 mW (typical corner, ``clk`` at
-7.52 ns). The whole-strap
-row is R3's own sign-off, at its 104.4 mW, since later runs feed the block at the feed
-points only:
+7.52 ns). The power is sign-off's estimate from the workload's activity, so the drop is
+an estimate too. The whole-strap row is R3's own sign-off, at its 104.4 mW, since later
+runs feed the block at the feed points only:
 
 =========================================== ===================== =====================
 sources                                     VDD                   VSS
 =========================================== ===================== =====================
 whole TopMetal1 straps (run R3)             0.270% (3.23 mV)      0.263% (3.15 mV)
 96 feed points, 200 um TopMetal2 (run R6)   0.248% (2.97 mV)      0.265% (3.18 mV)
-96 feed points, 200 um TopMetal2 (R14s)     0.16% (1.98 mV)       0.23% (2.72 mV)
+96 feed points, 200 um TopMetal2 (R16)      0.165% (1.98 mV)      0.226% (2.72 mV)
 =========================================== ===================== =====================
 
-The limit is 3% on each rail. In R6 the worst instances lie between two straps of the
-net, next to clock tree buffers (``clkbuf_4_2_0_clk_root_north_band_12_net`` at
-(832.8, 1201.6) um for VDD, ``rebuffer21722`` at (898.0, 1259.0) um for VSS). On R3's
+The limit is 3% on each rail. R15 and A1's sign-off read the same drop as R16. In R16
+the worst instances are ``fanout23028`` at (433.4, 476.1) um for VDD, between two VDD
+straps, and ``hold23308`` at (878.6, 517.7) um for VSS. On R3's
 layout the feed points added only 0.14 mV on VDD and 0.21 mV on VSS to the whole-strap
 drop, so the drop is set by the Metal1 rails.
 
 The chip's own drop, from its pads to the feed points, adds to the block's. The block's
-share is 0.3% of the 3% (0.26% measured in R6), which leaves 2.7% to the chip for its
+share is 0.3% of the 3% (0.23% measured in R16), which leaves 2.7% to the chip for its
 grid and package.
 
-Sign-off does not judge current density. In R6's sign-off the largest currents were
-0.17 mA in a Metal1 rail (the kit allows 1 mA per um, 0.44 mA for the 0.44 um rail) and
-1.09 mA in a TopMetal1 strap at a feed (33 mA for 2.2 um), as read from the run's current
-files. The vias were not compared with their limits.
+Sign-off does not judge current density, so the largest currents were read from R16's
+current files and compared with the technology LEF's DC limits:
+
+================================ ============ ==============================
+element                          current      limit
+================================ ============ ==============================
+Metal1 rail, 0.44 um             0.101 mA     0.44 mA (1 mA per um)
+TopMetal1 strap at a feed        0.856 mA     33 mA (15 mA per um, 2.2 um)
+Metal1 to Metal4 via stack       0.105 mA     0.4 mA for one cut of each via
+Metal5 to TopMetal1 via stack    0.224 mA     1.4 mA for one TopVia1 cut
+================================ ============ ==============================
+
+Each via figure is the current of a whole stack, so every via is under the limit of a
+single cut.
 
 
 Keep-outs and routing over the block
@@ -314,8 +326,25 @@ Respin A1
 ---------
 
 A1 is a metal-only respin of A0. Every layer below Metal1, contacts included, and every
-cell's placement and size stay as in A0, and the changes use the spare cells already
-placed. The outline, the pins and the supply straps do not change, so the chip's
-floorplan and power connection stay valid. The list of changed masks will be given here
-from the KLayout XOR of A0 and A1 once A1 is built, together with A1's sign-off figures.
-A1 is now being built on R6's database.
+cell's placement and size stay as in A0, and the changes use spare cells already placed
+(28 gates for change 2 and 35 for change 1). The outline, the pins, the supply straps and
+the clock tree do not change, so the chip's floorplan, power connection and port budgets
+stay valid, and A1's views replace A0's one for one. The XOR of A1's GDS against A0's
+(R15 and R16) finds no difference below Metal1, and the changed masks are:
+
+========== ===================================================
+mask       reason
+========== ===================================================
+Metal1     Via1 pads that reach past a pin's metal; no wire
+Via1       every pin that joins or leaves a net is on Metal1
+Metal2     vertical repair layer, and branches taken out
+Via2       between the two repair layers
+Metal3     horizontal repair layer, and branches taken out
+========== ===================================================
+
+A1 gives SIGNOFF PASS to the same limits as A0 (runs R15 and R16): setup +0.131 ns, hold
++0.071 ns, no electrical miss, drop 0.165% and 0.226%, DRC and LVS clean, its netlist
+proved equal to the patched RTL, and no cell added, moved or resized. Change 1 is
+pending the customer's picture-quality approval. A1 with change 2 alone is built by ``make
+signoff-a1 A1_CHANGES=change2``; its layout was built and signed off from R16's A0 in run
+R16c2.

@@ -13,7 +13,8 @@ covers how they are built in metal.
 Figures marked *E1* come from ``make eco xor ECO_A0=<copy of R3> A1_CHANGES=change2``
 and those marked *E2* from ``make eco xor xor-bad ECO_A0=<copy of R3>``, both run on a
 copy of run R3's final database. Runs E3 to E6 built A1 from R5's database and E7 from
-R6's (see Runs below).
+R6's (see Runs below). The release runs R15 and R16 built it within ``make signoff``
+from their own A0 (see A1 at release, at the end).
 
 
 Targets
@@ -364,3 +365,47 @@ now stand in ``signoff/pending`` for A1 too. Change 2's new path into the status
 setup by 0.674 ns and hold by 0.753 ns at the slow corner. Record failed because the run
 was made without ``--record`` and ``runs/signoff.csv`` holds no A1 figures. E7's sign-off
 (both changes) had not ended at landing.
+
+A1 at release
+-------------
+
+R13s and R14 built A1 from their own A0 within ``make signoff``. R14's A1 (R14a) failed
+sign-off's routing check on one Metal3 pad under the minimum area, on change 1's tapped
+net ``_02544_``: the pruning had kept a Via3 that reaches above the repair layers and
+taken away every Metal3 wire that touched its pad. The step now cuts a patch for such a
+pad from the removed wire inside its A0 outline, long enough for the layer's minimum
+area, and routes the net again whole when no removed wire touches the pad.
+
+R15 (``make signoff`` on a clean checkout of 76255fd) and R16 (the same on 595d99b) built
+A1 the same way. Change 2 took 28 spare gates. Its first route left three violations at
+the pins of ``spare_181_15``, and the second try, without it, was clean. Change 1 took 35
+gates, routed clean at once and kept one patch
+(``_02544_ keeps a Metal3 patch of 0.820 x 0.200 um under its via at (1152.000,
+732.060)``). The step skips spares whose tie nets run above Metal3 (11 near change 2's anchor), so
+no net routed again whole has A0 wires above the repair layers, and Via3 and Metal4 no
+longer change:
+
+.. code-block:: text
+
+   8/0      Metal1.drawing       metal        24        0.142
+   10/0     Metal2.drawing       metal       852     1515.400
+   19/0     Via1.drawing         metal       132        3.980
+   29/0     Via2.drawing         metal      1137       41.046
+   30/0     Metal3.drawing       metal       522     1480.590
+   changed masks: Metal1 Via1 Metal2 Via2 Metal3
+   XOR PASS 34 layers compared, no layer below Metal1 differs
+
+``xor-bad`` failed on A1 with one diode moved, as it must. ``signoff run
+signoff/mbaff_a1.toml -j 7 --record`` gave ``SIGNOFF PASS mbaff_a1: 30 passed`` in both
+runs, with frozen (placement, base layers, pins, outline and clock tree against A0's
+final database), goals (no cell added, moved or resized) and equiv against the patched
+RTL among them. A1's setup and hold slack equal A0's (+0.131 ns and +0.071 ns), since
+its worst paths are A0's own. R15r passed ``signoff run --release`` on A1 too (31
+passed, record included). The figures are in ``runs/signoff.csv`` and the record
+``runs/r16_release.rst``.
+
+R16c2 built A1 with change 2 alone from a copy of R16's A0 (``make signoff-a1
+A1_CHANGES=change2``), as it would be built if change 1 were withdrawn. The step took
+the same 28 spares, changed the same five masks and nothing below Metal1 (Metal2 408
+shapes, Metal3 233, Via2 525, Via1 68, Metal1 18), and the sign-off passed with 30
+checks, frozen, goals and equiv among them.

@@ -116,17 +116,17 @@ of parity ``pc ^ ref``.
 Banks
 ~~~~~
 
-========================= ======================= ===========================================
-memory                    instances               contents and address
-========================= ======================= ===========================================
-reference banks           ``u_ref_bank_p{p}_b{b}`` column c of parity p lives in bank
-(64 x 64, six)            p = 0, 1 and b = 0..2   ``b = c mod 3``, slot ``s = (c mod 6) div 3``;
-                                                  row r at address ``32*s + r``
-current banks             ``u_cur_bank_p{p}``     field row i, segment h of the pair with
-(64 x 64, two)            p = 0, 1                buffer bit ``u`` at address ``32*u + 2*i + h``
-line memory               ``u_line_mem``          one 29-bit entry per pair column x at
-(256 x 48, one)                                   address x (:ref:`predictor`)
-========================= ======================= ===========================================
+========================= ======================== ===========================================
+memory                    instances                contents and address
+========================= ======================== ===========================================
+reference banks           ``u_ref_bank_p{p}_b{b}``  column c of parity p lives in bank
+(64 x 64, six)            p = 0, 1 and b = 0..2    ``b = c mod 3``, slot ``s = (c mod 6) div 3``;
+                                                   row r at address ``32*s + r``
+current banks             ``u_cur_bank_p{p}``      field row i, segment h of the pair with
+(64 x 64, two)            p = 0, 1                 buffer bit ``u`` at address ``32*u + 2*i + h``
+line memory               ``u_line_mem``           one 29-bit entry per pair column x at
+(256 x 48, one)                                    address x (:ref:`predictor`)
+========================= ======================== ===========================================
 
 A word holds eight pixels, pixel 0 (leftmost) in bits 7:0. Any three adjacent columns lie
 in three different banks, so one access per bank per cycle serves a whole segment. The four
@@ -204,12 +204,12 @@ predictor can be built before the first bottom group (period 4, group B) closes.
 Bank access in one cycle (step s, ``q = s & 1``; frame dy even in same periods, odd in
 opposite ones):
 
-================= ================= ======================= =======================
-engine            current bank      reference banks         reference row
-================= ================= ======================= =======================
-frame             ``p = q``         parity ``(q + dy) & 1`` ``(F + dy + 4 - pr) / 2``
-field             ``p = 1 - q``     parity ``(1 - q) ^ ref`` ``i + 2 + dy``
-================= ================= ======================= =======================
+================= ================= ======================== =======================
+engine            current bank      reference banks          reference row
+================= ================= ======================== =======================
+frame             ``p = q``         parity ``(q + dy) & 1``  ``(F + dy + 4 - pr) / 2``
+field             ``p = 1 - q``     parity ``(1 - q) ^ ref``  ``i + 2 + dy``
+================= ================= ======================== =======================
 
 Both engines read window columns ``h, h+1, h+2`` (banks ``(2x + h + j) mod 3``, j = 0..2)
 and current segment h. When the frame engine idles (period 9) its banks are not read.

@@ -34,7 +34,7 @@ with the slow corner's capacitance times 1.12 and the fast one's times 0.88; ``f
 mode, ``shift`` meets setup by 2.7 ns in every round):
 
 ===== ========= ========= ========= ========= ===== ===== ====== ======== ===========
-round setup ns  TNS ns    hold slow hold fast slew  cap   split  changed GR overflow
+round setup ns  TNS ns    hold slow hold fast slew  cap   split  changed  GR overflow
 ===== ========= ========= ========= ========= ===== ===== ====== ======== ===========
 0     -1.048    -22.25    -0.232    -0.225    169   87    n/a    n/a      n/a
 1     -2.422    -21.24    +0.196    +0.045    73    30    61/22  969      146

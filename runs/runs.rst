@@ -60,7 +60,7 @@ Q4    Q3, antenna repair with congestion   post-route      -3.893    -34.4     +
 R6    T7 by make signoff, post-route stage GDS, sign-off   -1.318    -24.65    met       52        0      812,494
 Q5    R6, post-route rounds 2 and 3        post-route      -0.141    -0.234    -0.022    0         0      812,494
 Q6    Q5, a round in a session of its own  sign-off        -0.338    -4.403    met       n/a       n/a    812,494
-R7    R6 post-route, corner parasitics    post-route 1    -3.872    -24.24    -0.035    7         0      812,494
+R7    R6 post-route, corner parasitics     post-route 1    -3.872    -24.24    -0.035    7         0      812,494
 G7    R6's tree, Metal3 0.2, Metal5 0.05   routing's GR    -1.567    -139.1    -0.050    0         n/a    812,494
 T8b   R6's stitch, corner parasitics       tree's GR       -0.108    -0.322    -0.041    n/a       n/a    812,494
 T8    T8b, split leaves at own level       tree's GR       -0.128    -0.157    -0.052    n/a       n/a    812,494
@@ -78,7 +78,7 @@ R10   clean checkout of 4b6a3f0            GDS, sign-off   -0.516    -1.587    m
 R10b  R10 to sign-off after round 2        GDS, sign-off   -0.881    -3.326    met       6         0      812,494
 R10x  R10 round 1, later split             post-route 1    -2.918    -23.79    -0.056    121       0      812,494
 R10y  R10 round 4, west driver buffers     post-route 4    n/a       n/a       n/a       n/a       n/a    812,494
-R10z  R10 round 4, calibrated rounds      post-route 4    -0.308    -1.065    +0.046    8         0      812,494
+R10z  R10 round 4, calibrated rounds       post-route 4    -0.308    -1.065    +0.046    8         0      812,494
 R10w  R10z, clocked cells keep their size  post-route 4    -0.380    -0.380    +0.046    8         0      812,494
 R11   clean checkout of 2fc033b            GDS, sign-off   -1.653    -2.78     met       69        0      812,494
 R11x  R11 round 2, path cells moved        post-route 2    -0.179    -0.179    +0.051    2         0      812,494
@@ -93,9 +93,11 @@ R13s  R13w to sign-off (stale rows)        GDS, sign-off   +0.419    0         m
 R13t  R13s's files, rows removed           sign-off PASS   +0.419    0         met       0         0      812,494
 R14   clean checkout of 13165fd            post-route 3    +0.005    0         +0.050    2         0      812,494
 R14s  R14's files, sign-off                sign-off PASS   +0.131    0         met       2         0      812,494
-R14a  A1 from R14's A0, sign-off          A1 sign-off     +0.131    0         met       n/a       n/a    812,494
+R14a  A1 from R14's A0, sign-off           A1 sign-off     +0.131    0         met       n/a       n/a    812,494
 R15   release: clean make signoff 76255fd  A0+A1 PASS      +0.131    0         met       2         0      812,494
-R15r  --release on R15's files, A0 and A1 sign-off PASS   +0.131    0         met       2         0      812,494
+R15r  --release on R15's files             A0+A1 PASS      +0.131    0         met       2         0      812,494
+R16   release: clean make signoff 595d99b  A0+A1 PASS      +0.131    0         met       2         0      812,494
+R16c2 A1, change 2 alone, on R16's A0      A1 PASS         +0.131    0         met       n/a       0      812,494
 E9    R10's change 2, change 1 again       A1 change 1     n/a       n/a       n/a       n/a       0      812,494
 E10   R10's A0, ECO of 0233a5d             A1 XOR          -0.673    -2.385    +0.196    n/a       0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
@@ -109,7 +111,7 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5),
 :doc:`g6_strip_split`, :doc:`t6_tree_splits` (T6 and T7), :doc:`q1_post_route` (Q1 to Q4),
 :doc:`r6_post_route_stage` (R6, Q5, Q6), :doc:`r7_corner_parasitics` (R7 to R7f),
-:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y), :doc:`r11_calibrated_rounds` (R10z to R13), :doc:`e9_spare_access` (E9, E10), :doc:`r14_closing_rounds` (G14, R13x to R13t, R14, R14s). P4 to P19c were run on copies of the flow with the settings
+:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y), :doc:`r11_calibrated_rounds` (R10z to R13), :doc:`e9_spare_access` (E9, E10), :doc:`r14_closing_rounds` (G14, R13x to R13t, R14, R14s), :doc:`r16_release` (R15, R15r, R16, R16c2). P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -119,7 +121,7 @@ the finish stage, at the slow corner.
 R1's hold figure is the slow corner's -0.908 ns; the fast corner's -0.555 ns stood here
 before.
 
-``6_final.png`` is the routed layout of run R14 and ``3_place.png`` the placed layout of run
+``6_final.png`` is the routed layout of run R15 (equal to R14's and R16's) and ``3_place.png`` the placed layout of run
 P3, both written by ``flow/image.py``.
 T1 to T5 ran the tree stage on R3's stitched database. R4 and R5 are ``make signoff`` on
 clean checkouts (R4 of 73cd124, R5 of 73cd124 with the routing stage of 89fa553), both
@@ -174,3 +176,7 @@ slack is sign-off's, and its routing check fails on one minimum-area violation.
 R15 is ``make signoff`` on a clean checkout of 76255fd beside the locked limits with nothing
 taken in; its slack is sign-off's (A0 and A1 alike), and it gave SIGNOFF PASS for both
 configurations. R15r is ``signoff run --release`` on R15's files for both configurations.
+R16 is ``make signoff`` and ``make handoff`` on a clean checkout of 595d99b, whose flow,
+sources and sign-off configuration are those of 76255fd; every figure equalled R15's.
+R16c2 is ``make signoff-a1 A1_CHANGES=change2`` on a copy of R16's A0 build; its slack is
+sign-off's.

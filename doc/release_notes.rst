@@ -1,0 +1,152 @@
+ADRASTEA-MBAFF release 1.0
+==========================
+
+Release 1.0 delivers ``mbaff`` in two revisions of one layout in IHP SG13G2 at 133 MHz.
+A0 is the base revision. A1 is its metal-only respin, which adds the decision tie-break
+(change 1) and the search range edge flag (change 2) with spare cells that A0 already
+holds. Both revisions give SIGNOFF PASS from the installed ``signoff`` command against the
+specification's locked limits, and both are built by one ``make signoff`` from a clean
+checkout.
+
+The figures in these notes come from run R15, a clean ``make signoff`` of commit 76255fd,
+from R15r, ``signoff run --release`` on R15's files, and from R16, the same ``make
+signoff`` on a clean checkout of 595d99b, which repeated R15 figure for figure. The RTL,
+constraints, flow scripts and sign-off configuration of 595d99b are those of 76255fd.
+Later commits add A1's project checks to ``make signoff-a1`` and change documents and run
+records.
+
+
+Contents
+--------
+
+``make signoff`` followed by ``make handoff`` writes one folder a revision under
+``build/handoff``:
+
+==================================== ============================================================
+file                                 contents
+==================================== ============================================================
+``6_final.gds``                      the layout, SRAMs merged
+``mbaff.lef``                        abstract with pins, supply straps and obstructions
+``mbaff.v``, ``mbaff_pg.v``          final netlist, without and with supply connections
+``mbaff_<corner>.spef``              parasitics at the slow, typical and fast corners
+``mbaff_<corner>.lib``               timing model of each corner, each written on its own SPEF
+``func.sdc``, ``shift.sdc``          constraints of the two modes
+``1_synth.v``                        synthesis netlist, as sign-off reads it
+``signoff_report.json``              report of the revision's last sign-off run
+``xor.txt`` (A1 only)                XOR summary against A0 and the list of changed masks
+==================================== ============================================================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). How
+the chip joins the block (pins, clocks, port budgets, resets, scan, supply and keep-outs)
+is in :doc:`integration`.
+
+
+Sign-off
+--------
+
+Both revisions are timed in ``func`` and ``shift`` at every corner. Slack is at the slow
+corner for setup and at the fast corner for hold, as sign-off reports it.
+
+============================== ==================== ==================== ======================
+figure                         A0                   A1                   limit
+============================== ==================== ==================== ======================
+verdict                        SIGNOFF PASS, 30     SIGNOFF PASS, 30     every check passes
+                               checks               checks
+setup slack                    +0.131 ns            +0.131 ns            >= 0 at 7.52 ns
+hold slack                     +0.071 ns            +0.071 ns            >= 0
+recovery / removal slack       +3.971 / +1.413 ns   met                  >= 0
+slew, capacitance, fanout      no miss              no miss              Liberty's limits
+port register skew, ``clk``    0.117 ns             0.117 ns             0.5 ns
+clock slew, typical corner     77.61 ps             77.61 ps             150 ps
+``clk`` skew, slow corner      0.281 ns             0.281 ns             0.35 ns
+SRAM clock lead, slow / fast   0.990 / 0.413 ns     0.990 / 0.413 ns     0.85 / 0.35 ns
+                               or more              or more
+static IR drop, VDD / VSS      0.165% / 0.226%      0.165% / 0.226%      3% a rail
+power, typical corner          107.42 mW            107.43 mW            reported
+DRC, LVS                       clean (862 rules)    clean                clean
+cells after synthesis          49,215               49,272               62,000
+wire length                    3.867 m              3.881 m              reported
+============================== ==================== ==================== ======================
+
+Every figure in the table is R16's, and R15's equal them where R15 recorded them. The
+power is sign-off's estimate at the typical corner from the workload's activity, and the
+drop rests on it, so both are estimates. The ``clk`` skew and the SRAM clock leads come
+from the project's clock report on the extracted layout.
+
+The project's own checks passed on both layouts: the scan flush through all 16 chains
+(1,252 bits compared), the four-state reset check (510 samples), the clock report and the
+kit's stricter antenna deck (on A0, 2 gates marked, worst ratio 200.18 against the
+allowance of 220). Function sign-off passed for both revisions: the bench, the mutants
+(30 of 30 data mutants and 19 of 20 control mutants caught) and coverage (lines 100%,
+branches 99.73%).
+
+
+Respin A1
+---------
+
+A1 keeps every layer below Metal1, every cell's placement and every cell's size of A0,
+and takes its new logic from the pre-placed spare groups only. Its ``frozen`` check
+compares placement, base layers, pins, outline and clock tree with A0's final database and
+passed, as did its ``goals`` (no cell added, moved or resized) and ``equiv`` against the
+patched RTL.
+
+=========== ================================================ =============================
+change      function                                         register bit
+=========== ================================================ =============================
+change 1    a pair whose frame and field costs, bias         none, the decision word
+            included, differ by less than 8 takes the left   carries d
+            pair's mode, and frame at a row start
+change 2    sticky flag, set once for each decided pair      status bit 5, cleared by
+            with a vector on its search range edge           bit 5 of ``status_clear``
+=========== ================================================ =============================
+
+The rules and boundary values are in the specification's respin section of the patched
+sources (``eco/change1.patch``, ``eco/change2.patch``), and the build in metal in
+:doc:`respin`. The XOR of A1's GDS against A0's on all 34 layers finds no difference below
+Metal1. The changed masks are Metal1, Via1, Metal2, Via2 and Metal3: the spare pins are
+reached on Metal1 and Via1, and the new routes use Metal2, Via2 and Metal3.
+
+Change 1 waits for the broadcast customer's picture-quality approval. ``make signoff
+A1_CHANGES=change2`` builds A1 with change 2 alone. Run R16c2 built that A1 from R16's A0
+(``make signoff-a1 A1_CHANGES=change2``): 28 spare gates, changed masks Metal1, Via1,
+Metal2, Via2 and Metal3, nothing below Metal1 changed, and SIGNOFF PASS with 30 checks
+passed, frozen, goals and equiv among them (setup +0.131 ns, hold +0.071 ns).
+
+
+Release runs
+------------
+
+===== ============================================================ =========================
+run   command                                                      result
+===== ============================================================ =========================
+R15   ``make signoff`` on a clean checkout of 76255fd              A0 and A1 SIGNOFF PASS
+R15r  ``signoff run --release`` on R15's files, A0 and A1          A0 30, A1 31 passed
+R16   ``make signoff``, then ``make handoff``, on a clean          A0 and A1 SIGNOFF PASS,
+      checkout of 595d99b                                          every figure as R15
+R16c2 ``make signoff-a1 A1_CHANGES=change2`` on a copy of R16's A0  SIGNOFF PASS, 30 passed
+===== ============================================================ =========================
+
+R15 and R16 ran beside the locked limits, so the ``lock`` check compared them, with nothing
+taken in from an earlier build. A1's project checks were run on R16's A1 by the commands
+that ``make a1-project-checks`` now holds, after the run. The run records are in the
+runs table (``runs/runs.rst``, record ``runs/r16_release.rst``).
+
+
+Known limitations
+-----------------
+
+* Worst setup slack is +0.131 ns, from the reference port register ``u_ref_in.refill_x[1]``
+  to the write enable (``A_MEN``) of channel 1's bank ``u_ref_bank_p1_b1``.
+* Sign-off's mutant check counts one control mutant as a survivor (``u_predictor.step[2]``
+  held at 1, which only adds passes to the predictor). The predictor's unit testbench
+  catches it (``make predictor-unit-bad``), but sign-off's bench cannot reach inside the
+  design.
+* The block holds filler cells but no metal fill, and the kit's density rules were not run.
+  The chip's fill and density check must cover the outline.
+* Sign-off does not judge current density. The largest currents were read from R16's
+  current files and lie under the technology LEF's limits (:doc:`integration`, Power).
+* Sign-off's equivalence of the RTL and the synthesis netlist rests on 20,000 random
+  cycles for 88 of its 18,000 compare points (bits of ``u_field_engine.accumulator``);
+  the rest are proved.
+* The block defines no scan capture mode and ships no test patterns.
+* The typical corner's insertion delay is given only at the port registers.

@@ -9,95 +9,79 @@ kit, built with 12 candidates per engine.
 
 ![routed layout](runs/6_final.png)
 
-The routed layout of run R15, written by `flow/image.py` from the final DEF (identical to R14's).
+A0's routed layout from run R15 (R16's is the same picture), drawn by `flow/image.py` from the final DEF.
 
-**Release run R15**: `make signoff` on a clean checkout of 76255fd beside the locked limits, nothing taken in, default flow, no `ALLOW_OVERFLOW`. It gave **SIGNOFF PASS** for A0 (`mbaff`, 30 passed, `lock`, `goals` and `record` among them) and for A1 (`mbaff_a1`, 30 passed, `frozen` and `equiv` among them), and every project check passed on its layout (scan flush 16 chains, 1,252 bits; four-state reset; clock report, `clk` skew 0.281 ns; stricter antenna deck, 2 gates, worst 200.18, none over). A1's XOR against A0 passes (no layer below Metal1 differs; changed masks Metal1, Via1, Metal2, Via2, Metal3). `signoff run --release` on R15's files (run R15r, checkout of 76255fd) gave SIGNOFF PASS for both (A0 30 passed, A1 31 passed). `make handoff` (528e299) gathered both revisions' views, GDS, netlists and sign-off reports. R15 repeated R14 figure for figure (post-route rounds -0.697, -0.283, -0.706, +0.005 ns), so the table's R14 and R14s figures are R15's; the A1 row below is superseded by R15: change 1's minimum-area miss of R14a was a bare Metal3 pad under a kept Via3, and the ECO now keeps a 0.82 x 0.20 um patch there.
+Release 1.0 is signed off. A0, the base revision, and A1, its metal-only respin with
+the decision tie-break and the search range edge flag, both give **SIGNOFF PASS** from
+`signoff` in run R15, a `make signoff` on a clean checkout of 76255fd beside the locked
+limits with nothing taken in, and again under `signoff run --release` (R15r). R16, the
+same command on a clean checkout of 595d99b followed by `make handoff`, repeated R15
+figure for figure; the table gives R16's figures. 595d99b keeps 76255fd's sources, flow
+and sign-off configuration, and later commits add A1's project checks to `make
+signoff-a1` and change documents and records. The release notes are in
+`doc/release_notes.rst`, the chip's side in `doc/integration.rst` and the release runs'
+record in `runs/r16_release.rst`.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, slow corner | 7.52 ns, setup slack >= 0 | +0.131 ns (`u_ref_in.refill_x[1]` to channel 1's bank `u_ref_bank_p1_b1` `A_MEN`) at sign-off; the post-route stage's own +0.005 ns after its third round (rounds 0 to 3: -0.697, -0.283, -0.706, +0.005 ns); met at the typical and fast corners and in `shift`. R13s: +0.419 ns at sign-off | R14s, R13s |
-| hold, recovery, removal | slack >= 0 in both modes at every corner | met at sign-off in both modes at every corner (hold +0.071 ns worst; recovery +3.971 ns and removal +1.413 ns at the slow corner in `func`) | R14s |
-| port register skew, clock slew | within 0.5 ns of the mean; 150 ps at the typical corner | both met at sign-off: port register skew 0.117 ns on `clk` and 0.148 ns on `ring_clk` at the slow corner; worst clock slew 77.61 ps at the typical corner | R14s |
-| `clk` skew, slow corner | 0.35 ns between any two flops | 0.281 ns on R14's extracted layout (earliest flop 3.302 ns, latest 3.583 ns), and the clock report passes; 0.293 ns on R13s's, after the rounds put a stage in front of three early roots (0.363 ns before); 0.260 ns on R14's tree-stage global route | R14, R13s |
-| SRAM clock lead | about 0.85 ns slow, at least 0.35 ns fast, over launch and capture flops | 0.990 ns and more slow, 0.413 ns and more fast on R14's extracted layout; no clock net crosses the stack | R14 |
-| electrical | slew, capacitance and fanout within Liberty's limits | no slew, capacitance or fanout miss at any corner in either mode at sign-off (R12: 3 slew, 4 capacitance; R11: 24 and 6); the worst are SRAM pins (`A_DIN[25]` 0.553 ns against 0.595 ns at the slow corner) | R14s, R13s |
-| antennas | no net over the ratio | none at sign-off; the kit's stricter deck marks 2 gates on R14's GDS, none over the allowance (worst ratio 200.18) | R14, R14s |
-| throughput | at most 800 cycles a pair | 708 cycles a pair | bench `test=workload` |
-| decision latency | at most 8 cycles after the last accumulation | 7 cycles, held by an RTL assertion in every run | bench |
-| size | 31,000 cells planned, 62,000 ceiling | 46,614 logic cells at 12 candidates (49,215 cells) | synthesis, R14s |
-| utilization | 56% with spares | 56.1% at the floorplan | CI floorplan check |
-| outline | die at most 1,947,033 um2, height 1.3 x width | 1,226.40 x 1,587.60 um die (1,947,033 um2), core aspect 1.299, fixed at the freeze | CI floorplan check |
-| spares | at least 4% of cell area, every cell within 75 um | 235 groups, 5.93%, every row position within 69.4 um | CI floorplan check |
-| scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15; the flush passes on R14's layout (16 chains, 1,252 bits compared) | CI floorplan check, R14 |
-| routing | Metal1 to Metal5, no overflow | no overflow in the routing stage's last global route (its second pass's incremental route left one track, and the stage routed the whole design again), no detailed-route violation, every post-route round's detailed route clean; sign-off's routing check passes | R14, R14s |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 pairs cross the straps | 0.16% on VDD, 0.23% on VSS with TopMetal2 pairs at a 200 um pitch (96 feed points a rail) | R14s |
-| DRC, LVS | clean | the kit's DRC deck finds nothing on R14's GDS (862 rules; density not checked) nor on R13s's; LVS matches | R14s, R13s |
-| function | bench, mutants, coverage | 12 runs pass; mutants 30 of 30 and 19 of 20 caught; lines 100%, branches 99.7% | CI |
-| configuration crossing | the four cases of the second review | all pass, at two ring clock phases | `make config-cases` in CI |
-| respin A1, function | bench on the patched RTL | lock, design and bench pass with change 2 alone and with both changes | CI |
-| respin A1, layout | metal-only, sign-off to A0's limits | from R13s's A0 (`make signoff-a1`, A1 ECO of b4ea2a1): both changes route clean, nothing below Metal1 changed (XOR, whose moved-cell case fails as it must), changed masks Metal1, Via1, Metal2, Via2 and Metal3; `signoff run signoff/mbaff_a1.toml` failed only on the two A1 pending rows that nothing failed under (now removed), with 27 checks passed (frozen, equiv, rtl, drc, lvs among them). From R14's A0 (R14a): both changes route clean (change 2 on its second try), XOR clean below Metal1 with the same changed masks, and `signoff run signoff/mbaff_a1.toml` passes frozen, equiv, slack, electrical, lvs and every other check that had ended, but fails routing on one Metal3 minimum-area violation on change 1's tapped net `_02544_` (pending row `mbaff_a1:routing`); its DRC had not ended at this writing | R13s, R14a |
+| target | limit | A0 | A1 | run |
+|---|---|---|---|---|
+| core clock, setup | 7.52 ns at the slow corner, slack >= 0 in both modes at every corner | +0.131 ns (`u_ref_in.refill_x[1]` to channel 1's bank `u_ref_bank_p1_b1` `A_MEN`) | +0.131 ns | R15, R16 |
+| hold, recovery, removal | slack >= 0 in both modes at every corner | hold +0.071 ns (fast corner); recovery +3.971 ns, removal +1.413 ns | hold +0.071 ns | R15, R16 |
+| port register skew | 0.5 ns from the mean | 0.117 ns on `clk`, 0.148 ns on `ring_clk` (slow corner) | 0.117 ns, 0.147 ns | R16 |
+| clock slew | 150 ps at the typical corner | 77.61 ps | 77.61 ps | R16 |
+| `clk` skew | 0.35 ns between any two flops, slow corner | 0.281 ns (clock report, extracted) | 0.281 ns | R15, R16 |
+| SRAM clock lead | about 0.85 ns slow, at least 0.35 ns fast | 0.990 ns and more slow, 0.413 ns and more fast | same | R15, R16 |
+| electrical | Liberty's slew, capacitance and fanout limits | no miss; worst `A_DIN[25]` slew 0.553 ns against 0.595 ns (slow) | no miss | R16 |
+| antennas | no net over the ratio | none at sign-off; the kit's stricter deck marks 2 gates, worst ratio 200.18, none over the allowance of 220 | the same on A1's GDS | R16 |
+| throughput | at most 800 cycles a pair | 708 cycles | 708 cycles | bench |
+| decision latency | at most 8 cycles after the last accumulation | 7 cycles, held by an RTL assertion | 7 cycles | bench |
+| size | 62,000 cells at most | 49,215 cells after synthesis (46,614 logic cells) | 49,272 (46,683) | R16 |
+| outline, utilization | die at most 1,947,033 um2, height 1.3 x width; 56% with spares | 1,226.40 x 1,587.60 um, core aspect 1.299; 56.1% at the floorplan | same outline | CI, R16 |
+| spares | at least 4% of cell area, every cell within 75 um | 235 groups, 5.93%, every row position within 69.4 um | 63 spare gates used | CI, R16 |
+| scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15; the flush passes (1,252 bits compared) | the flush passes on A1's netlist | R16 |
+| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no detailed-route violation; sign-off's routing check passes | ECO routes on Metal2 and Metal3, clean | R16 |
+| static IR drop | 3% a rail, fed where TopMetal2 pairs cross the straps | 0.165% VDD, 0.226% VSS (estimate, typical-corner power) | same | R16 |
+| power | reported | 107.42 mW at the typical corner (estimate from the workload's activity) | 107.43 mW | R16 |
+| DRC, LVS | clean | the kit's deck finds nothing (862 rules; density not checked); LVS matches | clean, matches | R16 |
+| function | bench, mutants, coverage | bench passes; mutants 30 of 30 and 19 of 20 caught; lines 100%, branches 99.73% | same on the patched RTL | R16, CI |
+| metal-only respin | nothing below Metal1 changes; no cell added, moved or resized | | XOR clean below Metal1; changed masks Metal1, Via1, Metal2, Via2, Metal3; frozen and goals pass; netlist proved equal to the patched RTL | R15, R16 |
 
 ## Status
 
-The RTL is frozen at commit e4d80b5. The standard-cell area at the floorplan is
-812,494 um2: 689,748 um2 of cells and ties, 74,565 um2 more for the scan flops and
-48,181 um2 of spare groups (the kit has no tap cells). The outline stays that of the
-freeze and is a locked goal. After the freeze, an RTL change needs a reason from a report,
-a review or a failing test.
+The RTL is frozen at commit e4d80b5, and A1's changes are patches on it in `eco/`. The
+standard-cell area at the floorplan is 812,494 um2: 689,748 um2 of cells and ties,
+74,565 um2 more for the scan flops and 48,181 um2 of spare groups (the kit has no tap
+cells).
 
 Closed:
 
-- Specification, interface, unit interfaces, review tables (R1 to R12, S1 to S4, and the
-  respin's C1 to C3) and verification plan (`doc/`).
-- The full RTL at 12 candidates, the reference model, the self-checking testbench and the
-  unit testbenches of the configuration crossing and of the predictor. CI runs every
-  function check (lock, design, bench, mutants, coverage), both unit testbenches with their
-  bad inputs, and lock, design and bench on the respin's patched RTL.
-- Clock distribution by zone: a placed trunk through the west channel and the north band
-  to one tap per zone, the tool's trees below them with every tree net over the fanout
-  limit split by place, delay padding matched on placement and again on a global route,
-  every SRAM on a branch of its own with a designed lead, and on the routed layout each
-  post-route round takes matching cells out of a late root or puts a stage in front of an
-  early one (`doc/floorplan.rst`, Clocking). No clock net crosses the stack; the clock
-  report checks it on every layout and fails on a bad case. On R14's layout it passes
-  (`clk` skew 0.281 ns).
-- Reset release by zone through the same trunk and a buffer tree per zone; recovery and
-  removal met.
-- Routing stage: repair on the global route's parasitics at an electrical margin of 20%,
-  in two passes, with the whole design routed again when an incremental route overflows.
-- Post-route stage (`flow/post_route.tcl`): rounds of repair on extracted parasitics in
-  both modes, each in a session of its own and run once more if it stops, with the changed
-  nets routed again and the antennas repaired; the stage keeps its best round of up to
-  four. Each round scales the signal wire of its estimates by its own layout's ratio of
-  extracted to estimated wire capacitance, repairs setup to a margin of 0.25 ns, repairs
-  late and early clock roots, moves a cell on a failing path that stands far from its nets
-  (from the second round on), puts a buf_8 beside a flop or a west-channel driver whose net
-  breaks a limit, splits nets across the stack at the channel mouths (never again at a
-  mouth already split), and keeps every clocked cell at its size (records
-  `runs/r11_calibrated_rounds.rst`, `runs/r14_closing_rounds.rst`). R14's stage met setup,
-  hold and every electrical limit in both modes in its third round.
-- Antennas: diodes at every SRAM input and every gate on an SRAM output before the global
-  route, and repair on the routed wires until none is left.
-- Corner parasitics as sign-off takes them: every estimate and every extraction that the
-  flow reads scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one
-  (`flow/corners.tcl`); the hand-off views carry a SPEF for each corner, and each corner's
-  Liberty view is written in a session of its own.
-- Supply feed points for the drop check where the chip's TopMetal2 would cross the
-  block's straps (`scripts/feed_points.tcl`).
-- Respin A1, function: both changes as patches in `eco/` with their model, specification,
-  bench and verification-plan changes; `signoff/mbaff_a1.toml`. `make signoff` builds A0
-  and then A1 (`make signoff-a1`).
-- Respin A1, ECO: spares judged at their own pin-access class, taken nearest first, and
-  judged again further out where a change finds too few near its anchor (b4ea2a1).
-- The predictor's surviving mutant is caught by the predictor's unit testbench
-  (`make predictor-unit-bad`); sign-off's mutant check still counts it as a survivor,
-  because a bench that reaches inside the design is refused (`doc/verification.rst`).
+- Specification, interface, unit interfaces, floorplan and clocking, design review tables
+  (R1 to R12, S1 to S4, and the respin's C1 to C3), verification plan, integration notes
+  and release notes (`doc/`).
+- RTL at 12 candidates, reference model, self-checking testbench, and unit testbenches of
+  the configuration crossing and of the predictor; every function check in CI, with the
+  respin's patched RTL.
+- A0's layout: floorplan with spare groups, scan stitched by location, clock distribution
+  by zone with designed SRAM leads, reset release by zone, routing and post-route rounds
+  on extracted parasitics at every corner, antenna repair, supply feed points. SIGNOFF
+  PASS from a clean checkout (R15, R16) and under `--release` (R15r).
+- A1: both changes built from spare gates on A0's routed database by a scripted ECO on
+  Metal2 and Metal3, XOR against A0 with its bad case, SIGNOFF PASS to A0's limits (R15,
+  R16, R15r).
+- Hand-off views of both revisions (`make handoff`).
 
 Open:
 
-- Release notes and the integration notes' refresh to R15's figures are not yet written (R15's figures equal R14's, which those notes carry for insertion delay and drop).
-- Mutants: the predictor's surviving mutant stays a survivor in sign-off's count (caught by the unit testbench).
-- Setup margin: worst setup slack +0.131 ns (R15), on the reference port register's path into channel 1's bank write enable.
+- Change 1 waits for the customer's picture-quality approval. Should it be withdrawn,
+  `make signoff A1_CHANGES=change2` builds A1 with change 2 alone, which gave SIGNOFF
+  PASS from R16's A0 (run R16c2).
+- Sign-off's mutant check counts the predictor's `step[2]` stuck-at-1 mutant as a
+  survivor; the predictor's unit testbench catches it (`make predictor-unit-bad`), but
+  sign-off's bench cannot reach inside the design (`doc/verification.rst`).
+- Worst setup slack is +0.131 ns, on the reference port register's path into channel 1's
+  bank write enable.
+- The block has no metal fill, and the kit's density rules were not run.
+- Sign-off's equivalence of RTL and netlist rests on 20,000 random cycles for 88 of
+  18,000 compare points (bits of `u_field_engine.accumulator`).
 
 ## Layout of the repository
 
@@ -157,8 +141,10 @@ sign-off work.
 | `make a1-function A1_CHANGES="change2 change1"` | the respin's patched sources, cases and design file in `build/a1/` |
 | `make a1-synth` | synthesis of the patched sources |
 | `make eco xor xor-bad` | A1's database, views and GDS from A0's routed database in `build/a1/`, the XOR of both GDS, and the XOR's bad case |
-| `make signoff-a1` | A1 from A0's final database: patched sources, ECO steps, XOR and its bad case, A1's views, `signoff run signoff/mbaff_a1.toml` |
+| `make signoff-a1` | A1 from A0's final database: patched sources, ECO steps, XOR and its bad case, A1's views, A1's project checks, `signoff run signoff/mbaff_a1.toml` |
+| `make a1-project-checks` | scan flush, four-state reset check, clock report and the stricter antenna deck on A1's layout |
 | `make signoff` | everything above from a clean build: A0's hand-off views, the project checks and `signoff run signoff/mbaff.toml -j 7` (its record check compares the main figures with `runs/signoff.csv`; `SIGNOFF_FLAGS="-j 7 --record"` renews them), with `make signoff-a1` running beside them into `build/mbaff/logs/signoff_a1.log`, whose sign-off records A1's figures (each part runs even after another fails) |
+| `make handoff` | after `make signoff`: each revision's views, GDS, synthesis netlist and sign-off report in `build/handoff/A0` and `build/handoff/A1`, with A1's XOR summary |
 
 Build results go to `build/mbaff/` and A1's to `build/a1/`, the hand-off views
 (`make views`) to `views/` in each. The routing stage stops when the global route after
