@@ -118,10 +118,8 @@ predictor-unit predictor-unit-bad`), patches a copy of the sources for respin A1
 global placement with its own checks (`make flow-ci`), runs the stricter antenna deck on
 its bad case (`make check-antenna-strict-bad`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
-checkout of commit b4ea2a1, whose flow, checks and sources later commits keep unchanged
-(they change the pending rows, records and this file), it passed (9 passed, 0 failed) in
-17 min 57 s, as root with an empty HOME, while the machine also ran R14's and R13s's
-sign-off work.
+checkout of commit 18c71f8 it passed (9 passed, 0 failed) in 6 min 16 s, as root with an
+empty HOME; the next commit changes only this paragraph.
 
 ## Building
 
