@@ -124,11 +124,14 @@ R15r  ``signoff run --release`` on R15's files, A0 and A1          A0 30, A1 31 
 R16   ``make signoff``, then ``make handoff``, on a clean          A0 and A1 SIGNOFF PASS,
       checkout of 595d99b                                          every figure as R15
 R16c2 ``make signoff-a1 A1_CHANGES=change2`` on a copy of R16's A0  SIGNOFF PASS, 30 passed
+R16b  ``make signoff`` of 35b5e3e on a copy of R16's A0 up to the    A0 and A1 SIGNOFF PASS,
+      GDS                                                          A1's project checks pass
 ===== ============================================================ =========================
 
 R15 and R16 ran beside the locked limits, so the ``lock`` check compared them, with nothing
 taken in from an earlier build. A1's project checks were run on R16's A1 by the commands
-that ``make a1-project-checks`` now holds, after the run. The run records are in the
+that ``make a1-project-checks`` now holds, after the run. R16b then ran ``make signoff``
+of 35b5e3e, which includes them, from R16's A0 GDS onward. The run records are in the
 runs table (``runs/runs.rst``, record ``runs/r16_release.rst``).
 
 

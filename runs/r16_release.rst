@@ -163,6 +163,27 @@ target's first use, in 12 min:
    PASS clk skew within 0.35 ns, no clock net across the stack, every SRAM leads its flops by the designed lead
    PASS 2 gates marked, 0 markers over the allowance, worst ratio 200.18
 
+make signoff with A1's project checks (R16b)
+--------------------------------------------
+
+``make signoff-a1`` has run ``make a1-project-checks`` since b4c093e. R16b ran ``make
+signoff`` in a clean checkout of 35b5e3e on a copy of R16's A0 build up to the GDS
+(touched, so that the A0 flow stood up to date), in 54 min. A0's views, project checks
+and sign-off, and all of A1 from the patched RTL to its sign-off, ran again:
+
+.. code-block:: text
+
+   SIGNOFF PASS mbaff: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   XOR PASS 34 layers compared, no layer below Metal1 differs
+   PASS scan flush: 16 chains, 1252 bits compared                  (A1)
+   PASS reset: no control output unknown in 510 samples            (A1)
+   PASS clk skew within 0.35 ns, no clock net across the stack, every SRAM leads its flops by the designed lead   (A1)
+   PASS 2 gates marked, 0 markers over the allowance, worst ratio 200.18   (A1)
+   SIGNOFF PASS mbaff_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The record check passed on A0, and A1's recorded figures left ``runs/signoff.csv``
+unchanged.
+
 Current density
 ---------------
 

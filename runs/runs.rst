@@ -98,6 +98,7 @@ R15   release: clean make signoff 76255fd  A0+A1 PASS      +0.131    0         m
 R15r  --release on R15's files             A0+A1 PASS      +0.131    0         met       2         0      812,494
 R16   release: clean make signoff 595d99b  A0+A1 PASS      +0.131    0         met       2         0      812,494
 R16c2 A1, change 2 alone, on R16's A0      A1 PASS         +0.131    0         met       n/a       0      812,494
+R16b  make signoff of 35b5e3e on R16's A0  A0+A1 PASS      +0.131    0         met       2         0      812,494
 E9    R10's change 2, change 1 again       A1 change 1     n/a       n/a       n/a       n/a       0      812,494
 E10   R10's A0, ECO of 0233a5d             A1 XOR          -0.673    -2.385    +0.196    n/a       0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
@@ -111,7 +112,7 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5),
 :doc:`g6_strip_split`, :doc:`t6_tree_splits` (T6 and T7), :doc:`q1_post_route` (Q1 to Q4),
 :doc:`r6_post_route_stage` (R6, Q5, Q6), :doc:`r7_corner_parasitics` (R7 to R7f),
-:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y), :doc:`r11_calibrated_rounds` (R10z to R13), :doc:`e9_spare_access` (E9, E10), :doc:`r14_closing_rounds` (G14, R13x to R13t, R14, R14s), :doc:`r16_release` (R15, R15r, R16, R16c2). P4 to P19c were run on copies of the flow with the settings
+:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y), :doc:`r11_calibrated_rounds` (R10z to R13), :doc:`e9_spare_access` (E9, E10), :doc:`r14_closing_rounds` (G14, R13x to R13t, R14, R14s), :doc:`r16_release` (R15, R15r, R16, R16c2, R16b). P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -180,3 +181,6 @@ R16 is ``make signoff`` and ``make handoff`` on a clean checkout of 595d99b, who
 sources and sign-off configuration are those of 76255fd; every figure equalled R15's.
 R16c2 is ``make signoff-a1 A1_CHANGES=change2`` on a copy of R16's A0 build; its slack is
 sign-off's.
+R16b is ``make signoff`` in a clean checkout of 35b5e3e on a copy of R16's A0 build up to
+the GDS, so that the A0 flow was up to date and only views, checks, A1 and both sign-offs
+ran; its slack is sign-off's.

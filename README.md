@@ -20,7 +20,9 @@ figure for figure; the table gives R16's figures. 595d99b keeps 76255fd's source
 and sign-off configuration, and later commits add A1's project checks to `make
 signoff-a1` and change documents and records. The release notes are in
 `doc/release_notes.rst`, the chip's side in `doc/integration.rst` and the release runs'
-record in `runs/r16_release.rst`.
+record in `runs/r16_release.rst`. R16b ran `make signoff` of 35b5e3e, which adds A1's
+project checks to A1's build, from a copy of R16's A0 up to the GDS: SIGNOFF PASS for
+both, and every project check passed on both layouts.
 
 | target | limit | A0 | A1 | run |
 |---|---|---|---|---|
@@ -119,7 +121,7 @@ global placement with its own checks (`make flow-ci`), runs the stricter antenna
 its bad case (`make check-antenna-strict-bad`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
 checkout of commit 18c71f8 it passed (9 passed, 0 failed) in 6 min 16 s, as root with an
-empty HOME; the next commit changes only this paragraph.
+empty HOME; later commits change only documents and run records.
 
 ## Building
 
