@@ -93,3 +93,11 @@ max = 800
 [[goal]]
 figure = "die_area_um2"
 max = 1947033
+
+# POWER, FROM RELEASE 1.1
+# At release 1.0 the workload drew 107.42 mW at the typical corner: 24.3 mW in the clock
+# tree's 1,889 buffers and delay cells, 34.8 mW in the 5,372 flops, 26.2 mW in the eight
+# banks and 22.2 mW in the rest of the logic.
+[[goal]]
+figure = "power_mw"
+max = 92.0
