@@ -129,3 +129,4 @@ include flow/late.mk
 include flow/views.mk
 include flow/a1.mk
 include flow/eco.mk
+include flow/power.mk
