@@ -285,3 +285,82 @@ proc buffer_tree {terms prefix} {
     }
     return [cell_input $inst]
 }
+
+# CLOCK TREE
+# Loads split by place into count groups of equal size, halving across the longer side.
+proc even_groups {points count} {
+    if {$count <= 1} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+    set low [expr {$count / 2}]
+    set cut [expr {int(round([llength $sorted] * double($low) / $count))}]
+    return [concat [even_groups [lrange $sorted 0 $cut-1] $low] \
+        [even_groups [lrange $sorted $cut end] [expr {$count - $low}]]]
+}
+
+# The smallest buffer whose load, pins and an estimate of the wire, stays within its
+# share: about 100 ps of slew at the typical corner.
+set clock_tree_sizes {sg13g2_buf_2 0.045 sg13g2_buf_4 0.090 sg13g2_buf_8 0.180 sg13g2_buf_16 1.0}
+set clock_wire_cap 0.000145      ;# pF per um, the platform's clock wire
+set pin_capacitances {}
+proc pin_capacitance {term} {
+    global pin_capacitances
+    set key [[[$term getInst] getMaster] getName]/[[$term getMTerm] getName]
+    if {![dict exists $pin_capacitances $key]} {
+        dict set pin_capacitances $key [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+    }
+    return [dict get $pin_capacitances $key]
+}
+proc clock_tree_master {points x y} {
+    global clock_tree_sizes clock_wire_cap
+    set load 0.0
+    set xs [list $x]
+    set ys [list $y]
+    foreach point $points {
+        lassign $point term px py
+        set load [expr {$load + [pin_capacitance $term]}]
+        lappend xs $px
+        lappend ys $py
+    }
+    set wire [expr {1.5 * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set load [expr {$load + $wire * $clock_wire_cap}]
+    foreach {master limit} $clock_tree_sizes {
+        if {$load <= $limit} break
+    }
+    return $master
+}
+
+# A tree of eight loads a buffer, built level by level from the sinks up, so that every
+# sink lies the same number of stages below the top. Each buffer stands at the centroid
+# of its loads and is sized by their load. Returns the top buffer.
+proc clock_tree {terms prefix} {
+    set loads [lmap term $terms {list $term {*}[term_centre $term]}]
+    set level 0
+    while {1} {
+        incr level
+        set index 0
+        set drivers {}
+        foreach group [even_groups $loads [expr {([llength $loads] + 7) / 8}]] {
+            set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group])}]
+            set master [clock_tree_master $group $x $y]
+            set size [[[ord::get_db] findMaster $master] getWidth]
+            set inst [new_cell $master ${prefix}_${level}_[incr index] [expr {$x - [ord::dbu_to_microns $size] / 2}] [expr {$y - 1.89}]]
+            set net [new_net [$inst getName]_net]
+            [cell_output $inst] connect $net
+            foreach point $group {
+                [lindex $point 0] connect $net
+            }
+            lappend drivers [list [cell_input $inst] $x $y]
+        }
+        if {[llength $drivers] == 1} {
+            return [[lindex $drivers 0 0] getInst]
+        }
+        set loads $drivers
+    }
+}

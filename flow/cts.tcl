@@ -87,45 +87,71 @@ foreach term [$clk_net getITerms] {
 }
 
 # CLOCK TRUNK AND TAPS
-# A tap stands at the centroid of its zone's flops. It drives a root buffer for each group
-# of at most 150 flops and the zone's clock gates, each of which drives a root buffer for
-# each group of its own flops. The tool builds a tree below each root.
+# A tap stands at the centroid of its zone's flops. It drives the zone's tree and the
+# zone's clock gates, each of which drives a tree of its own flops.
 set pin [lindex [$clk_net getBTerms] 0]
 lassign [term_centre $pin] pin_x pin_y
 set root_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 7.56}]
 set feeds [zone_trunk $clk_net $pin_x $root_y clk_trunk]
 set roots {}
-set root_limit 150
+
+# Each branch below a tree's top buffer is matched on its own, since the top spans a whole
+# band in the larger trees: its branches arrived up to 0.24 ns apart (run T20).
+proc tree_sinks {inst} {
+    set sinks {}
+    foreach term [[[cell_output $inst] getNet] getITerms] {
+        if {![$term isInputSignal]} continue
+        if {[string match clk_tree_* [[$term getInst] getName]]} {
+            lappend sinks {*}[tree_sinks [$term getInst]]
+        } else {
+            lappend sinks $term
+        }
+    }
+    return $sinks
+}
+proc add_roots {zone top} {
+    global roots
+    set branches [lmap term [[[cell_output $top] getNet] getITerms] {
+        expr {[$term isInputSignal] && [string match clk_tree_* [[$term getInst] getName]] ? [$term getInst] : [continue]}
+    }]
+    if {[llength $branches] < 2} {
+        set branches [list $top]
+    }
+    foreach inst $branches {
+        set sinks [tree_sinks $inst]
+        set name clk_root_${zone}_[dict size $roots]
+        $inst rename $name
+        [[cell_output $inst] getNet] rename ${name}_net
+        dict set roots [[cell_output $inst] getNet] [list $zone [cell_input $inst] $sinks]
+    }
+}
+
 dict for {zone terms} $flops {
     lassign [dict get $feeds $zone] feed feed_x feed_y
     lassign [centroid $terms] x y
     lassign [tap_cell $feed $feed_x $feed_y $x $y $trunk_buffer clk_tap_$zone] tap tap_net
     dict set taps $zone $tap
-    set index 0
-    foreach group [split_terms $terms $root_limit] {
-        lassign [tap_cell $tap_net $x $y {*}[centroid $group] sg13g2_buf_8 clk_root_${zone}_[incr index]] driver root_net
-        foreach term $group {
-            $term connect $root_net
-        }
-        dict set roots $root_net [list $zone [cell_input $driver] $group]
-    }
+    set top [clock_tree $terms clk_tree_$zone]
+    [cell_input $top] connect $tap_net
+    add_roots $zone $top
     if {![dict exists $gates $zone]} continue
+    set index 0
+    # A gate stands beside the top of its own tree, since its weak output cannot drive a
+    # long wire (0.7 ns into an 840-flop tree from the gate's logic, run T20).
     foreach gate [dict get $gates $zone] {
-        lassign [inst_centre $gate] gate_x gate_y
-        [cell_input $gate] connect [branch $tap_net $x $y $gate_x $gate_y clk_gate_${zone}_[incr index]]
+        incr index
         set gated [[cell_output $gate] getNet]
         set terms [lmap term [$gated getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
         foreach term $terms {
             $term disconnect
         }
-        lassign [tap_cell $gated $gate_x $gate_y $gate_x $gate_y $trunk_buffer clk_gate_${zone}_${index}_out] - gate_net
-        foreach group [split_terms $terms $root_limit] {
-            lassign [tap_cell $gate_net $gate_x $gate_y {*}[centroid $group] sg13g2_buf_8 clk_root_${zone}_[incr index]] driver root_net
-            foreach term $group {
-                $term connect $root_net
-            }
-            dict set roots $root_net [list $zone [cell_input $driver] $group]
-        }
+        set top [clock_tree $terms clk_tree_${zone}_gate$index]
+        [cell_input $top] connect $gated
+        add_roots $zone $top
+        lassign [inst_centre $top] gate_x gate_y
+        $gate setLocation [ord::microns_to_dbu [expr {$gate_x - 4.0}]] [lindex [$top getLocation] 1]
+        lassign [inst_centre $gate] gate_x gate_y
+        [cell_input $gate] connect [branch $tap_net $x $y $gate_x $gate_y clk_gate_${zone}_$index]
     }
 }
 
@@ -162,14 +188,14 @@ dict for {zone pins} $srams {
     }
 }
 
-# CLOCK TREES BELOW THE ROOTS
+# RING CLOCK TREE
 # Liberty allows a fanout of eight on every net, the tree included, so leaf clusters
-# take at most eight sinks. The trunk is not listed, so the tool leaves it as placed.
+# take at most eight sinks.
 set cluster_size 8
 set cluster_diameter 60
 set buffer_distance 100
 clock_tree_synthesis \
-    -clk_nets [concat [lmap net [dict keys $roots] {$net getName}] ring_clk] \
+    -clk_nets ring_clk \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -root_buf sg13g2_buf_8 \
     -sink_clustering_enable \
@@ -515,6 +541,20 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     connect_supplies
     global_route -end_incremental -allow_congestion
 }
+# The roots' trim delays every flop, so each SRAM branch is delayed again to keep its lead
+# near sram_lead: a longer lead is taken from every path into the SRAM.
+set ranges [measure_roots global_routing]
+set earliest [tcl::mathfunc::min {*}[lmap range [dict values $ranges] {lindex $range 0}]]
+global_route -start_incremental
+set trim_snapshot [placement_snapshot]
+dict for {zone tap} $sram_taps {
+    set pads [pad_choice [expr {$earliest - $sram_lead - [sram_arrival $tap]}]]
+    puts $fh_trim [format "sram branch %-14s lead %6.3f ns  delay cells %d" $zone [expr {$earliest - [sram_arrival $tap]}] [llength $pads]]
+    pad_input [cell_input $tap] $pads clk_sram_$zone
+}
+legalize_changes $trim_snapshot
+connect_supplies
+global_route -end_incremental -allow_congestion
 set ranges [measure_roots global_routing]
 puts $fh_trim [format "global route final  clk skew %6.3f ns" \
     [expr {[tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]] - [tcl::mathfunc::min {*}[lmap range [dict values $ranges] {lindex $range 0}]]}]]

@@ -338,8 +338,12 @@ if {$srams != 9} {
 puts $fh ""
 set stop ""
 foreach {kind failure} $failures {
+    if {[info exists clock_report_stops] && $kind ni $clock_report_stops} {
+        puts $fh "OVER ON THE ESTIMATE $failure, judged again on the routed layout"
+        continue
+    }
     puts $fh "FAIL $failure"
-    if {$stop eq "" && (![info exists clock_report_stops] || $kind in $clock_report_stops)} {
+    if {$stop eq ""} {
         set stop $failure
     }
 }
