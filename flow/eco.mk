@@ -33,7 +33,7 @@ $(ECO_BUILD)/eco_$(1)_$(2).odb: $(3) eco/$(2)_gates.tcl flow/eco.tcl flow/eco_se
 	rm -f $(ECO_BUILD)/eco_$(2)_avoid.txt $(ECO_LOGS)/eco_$(1)_$(2).log
 	for try in $$$$(seq $(ECO_TRIES)); do \
 		avoided=$$$$(cat $(ECO_BUILD)/eco_$(2)_avoid.txt 2>/dev/null | wc -l); \
-		$(ECO_RUN) ECO_STEP=$(2) ECO_PATCH=eco/$(2)_gates.tcl ECO_INPUT=$(3) ECO_OUTPUT=$$@ \
+		$(ECO_RUN) ECO_RETRY=$$$$([ $$$$try -lt $(ECO_TRIES) ] && echo 1 || echo 0) ECO_STEP=$(2) ECO_PATCH=eco/$(2)_gates.tcl ECO_INPUT=$(3) ECO_OUTPUT=$$@ \
 			ECO_AVOID=$(ECO_BUILD)/eco_$(2)_avoid.txt $(OPENROAD) flow/eco.tcl >> $(ECO_LOGS)/eco_$(1)_$(2).log 2>&1 \
 			&& break; \
 		tail -3 $(ECO_LOGS)/eco_$(1)_$(2).log; \

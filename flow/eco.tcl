@@ -1628,7 +1628,12 @@ proc route_nets {routed} {
     }
     if {$violations || $moved} {
         avoid_spares $routed
-        fail "$step: the route left $violations violations and changed $moved other nets, see $reports/eco_${step}_drc.rpt"
+        set message "$step: the route left $violations violations and changed $moved other nets, see $reports/eco_${step}_drc.rpt"
+        if {[info exists ::env(ECO_RETRY)] && $::env(ECO_RETRY)} {
+            puts stderr "ECO RETRY: $message; the step runs again without the spares at the violations"
+            exit 1
+        }
+        fail $message
     }
 }
 
