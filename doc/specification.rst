@@ -625,6 +625,25 @@ Clock gates (``mbaff_clock_gate``, an ``sg13g2_slgcp_1``) are held open by ``sca
 They gate each engine (open while its groups run), the capture registers of each channel
 (open while the channel is read), and the refill path (open while beats are accepted).
 
+Registers that load once per group or once per pair have gates of their own. Each of these
+gates takes its enable straight from a flop, which is set one cycle ahead where needed:
+
+====================================== =================================================
+registers                              gate open
+====================================== =================================================
+motion vector costs of each set        while that set's costs are issued (12 cycles a
+                                       group)
+selection, candidate costs             in the cycle of a group close
+selection, later stages and hypothesis the three cycles after a group close
+bests
+hypothesis sums and d                  the two cycles before the decision register loads
+pair fields of the scheduler           the cycle before ``search_start``
+position of the next pair to refill    with ``search_start``
+====================================== =================================================
+
+The hypothesis bests are not reset at the search start. Two flags mark them empty instead,
+and the first group of each hypothesis replaces its best whatever the cost.
+
 
 Units
 -----

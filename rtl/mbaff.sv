@@ -214,6 +214,7 @@ module mbaff #(
   mbaff_scheduler u_scheduler (
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .armed               (armed),
     .dec_idle            (dec_idle),
     .ref_done            (ref_done),
@@ -466,6 +467,7 @@ module mbaff #(
   mbaff_mv_cost #(.CANDIDATES(C), .FIELD(1'b0)) u_frame_cost (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
     .search_start    (search_start),
     .cfg_lambda      (cfg_lambda),
     .group_open      (frame_open),
@@ -483,6 +485,7 @@ module mbaff #(
   mbaff_mv_cost #(.CANDIDATES(C), .FIELD(1'b1)) u_field_cost (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
     .search_start    (search_start),
     .cfg_lambda      (cfg_lambda),
     .group_open      (field_open),
@@ -501,6 +504,7 @@ module mbaff #(
   mbaff_best_select #(.CANDIDATES(C)) u_frame_select (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
     .search_start    (search_start),
     .group_close     (frame_close),
     .group_close_mb  (frame_close_mb),
@@ -521,6 +525,7 @@ module mbaff #(
   mbaff_best_select #(.CANDIDATES(C)) u_field_select (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
     .search_start    (search_start),
     .group_close     (field_close),
     .group_close_mb  (field_close_mb),
@@ -543,6 +548,7 @@ module mbaff #(
     .clk               (clk),
     .core_rst_n        (core_rst_n),
     .cfg_bias          (cfg_bias),
+    .scan_en           (scan_en),
     .search_start      (search_start),
     .pair_x            (pair_x),
     .pair_y            (pair_y),

@@ -5,6 +5,7 @@ module mbaff_best_select #(
 ) (
   input  logic                     clk,
   input  logic                     core_rst_n,
+  input  logic                     scan_en,
   input  logic                     search_start,
   input  logic                     group_close,
   input  logic                     group_close_mb,
@@ -56,7 +57,13 @@ module mbaff_best_select #(
   logic [3:0]  best_dx [2];
   logic [3:0]  best_dy [2];
   logic        best_ref [2];
+  logic [1:0]  best_empty;        // no group of the pair has reached the hypothesis yet
   logic        replace;
+
+  // Clocks of the stages, open only while a closed group passes through
+  logic        cost_clk;
+  logic        select_busy;
+  logic        select_clk;
 
   // COST ADD
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -67,7 +74,14 @@ module mbaff_best_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  mbaff_clock_gate u_cost_gate (
+    .clk       (clk),
+    .enable    (group_close),
+    .scan_en   (scan_en),
+    .gated_clk (cost_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
     cost_mb  <= group_close_mb;
     cost_dy  <= group_close_dy;
     cost_ref <= group_close_ref;
@@ -115,7 +129,25 @@ module mbaff_best_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The later stages share one clock, open from the cycle after a close until the
+  // hypothesis compare. A stage loaded outside its own valid cycle takes the same value
+  // again, because its source stage has not changed.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      select_busy <= 1'b0;
+    end else begin
+      select_busy <= group_close || cost_valid || quad_valid;
+    end
+  end
+
+  mbaff_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (select_busy),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     quad_mb    <= cost_mb;
     quad_dy    <= cost_dy;
     quad_ref   <= cost_ref;
@@ -152,7 +184,7 @@ module mbaff_best_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     group_mb    <= quad_mb;
     group_dy    <= quad_dy;
     group_ref   <= quad_ref;
@@ -161,15 +193,23 @@ module mbaff_best_select #(
   end
 
   // HYPOTHESIS BEST
-  // An earlier group keeps the best on a tie. The cost is set to its maximum at the
-  // search start, which no candidate reaches, so the first group always replaces it.
-  assign replace = group_valid && group_cost < best_cost[group_mb];
+  // An earlier group keeps the best on a tie. The first group of each hypothesis in a pair
+  // replaces it whatever its cost, so the search start only marks both bests empty and the
+  // best registers stay on the stage clock.
+  assign replace = group_valid && (best_empty[group_mb] || group_cost < best_cost[group_mb]);
 
-  always_ff @(posedge clk) begin
-    if (search_start) begin
-      best_cost[0] <= COST_MAX;
-      best_cost[1] <= COST_MAX;
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      best_empty <= 2'b11;
+    end else if (search_start) begin
+      best_empty <= 2'b11;
     end else if (replace) begin
+      best_empty[group_mb] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge select_clk) begin
+    if (replace) begin
       best_cost[group_mb] <= group_cost;
       best_dx[group_mb]   <= group_index - 4'(CANDIDATES / 2);
       best_dy[group_mb]   <= group_dy;

@@ -3,6 +3,7 @@ module mbaff_decision (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic [15:0] cfg_bias,
+  input  logic        scan_en,
   input  logic        search_start,
   input  logic [7:0]  pair_x,
   input  logic [5:0]  pair_y,
@@ -103,7 +104,27 @@ module mbaff_decision (
   assign load = end_delay[5];
 
   // HYPOTHESIS SUMS
-  always_ff @(posedge clk) begin
+  // The sums and d load in the two cycles before the decision register, the sums from the
+  // final bests in the first and d from those sums in the second.
+  logic sum_load;
+  logic sum_clk;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sum_load <= 1'b0;
+    end else begin
+      sum_load <= end_delay[2] || end_delay[3];
+    end
+  end
+
+  mbaff_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (sum_load),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     frame_sum <= {1'b0, frame_top_cost} + {1'b0, frame_bottom_cost};
     field_sum <= {1'b0, field_top_cost} + {1'b0, field_bottom_cost};
   end
@@ -117,7 +138,7 @@ module mbaff_decision (
   assign partial_carry = (term_frame[17:0] & term_field[17:0]) | (term_frame[17:0] & term_bias[17:0])
                        | (term_field[17:0] & term_bias[17:0]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     difference <= partial_sum + {partial_carry, 1'b1};
   end
 

@@ -8,6 +8,7 @@ module mbaff_mv_cost #(
 ) (
   input  logic                     clk,
   input  logic                     core_rst_n,
+  input  logic                     scan_en,
   input  logic                     search_start,
   input  logic [7:0]               cfg_lambda,
   input  logic                     group_open,
@@ -49,11 +50,12 @@ module mbaff_mv_cost #(
   logic [3:0]            horizontal_half;
 
   logic                  issue_valid;
+  logic [SETS-1:0]       issue_load;    // one bit per set, the enable of its result clock
   logic                  issue_last;
   logic                  issue_set;
   logic [3:0]            issue_half_bits;
   logic [11:0]           product;
-  logic [11:0]           result [SETS][CANDIDATES];
+  logic [SETS-1:0][CANDIDATES-1:0][11:0] result;
 
   // Length of a magnitude in bits, 0 for 0
   function automatic logic [2:0] bit_length(input logic [5:0] value);
@@ -154,8 +156,12 @@ module mbaff_mv_cost #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       issue_valid <= 1'b0;
+      issue_load  <= '0;
     end else begin
       issue_valid <= busy;
+      for (int s = 0; s < SETS; s++) begin
+        issue_load[s] <= busy && active_set == s[0];
+      end
     end
   end
 
@@ -166,17 +172,28 @@ module mbaff_mv_cost #(
   end
 
   // PRODUCT AND STORE
+  // Each set's results shift in on a clock of their own, open only while that set is issued.
   assign product = lambda * issue_half_bits;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SETS; s++) begin
-      if (issue_valid && issue_set == s[0]) begin
-        for (int k = 0; k < CANDIDATES - 1; k++) begin
-          result[s][k] <= result[s][k + 1];
-        end
-        result[s][CANDIDATES - 1] <= product;
+  for (genvar s = 0; s < SETS; s++) begin : g_result
+    logic                        result_clk;
+    logic [CANDIDATES-1:0][11:0] set_result;
+
+    mbaff_clock_gate u_result_gate (
+      .clk       (clk),
+      .enable    (issue_load[s]),
+      .scan_en   (scan_en),
+      .gated_clk (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      for (int k = 0; k < CANDIDATES - 1; k++) begin
+        set_result[k] <= set_result[k + 1];
       end
+      set_result[CANDIDATES - 1] <= product;
     end
+
+    assign result[s] = set_result;
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin

@@ -156,11 +156,6 @@ module mbaff_ref_in (
       active_width_m1 <= '0;
       active_height_m1 <= '0;
       refill_field_order <= 1'b0;
-      refill_x <= '0;
-      refill_x_mod3 <= '0;
-      refill_y <= '0;
-      refill_picture <= '0;
-      refill_buffer <= 1'b0;
     end else begin
       if (armed && refill_open && !begun) begin
         begun <= 1'b1;
@@ -173,21 +168,43 @@ module mbaff_ref_in (
 
       if (search_start) begin
         begun <= 1'b0;
-        refill_buffer <= !refill_buffer;
-        if (refill_row_end) begin
-          refill_x <= '0;
-          refill_x_mod3 <= '0;
-          if (refill_last) begin
-            refill_y <= '0;
-            refill_picture <= refill_picture + 4'd1;
-            refill_buffer <= 1'b0;
-          end else begin
-            refill_y <= refill_y + 6'd1;
-          end
+      end
+    end
+  end
+
+  // NEXT PAIR POSITION
+  // The position moves on once per pair, at the search start, on a clock of its own.
+  logic position_clk;
+
+  mbaff_clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    (search_start),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      refill_x <= '0;
+      refill_x_mod3 <= '0;
+      refill_y <= '0;
+      refill_picture <= '0;
+      refill_buffer <= 1'b0;
+    end else begin
+      refill_buffer <= !refill_buffer;
+      if (refill_row_end) begin
+        refill_x <= '0;
+        refill_x_mod3 <= '0;
+        if (refill_last) begin
+          refill_y <= '0;
+          refill_picture <= refill_picture + 4'd1;
+          refill_buffer <= 1'b0;
         end else begin
-          refill_x <= refill_x + 8'd1;
-          refill_x_mod3 <= refill_x_mod3 == 2'd2 ? 2'd0 : refill_x_mod3 + 2'd1;
+          refill_y <= refill_y + 6'd1;
         end
+      end else begin
+        refill_x <= refill_x + 8'd1;
+        refill_x_mod3 <= refill_x_mod3 == 2'd2 ? 2'd0 : refill_x_mod3 + 2'd1;
       end
     end
   end

@@ -2,6 +2,7 @@
 module mbaff_scheduler (
   input  logic            clk,
   input  logic            core_rst_n,
+  input  logic            scan_en,
   input  logic            armed,
   input  logic            dec_idle,
   input  logic            ref_done,
@@ -126,9 +127,29 @@ module mbaff_scheduler (
   end
 
   // PAIR FIELDS
+  // The pair fields load once per pair, in the first issue cycle, on a clock of their own.
+  logic pair_load;
+  logic pair_clk;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      pair_load <= 1'b0;
       search_start <= 1'b0;
+    end else begin
+      pair_load <= start_now;
+      search_start <= pair_load;
+    end
+  end
+
+  mbaff_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (pair_load),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       pair_x <= '0;
       pair_y <= '0;
       pair_first <= 1'b0;
@@ -137,16 +158,13 @@ module mbaff_scheduler (
       pair_field_order <= 1'b0;
       pair_picture <= '0;
     end else begin
-      search_start <= issuing && issue_cycle == '0;
-      if (issuing && issue_cycle == '0) begin
-        pair_x <= refill_x;
-        pair_y <= refill_y;
-        pair_first <= refill_first;
-        pair_row_end <= refill_row_end;
-        pair_last <= refill_last;
-        pair_field_order <= refill_field_order;
-        pair_picture <= refill_picture;
-      end
+      pair_x <= refill_x;
+      pair_y <= refill_y;
+      pair_first <= refill_first;
+      pair_row_end <= refill_row_end;
+      pair_last <= refill_last;
+      pair_field_order <= refill_field_order;
+      pair_picture <= refill_picture;
     end
   end
 
