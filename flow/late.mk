@@ -82,6 +82,10 @@ check-clock-report-bad: $(BUILD)/6_final.odb scripts/clock_report.tcl
 	! CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_REPORT=$(BUILD)/checks/clock_span_bad.txt CLOCK_EDIT=tests/cases/clock_span.tcl \
 		$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_span_bad.log 2>&1
 	grep -q "FAIL clock net .* spans the stack" $(BUILD)/checks/clock_span_bad.txt
+	! CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_REPORT=$(BUILD)/checks/clock_launch_bad.txt CLOCK_EDIT=tests/cases/clock_early_launch.tcl \
+		$(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_launch_bad.log 2>&1
+	grep -q "clock_early_launch: .* clocked with" $(LOGS)/clock_launch_bad.log
+	grep -q "FAIL .*leads its flops" $(BUILD)/checks/clock_launch_bad.txt
 
 # SIGN-OFF
 # A0's hand-off views, every project check and the whole sign-off run, and beside them
