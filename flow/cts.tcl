@@ -95,8 +95,10 @@ set root_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 7.56}]
 set feeds [zone_trunk $clk_net $pin_x $root_y clk_trunk]
 set roots {}
 
-# Each branch below a tree's top buffer is matched on its own, since the top spans a whole
-# band in the larger trees: its branches arrived up to 0.24 ns apart (run T20).
+# Every branch of at most root_sinks flops is matched on its own, since the upper levels
+# span a whole band in the larger trees: branches below one top arrived up to 0.24 ns
+# apart (run T20), and 0.27 ns inside one branch below a top of 840 flops (run R17).
+set root_sinks 64
 proc tree_sinks {inst} {
     set sinks {}
     foreach term [[[cell_output $inst] getNet] getITerms] {
@@ -109,15 +111,19 @@ proc tree_sinks {inst} {
     }
     return $sinks
 }
-proc add_roots {zone top} {
-    global roots
-    set branches [lmap term [[[cell_output $top] getNet] getITerms] {
+proc root_branches {inst} {
+    global root_sinks
+    set children [lmap term [[[cell_output $inst] getNet] getITerms] {
         expr {[$term isInputSignal] && [string match clk_tree_* [[$term getInst] getName]] ? [$term getInst] : [continue]}
     }]
-    if {[llength $branches] < 2} {
-        set branches [list $top]
+    if {![llength $children] || [llength [tree_sinks $inst]] <= $root_sinks} {
+        return [list $inst]
     }
-    foreach inst $branches {
+    return [concat {*}[lmap child $children {root_branches $child}]]
+}
+proc add_roots {zone top} {
+    global roots
+    foreach inst [root_branches $top] {
         set sinks [tree_sinks $inst]
         set name clk_root_${zone}_[dict size $roots]
         $inst rename $name
@@ -505,6 +511,9 @@ global_route -congestion_iterations 30 -allow_congestion
 set root_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set root_step 0.03
 set trim_rounds 6
+# The trim stops once the skew is within trim_skew: each further round moves the roots'
+# arrivals by more than it gains (R17: 0.309 ns in round 4, 0.438 ns after round 5).
+set trim_skew 0.30
 for {set round 0} {$round < $trim_rounds} {incr round} {
     set ranges [measure_roots global_routing]
     set latest [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {middle $range}]]
@@ -528,6 +537,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     puts $fh_trim [format "global route round %d  clk skew %6.3f ns  roots padded %d  root buffers made smaller %d" \
         $round [expr {$high - $low}] [dict size $pads] [dict size $smaller]]
     if {![dict size $pads] && ![dict size $smaller]} break
+    if {$high - $low <= $trim_skew} break
     global_route -start_incremental
     set trim_snapshot [placement_snapshot]
     dict for {net chosen} $pads {
@@ -542,13 +552,16 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     global_route -end_incremental -allow_congestion
 }
 # The roots' trim delays every flop, so each SRAM branch is delayed again to keep its lead
-# near sram_lead: a longer lead is taken from every path into the SRAM.
+# near sram_trim_lead on the global route: a longer lead is taken from every path into the
+# SRAM. The placement estimate then read up to 0.05 ns less (run R17), and 1.0 ns at the
+# slow corner gave 0.41 ns at the fast one in R16.
+set sram_trim_lead 1.0
 set ranges [measure_roots global_routing]
 set earliest [tcl::mathfunc::min {*}[lmap range [dict values $ranges] {lindex $range 0}]]
 global_route -start_incremental
 set trim_snapshot [placement_snapshot]
 dict for {zone tap} $sram_taps {
-    set pads [pad_choice [expr {$earliest - $sram_lead - [sram_arrival $tap]}]]
+    set pads [pad_choice [expr {$earliest - $sram_trim_lead - [sram_arrival $tap]}]]
     puts $fh_trim [format "sram branch %-14s lead %6.3f ns  delay cells %d" $zone [expr {$earliest - [sram_arrival $tap]}] [llength $pads]]
     pad_input [cell_input $tap] $pads clk_sram_$zone
 }
