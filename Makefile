@@ -130,3 +130,4 @@ include flow/views.mk
 include flow/a1.mk
 include flow/eco.mk
 include flow/power.mk
+include flow/select_gate.mk

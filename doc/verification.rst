@@ -287,6 +287,39 @@ misses. The bench was also seen to fail on copies with the upper pair's macroblo
 inverted (``b_bottom``), with the frame bottom pass one cycle early and with the halving of
 frame vectors made unsigned, each on the value checks alone.
 
+The selection has a unit testbench of its own for its clock gates
+(``tests/cases/select_gate_tb.sv``, run by ``make select-gate`` from
+``flow/select_gate.mk``, about 0.5 s with Icarus 13). It holds both selection units at 12
+candidates and plays the engines, which close their groups at the cycles of the period
+table for three pairs. Half of the groups take random SADs and motion vector costs, and
+the others give every candidate a cost from 900 to 903 or the largest sum, so ties within
+and between groups are common. The inputs take random values between closes, and
+``scan_en`` is high for six idle cycles after the second pair. The clock gate cell is a
+latch model in the bench with the cell's function and no timing checks. In every cycle
+the bench checks:
+
+* the select gate's enable high exactly in the three cycles after a group close, and its
+  clock pulsing exactly at the end of those cycles and of every cycle with ``scan_en``
+  high;
+* the cost gate's enable high exactly in the cycle of a group close, and its clock in the
+  same way;
+* every hypothesis best loaded since reset equal to a reference in the bench, written
+  from the cost and tie rules of the specification, from the fourth rising edge after its
+  group's close.
+
+``make select-gate-bad`` runs the bench on a copy of the selection whose select gate
+enable is held at 1 after reset (``group_close || cost_valid`` replaced by ``1'b1``, the
+sed script ``tests/cases/select_gate_bad.sed``) and passes only if both select gate checks
+miss. That copy changes no output of the unit, because a stage loaded outside its valid
+cycle takes the same value again, so only the gate checks tell it apart. The bench was
+also seen to fail on copies with the cost gate held open (on its gate checks alone), with
+``quad_valid`` dropped from the select gate's enable, with ``scan_en`` removed from the
+select gate, with ties won by the later candidate or the later group, with the search
+start not marking the bests empty, without the motion vector cost, and with dx not offset.
+The bench reads the gates through the instances ``u_select_gate`` and ``u_cost_gate``, so a
+rename must be followed in it. Closes of one engine are never less than 16 cycles apart,
+as in the period table, so gate windows that overlap are not exercised.
+
 The configuration crossing has a unit testbench of its own (``tb/config_sync_tb.sv``, run
 by ``make config-cases`` in CI). It drives ring frames into the ring node and the crossing
 with both clocks free-running, sweeps resets over the phases of both clocks, and models a
