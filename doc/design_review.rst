@@ -258,3 +258,58 @@ The plan's review of the respin (revision A1) found three faults. Each is settle
      - ``signoff/mbaff_a1.toml``: the frozen placement, base layers, pins, outline and
        clock tree of A0, and goals of zero cells added, moved and resized. Not run yet,
        because the A1 layout is not built
+
+Review of the power recovery
+----------------------------
+
+The plan's power recovery for release 1.1 was reviewed by reading, with the kit's Liberty
+for cell figures, and three faults were found. The fixes are in :doc:`specification`
+(section Clock gating) and in the clock tree stage of the flow. The runs named below are
+in ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The named savings (9 + 4 + 2 mW) left 92.42 mW against the goal of 92 mW, and the
+       bank lever counted one read per bank per search cycle as the need, which saves
+       nothing. The frame engine idles in 2 of its 20 group slots, so its banks would be
+       read 256 times a pair for data never used.
+     - serious
+     - Each lever is measured by the power breakdown (``make power-breakdown``) before a
+       full run. The bank lever was counted on the RTL and removes nothing: the scheduler
+       reads no bank in the frame engine's idle slots (``read_frame`` is low in period 9),
+       so each reference and current bank takes 288 frame and 320 field reads a pair,
+       every one of them used. The clock tree and the new clock gates carry the goal.
+     - Bank access counts on the workload (24 pairs). Power breakdown of R16 (run W1)
+       and of the new tree (runs T20, T21), and sign-off's ``power_mw`` goal (run R17)
+   * - P2
+     - A rebuilt flop-side tree can eat the SRAM hold lead. Ungated address and enable
+       flops one stage earlier than the gated capture flops leave 0.35 - 0.09 = 0.26 ns at
+       the fast corner, under the floor of 0.27 ns, and the line memory's lead falls with
+       any cut in the common insertion.
+     - serious
+     - The lead of every SRAM, the line memory's included, is set against the earliest
+       flop of the whole clock at the tree stage, and set again after the roots are
+       trimmed on the global route. The clock report measures it against the SRAM's own
+       launch and capture flops at both corners.
+     - Clock report at the tree stage and on the routed layout, with the bad case of an
+       address flop clocked with its bank (``make check-clock-report-bad``). Sign-off hold
+       at both corners with 5% OCV (run R17)
+   * - P3
+     - One clock gate driving 16 flops is a fanout of 16 against 8, with about 0.20 ns of
+       slew at the typical corner, and its flops sit a stage below the ungated flops of
+       the zone.
+     - serious
+     - Every gate drives a tree of its own, eight loads a buffer, with its leaves sized by
+       their load, and stands beside the top of that tree. Each branch below a tree's top
+       is matched against the zone's other branches by delay cells ahead of it, and those
+       cells count in the clock tree's power.
+     - Clock report's skew and slew by zone, and sign-off's fanout and clock slew items
+       (run R17)

@@ -315,20 +315,23 @@ channel, each bank channel and the line memory.
   along the band's south edge to the east column, and down the west channel, with a node
   at each bank channel's mouth and one past the stack's south end. Repeaters stand every
   400 um.
-* Each zone has a tap at the centroid of its flops. The tap drives a root buffer for each
-  group of at most 150 flops and each of the zone's clock gates, and each gate drives a
-  root buffer for each group of its own flops. Each root stands at the centroid of its
-  group; clock buffers join a placement fence only where they stand, never by their
-  neighbours, so that a root is not drawn into its tap's fence. The tool builds a tree
-  below each root (``-clk_nets``), so no net below a tap leaves its zone. A leaf net over
-  the fanout limit or wider than 300 um is split by place; where its parent net has room,
-  the new buffers join the parent beside the driver, so every flop keeps its stage count. ``scripts/clock_report.tcl``
-  fails on any clock net that joins a driver and a load on opposite sides of a strip
-  by more than 50 um of detour.
-* Delay cells match the roots, first a zone's common delay ahead of its tap, then each
-  root's remainder, in rounds that are legalized before they are measured. The roots are
-  then matched again on a global route of the built tree, where a root short of the
-  latest by less than the smallest delay cell (0.149 ns) gets a smaller root buffer.
+* Each zone has a tap at the centroid of its flops. The tap drives the zone's tree and
+  each of the zone's clock gates, and each gate drives a tree of its own flops and stands
+  beside that tree's top. A tree is built level by level from its sinks: they are split
+  by place into groups of eight of equal count, each group gets a buffer at its centroid,
+  and the buffers are grouped again until one remains, so that every flop lies the same
+  number of stages below the top. Each buffer takes the smallest size whose pin load and
+  wire estimate stay under a share of about 100 ps of slew at the typical corner, which
+  makes most leaves ``sg13g2_buf_2``. Clock buffers join a placement fence only where
+  they stand, never by their neighbours, so no net below a tap leaves its zone.
+  ``scripts/clock_report.tcl`` fails on any clock net that joins a driver and a load on
+  opposite sides of a strip by more than 50 um of detour.
+* Every branch of at most 64 flops is a root, named ``clk_root_<zone>_<n>``. Delay cells
+  match the roots, first a zone's common delay ahead of its tap, then each root's
+  remainder, in rounds that are legalized before they are measured. The roots are then
+  matched again on a global route of the built tree, where a root short of the latest by
+  less than the smallest delay cell (0.149 ns) gets a smaller root buffer, until the skew
+  is within 0.30 ns.
 * On the routed layout each post-route round times every root's flops on the extraction
   (``flow/post_route_round.tcl``). A root whose latest flop comes more than 0.30 ns after
   the earliest ``clk`` flop loses matching cells in front of it, nearest first, but never
@@ -336,12 +339,12 @@ channel, each bank channel and the line memory.
   flop comes more than 0.30 ns before the latest gets ``sg13g2_buf_2`` stages in front of
   it, never so many that its latest flop would come after the latest of ``clk``. A leaf
   driver of ``ring_clk`` more than 300 um from its sinks' centroid is moved to it in the
-  tree stage; the ``clk`` leaves stay where the tool put them, since a move lengthens a
-  parent net inside a matched root.
+  tree stage.
 * Each channel's banks have a branch of their own from the trunk node at the channel's
   mouth, and the line memory one from the trunk's root. Each is delayed so that every
   SRAM leads the earliest ``clk`` flop by 0.80 ns at the slow corner on placement
-  estimates, which became 1.02 to 1.12 ns on the tree stage's global route (run T9). That
+  estimates, and again by 1.0 ns on the global route once the roots are trimmed, since
+  the trim delays every flop (the leads had grown to 1.25 to 1.28 ns in run T22). That
   lead is set by the SRAM inputs' hold (about 1.06 ns at the slow corner against a flop's
   clock to output of 0.39 ns), not by the read path, which gains from it; every path into
   an SRAM loses it.
