@@ -288,7 +288,7 @@ in ``runs/runs.rst``.
        so each reference and current bank takes 288 frame and 320 field reads a pair,
        every one of them used. The clock tree and the new clock gates carry the goal.
      - Bank access counts on the workload (24 pairs). Power breakdown of R16 (run W1)
-       and of the new tree (runs T20, T21), and sign-off's ``power_mw`` goal (run R17)
+       and of the new tree (runs T20, T21, W2), and sign-off's ``power_mw`` goal, met at 84.894 mW in run R18
    * - P2
      - A rebuilt flop-side tree can eat the SRAM hold lead. Ungated address and enable
        flops one stage earlier than the gated capture flops leave 0.35 - 0.09 = 0.26 ns at
@@ -301,7 +301,8 @@ in ``runs/runs.rst``.
        launch and capture flops at both corners.
      - Clock report at the tree stage and on the routed layout, with the bad case of an
        address flop clocked with its bank (``make check-clock-report-bad``). Sign-off hold
-       at both corners with 5% OCV (run R17)
+       at both corners with 5% OCV, met in run R18 (+0.039 ns), with every lead at least
+       1.096 ns slow and 0.412 ns fast
    * - P3
      - One clock gate driving 16 flops is a fanout of 16 against 8, with about 0.20 ns of
        slew at the typical corner, and its flops sit a stage below the ungated flops of
@@ -311,5 +312,6 @@ in ``runs/runs.rst``.
        their load, and stands beside the top of that tree. Each branch below a tree's top
        is matched against the zone's other branches by delay cells ahead of it, and those
        cells count in the clock tree's power.
-     - Clock report's skew and slew by zone, and sign-off's fanout and clock slew items
-       (run R17)
+     - Clock report's skew and slew by zone, and sign-off's fanout and clock slew items.
+       Not met in run R18: 27 flops below the field engine's gate see up to 238.52 ps of
+       clock slew, the east column's tap drives ten loads, and ``clk`` skew is 0.402 ns

@@ -1,5 +1,72 @@
-ADRASTEA-MBAFF release 1.0
-==========================
+ADRASTEA-MBAFF release notes
+============================
+
+Release 1.1 (candidate, not signed off)
+---------------------------------------
+
+Release 1.1 keeps release 1.0's function, outline, pins, macro placement, spare groups,
+scan chains and limits, and brings the block's power on the sustained workload from
+107.42 mW to 84.89 mW at the typical corner (sign-off, run R18), against the goal of
+92 mW that the limits now hold. It is not signed off: A0's sign-off fails its clocks and
+electrical checks, and the clock report fails on ``clk`` skew. Release 1.0 stands as the
+signed-off release, and commit 8ede7b2 rebuilds it.
+
+What changed:
+
+* The clock tree below each zone's tap is an eight-way tree of our own, built level by
+  level from the sinks, with leaves sized by their load. It has 1,112 buffers and delay
+  cells on ``clk`` against 1,820, and draws 8.83 mW against 24.38 mW (project breakdown,
+  runs W1 and R18).
+* Ten new clock gates, each with a registered enable, stop the clock of 1,373 flops that
+  load once a group or once a pair: the cost results, the selection's costs and bests, the
+  decision's sums and difference, the scheduler's pair fields and the refill position.
+  80.2% of the flops are now behind a gate (57.5% before). Throughput stays 708 cycles a
+  pair and decision latency 7 cycles.
+* The banks were not changed. The scheduler already reads no bank in the frame engine's
+  idle slots.
+
+=================================== ==================== ==================== ==============
+figure, A0                          release 1.0 (R16)    release 1.1 (R18)    limit
+=================================== ==================== ==================== ==============
+verdict                             SIGNOFF PASS         SIGNOFF FAIL:        every check
+                                                         clocks, electrical   passes
+power, typical corner               107.42 mW            84.89 mW             92 mW
+setup slack, slow corner            +0.131 ns            +0.441 ns            >= 0
+hold slack, fast corner             +0.071 ns            +0.039 ns            >= 0
+``clk`` skew, slow corner           0.281 ns             0.402 ns             0.35 ns
+``clk`` insertion, slow / fast      3.426 / 1.456 ns     3.215 / 1.346 ns     reported
+clock slew, typical corner          77.61 ps             238.52 ps            150 ps
+port register skew, ``clk``         0.117 ns             0.206 ns             0.5 ns
+clock buffers and delay cells       1,820                1,112                reported
+gated flops                         57.5%                80.2%                reported
+cell area after routing             918,620 um2          883,488 um2          reported
+=================================== ==================== ==================== ==============
+
+The power is sign-off's estimate from the workload's activity. A1 of release 1.1 was
+rebuilt from R18's A0 by the same ECO steps; its result is in the run record
+(``runs/r18_power_release.rst``). The hand-off views of release 1.1 were not built,
+because ``make handoff`` follows a passing ``make signoff``.
+
+Open in release 1.1:
+
+* 27 clock pins over 150 ps of slew at the typical corner, the east column's tap over the
+  fanout of 8, three signal pins in the scheduler over the slow corner's slew limit and
+  one bank output over its capacitance limit (sign-off's clocks and electrical checks).
+* ``clk`` skew of 0.402 ns against 0.35 ns. Branches of 64 flops in the bands spread
+  0.2 ns inside themselves, and the fourth post-route round, which matches the roots
+  again, stopped on a fault inside the tool's timing repair.
+* The post-route rounds still rest on the best of four; each round's estimate reads
+  better than its extraction (record ``runs/q7_round_estimates.rst``).
+* Cells are not yet downsized on routed slack, and the difference lanes' operands are not
+  held while their engine is idle.
+* The predictor and the configuration crossing have no new gates, because their locked
+  unit testbenches have no scan enable port.
+* Sign-off's mutant check has a second survivor in the selection's gate enable (mutant
+  108); the selection's unit testbench catches it (``make select-gate-bad``).
+
+Release 1.0
+-----------
+
 
 Release 1.0 delivers ``mbaff`` in two revisions of one layout in IHP SG13G2 at 133 MHz.
 A0 is the base revision. A1 is its metal-only respin, which adds the decision tie-break
@@ -17,7 +84,7 @@ records.
 
 
 Contents
---------
+~~~~~~~~
 
 ``make signoff`` followed by ``make handoff`` writes one folder a revision under
 ``build/handoff``:
@@ -42,7 +109,7 @@ is in :doc:`integration`.
 
 
 Sign-off
---------
+~~~~~~~~
 
 Both revisions are timed in ``func`` and ``shift`` at every corner. Slack is at the slow
 corner for setup and at the fast corner for hold, as sign-off reports it.
@@ -82,7 +149,7 @@ branches 99.73%).
 
 
 Respin A1
----------
+~~~~~~~~~
 
 A1 keeps every layer below Metal1, every cell's placement and every cell's size of A0,
 and takes its new logic from the pre-placed spare groups only. Its ``frozen`` check
@@ -114,7 +181,7 @@ passed, frozen, goals and equiv among them (setup +0.131 ns, hold +0.071 ns).
 
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ===== ============================================================ =========================
 run   command                                                      result
@@ -123,8 +190,9 @@ R15   ``make signoff`` on a clean checkout of 76255fd              A0 and A1 SIG
 R15r  ``signoff run --release`` on R15's files, A0 and A1          A0 30, A1 31 passed
 R16   ``make signoff``, then ``make handoff``, on a clean          A0 and A1 SIGNOFF PASS,
       checkout of 595d99b                                          every figure as R15
-R16c2 ``make signoff-a1 A1_CHANGES=change2`` on a copy of R16's A0  SIGNOFF PASS, 30 passed
-R16b  ``make signoff`` of 35b5e3e on a copy of R16's A0 up to the    A0 and A1 SIGNOFF PASS,
+R16c2 ``make signoff-a1 A1_CHANGES=change2`` on a copy of          SIGNOFF PASS, 30 passed
+      R16's A0
+R16b  ``make signoff`` of 35b5e3e on a copy of R16's A0 up to the  A0 and A1 SIGNOFF PASS,
       GDS                                                          A1's project checks pass
 ===== ============================================================ =========================
 
@@ -136,7 +204,7 @@ runs table (``runs/runs.rst``, record ``runs/r16_release.rst``).
 
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * Worst setup slack is +0.131 ns, from the reference port register ``u_ref_in.refill_x[1]``
   to the write enable (``A_MEN``) of channel 1's bank ``u_ref_bank_p1_b1``.

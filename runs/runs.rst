@@ -99,6 +99,14 @@ R15r  --release on R15's files             A0+A1 PASS      +0.131    0         m
 R16   release: clean make signoff 595d99b  A0+A1 PASS      +0.131    0         met       2         0      812,494
 R16c2 A1, change 2 alone, on R16's A0      A1 PASS         +0.131    0         met       n/a       0      812,494
 R16b  make signoff of 35b5e3e on R16's A0  A0+A1 PASS      +0.131    0         met       2         0      812,494
+W1    power breakdown of R16's databases   power report    n/a       n/a       n/a       n/a       n/a    812,494
+T20   eight-way trees by zone and gate     tree's GR       -0.040    -0.040    -0.194    n/a       n/a    812,494
+T21   T20, gates at tree tops, branches    tree's GR       -0.056    -0.087    -0.061    n/a       n/a    812,494
+R17   clean checkout of ed192dc, gates     tree stage      n/a       n/a       n/a       n/a       n/a    803,454
+W2    power breakdown of R17's tree stage  power report    n/a       n/a       n/a       n/a       n/a    803,454
+T22   R17's stitch, 64-flop roots          tree's GR       -0.111    -0.194    -0.051    n/a       n/a    803,454
+Q7    R16's rounds timed on two views      post-route 2    n/a       n/a       n/a       n/a       n/a    812,494
+R18   clean make signoff of 3a46e0d        A0 sign-off     +0.441    0         +0.039    0         0      803,454
 E9    R10's change 2, change 1 again       A1 change 1     n/a       n/a       n/a       n/a       0      812,494
 E10   R10's A0, ECO of 0233a5d             A1 XOR          -0.673    -2.385    +0.196    n/a       0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
@@ -112,7 +120,7 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5),
 :doc:`g6_strip_split`, :doc:`t6_tree_splits` (T6 and T7), :doc:`q1_post_route` (Q1 to Q4),
 :doc:`r6_post_route_stage` (R6, Q5, Q6), :doc:`r7_corner_parasitics` (R7 to R7f),
-:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y), :doc:`r11_calibrated_rounds` (R10z to R13), :doc:`e9_spare_access` (E9, E10), :doc:`r14_closing_rounds` (G14, R13x to R13t, R14, R14s), :doc:`r16_release` (R15, R15r, R16, R16c2, R16b). P4 to P19c were run on copies of the flow with the settings
+:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y), :doc:`r11_calibrated_rounds` (R10z to R13), :doc:`e9_spare_access` (E9, E10), :doc:`r14_closing_rounds` (G14, R13x to R13t, R14, R14s), :doc:`r16_release` (R15, R15r, R16, R16c2, R16b), :doc:`w1_power_baseline`, :doc:`t20_balanced_tree` (T20, T21), :doc:`w2_tree_stage_power` (R17, W2, T22), :doc:`q7_round_estimates`, :doc:`r18_power_release`. P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -122,7 +130,7 @@ the finish stage, at the slow corner.
 R1's hold figure is the slow corner's -0.908 ns; the fast corner's -0.555 ns stood here
 before.
 
-``6_final.png`` is the routed layout of run R15 (equal to R14's and R16's) and ``3_place.png`` the placed layout of run
+``6_final.png`` is the routed layout of run R18 (release 1.0's, of R14 to R16, is in commit 8ede7b2) and ``3_place.png`` the placed layout of run
 P3, both written by ``flow/image.py``.
 T1 to T5 ran the tree stage on R3's stitched database. R4 and R5 are ``make signoff`` on
 clean checkouts (R4 of 73cd124, R5 of 73cd124 with the routing stage of 89fa553), both
@@ -184,3 +192,11 @@ sign-off's.
 R16b is ``make signoff`` in a clean checkout of 35b5e3e on a copy of R16's A0 build up to
 the GDS, so that the A0 flow was up to date and only views, checks, A1 and both sign-offs
 ran; its slack is sign-off's.
+W1 and W2 are ``make power-breakdown`` on copies of the databases named; they time nothing.
+T20 and T21 ran the tree stage on R16's stitched database, T22 on R17's; their slack and
+hold are the tree stage's own after its repair, on placement parasitics, and hold is the
+fast corner's. R17 is ``make signoff`` on a clean checkout of ed192dc, stopped in the
+routing stage. Q7 timed R16's round databases again on their extraction and on the view
+that each round's repair saw. R18 is ``make signoff`` on a clean checkout of 3a46e0d; its
+slack is sign-off's, and sign-off failed its clocks and electrical checks. Area from R17
+on is that of the RTL with the new clock gates.

@@ -1,0 +1,113 @@
+R18: the power recovery from a clean checkout
+=============================================
+
+R18 is ``make signoff SIGNOFF_FLAGS="-j 7 --record"`` on a clean checkout of 3a46e0d beside
+the locked limits, with the new clock tree (runs T20 to T22) and the ten new clock gates.
+Later commits add the selection's gate testbench, records and documents, and hold the
+floorplan check's utilization to the frozen outline; none of them changes what ``make
+signoff`` builds.
+
+Result
+------
+
+A0 meets the power goal, 84.894 mW at the typical corner on the workload against 92 mW,
+and every timing check passes, but two of sign-off's checks fail and the project's clock
+report fails on skew:
+
+.. code-block:: text
+
+   pass power_mw 84.894 (at most 92)
+   pass setup/func/slow_1p08V_125C 0.44099 ns (at least 0)
+   fail slew/func/typ_1p20V_25C 238.52 ps (at most 150), u_field_engine.reference[62]$_DFF_P_/CLK; 27 of 5380 pins over
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clk_tap_east_column/X 10 (at most 8)
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst u_scheduler.g217/B 2.744 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_channel_1.g_banks.u_ref_bank_p0_b1.u_macro/A_DOUT[7] 77.67 fF (at most 64)
+   SIGNOFF FAIL mbaff (not signed off): 27 passed; failed: clocks, electrical
+   FAIL clk skew 0.402 ns at the slow corner, over 0.35 ns
+
+The scan flush (16 chains, 1,244 bits), the four-state reset check (510 samples) and the
+stricter antenna deck (no gate marked) passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure, A0
+     - R16 (release 1.0)
+     - R18
+   * - power, typical corner (sign-off)
+     - 107.42 mW
+     - 84.89 mW
+   * - clock power (sign-off's split)
+     - 24.48 mW
+     - 8.98 mW
+   * - sequential power (sign-off's split)
+     - 34.79 mW
+     - 28.08 mW
+   * - setup slack, slow corner
+     - +0.131 ns
+     - +0.441 ns
+   * - hold slack, fast corner
+     - +0.071 ns
+     - +0.039 ns
+   * - port register skew, ``clk``, slow corner
+     - 0.117 ns
+     - 0.206 ns
+   * - ``clk`` skew, slow corner (clock report)
+     - 0.281 ns
+     - 0.402 ns
+   * - ``clk`` insertion delay, mean, slow / fast
+     - 3.426 / 1.456 ns
+     - 3.215 / 1.346 ns
+   * - least SRAM lead, slow / fast
+     - 0.990 / 0.412 ns
+     - 1.096 / 0.412 ns
+   * - clock buffers and delay cells on ``clk``
+     - 1,820
+     - 1,112
+   * - gated flops
+     - 3,088 of 5,372 (57.5%)
+     - 4,317 of 5,380 (80.2%)
+   * - cells after synthesis
+     - 49,215
+     - 47,850
+   * - cell area after routing
+     - 918,620 um2
+     - 883,488 um2
+   * - static IR drop, worst rail
+     - 0.226%
+     - 0.144%
+
+The project's breakdown (``make power-breakdown STAGE=6_final``) read 85.03 mW on R18's
+final database, 0.14 mW over sign-off, with the ``clk`` tree at 8.83 mW in 1,112 cells
+(768 ``buf_2``, 216 ``buf_4``, 56 ``buf_8``, 30 ``buf_16``, 42 delay cells) against
+24.38 mW in 1,820 cells in W1. By zone the tree drew 2.06 mW in the north band, 2.07 mW
+in the south band, 1.68 mW in the east column, 0.57 to 0.60 mW in each bank channel and
+0.20 mW in the west channel (W1: 5.93, 6.03, 5.39, 1.48 to 1.54 and 0.56 mW).
+
+The post-route rounds improved on each other in this run, -0.897, -0.273, +0.014 and
++0.244 ns, and the stage kept round 3. Round 4 stopped twice with a segmentation fault
+inside ``repair_timing`` (``RepairSetup::repairSetup_Legacy``), after reading an
+extraction that still named the matching cells which the round had just taken out
+(``STA-1648 ... instance clk_trim_south_band_pad302:X not found``).
+
+Diagnosis
+---------
+
+The misses come from the new tree:
+
+* Skew. Round 3 measured 0.315 ns over its roots before its repair and took matching cells
+  out of 8 late roots, and round 4, which would have timed them again, crashed. On the
+  final extraction the early end of the skew is held by roots whose own 64 flops spread
+  0.2 ns, such as ``clk_root_south_band_36`` (a ``buf_8`` over flops scattered across the
+  band): a cell taken out for its late flops makes its early flops the earliest of
+  ``clk``.
+* Clock slew. 27 flops, below the field engine's gate, see up to 238.52 ps at the typical
+  corner. Their leaf and root buffers were sized on a wire estimate at the tree stage,
+  and the trim made some roots ``buf_2``.
+* Fanout. The east column's tap drives the zone's tree and nine clock gates, ten loads.
+* The scheduler's three slew misses and the bank output's capacitance are signal nets
+  that the post-route repair left, as in the rounds' own count (slew 3, cap 1).
+
+Each needs a change in the tree stage or an ECO round on the routed database, and then a
+full sign-off of A0 and A1 again. They stand in ``signoff/pending``.

@@ -9,20 +9,47 @@ kit, built with 12 candidates per engine.
 
 ![routed layout](runs/6_final.png)
 
-A0's routed layout from run R15 (R16's is the same picture), drawn by `flow/image.py` from the final DEF.
+A0's routed layout of the release 1.1 candidate from run R18, drawn by `flow/image.py`
+from the final DEF.
 
-Release 1.0 is signed off. A0, the base revision, and A1, its metal-only respin with
-the decision tie-break and the search range edge flag, both give **SIGNOFF PASS** from
-`signoff` in run R15, a `make signoff` on a clean checkout of 76255fd beside the locked
-limits with nothing taken in, and again under `signoff run --release` (R15r). R16, the
-same command on a clean checkout of 595d99b followed by `make handoff`, repeated R15
-figure for figure; the table gives R16's figures. 595d99b keeps 76255fd's sources, flow
-and sign-off configuration, and later commits add A1's project checks to `make
-signoff-a1` and change documents and records. The release notes are in
-`doc/release_notes.rst`, the chip's side in `doc/integration.rst` and the release runs'
-record in `runs/r16_release.rst`. R16b ran `make signoff` of 35b5e3e, which adds A1's
-project checks to A1's build, from a copy of R16's A0 up to the GDS: SIGNOFF PASS for
-both, and every project check passed on both layouts.
+Release 1.0 is the signed-off release. A0, the base revision, and A1, its metal-only
+respin with the decision tie-break and the search range edge flag, both give **SIGNOFF
+PASS** from `signoff` in runs R15 and R16 (`make signoff` on clean checkouts of 76255fd
+and 595d99b beside the locked limits of the time). Commit 8ede7b2 holds release 1.0 with
+its records: `git checkout 8ede7b2`, link `build/` and run `make signoff` then `make
+handoff`. Its `lock` check compares against the locked limits of release 1.0, which did
+not yet hold the power goal.
+
+Release 1.1 brings the workload's power from 107.42 mW to **84.89 mW** at the typical
+corner, under the goal of 92 mW, at the same clock, outline, pins, function and limits.
+It is **not signed off**. In run R18, `make signoff` on a clean checkout of 3a46e0d,
+A0's sign-off failed its `clocks` check (27 clock pins over 150 ps of slew) and its
+`electrical` check (one clock tap over the fanout of 8, three signal slews, one SRAM
+output's capacitance), and the clock report failed on `clk` skew (0.402 ns against
+0.35 ns). These stand in `signoff/pending`. The release notes (`doc/release_notes.rst`)
+give both releases, and the record of R18 is `runs/r18_power_release.rst`. Later commits
+than 3a46e0d add a unit testbench, records and documents, and hold the floorplan check's
+utilization to the frozen outline; none changes what `make signoff` builds.
+
+| figure, A0 | release 1.0 (R16) | release 1.1 candidate (R18) | limit |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks, electrical | every check passes |
+| power, typical corner, workload | 107.42 mW | 84.89 mW | at most 92 mW |
+| setup slack, slow corner | +0.131 ns | +0.441 ns | >= 0 |
+| hold slack, fast corner | +0.071 ns | +0.039 ns | >= 0 |
+| `clk` skew, slow corner (clock report) | 0.281 ns | 0.402 ns | 0.35 ns |
+| `clk` insertion delay, mean, slow / fast | 3.426 / 1.456 ns | 3.215 / 1.346 ns | reported |
+| clock slew, typical corner | 77.61 ps | 238.52 ps | 150 ps |
+| clock buffers and delay cells on `clk` | 1,820 (1,601 `buf_8`) | 1,112 (768 `buf_2`, 216 `buf_4`) | reported |
+| `clk` tree power (project breakdown) | 24.38 mW (W1) | 8.83 mW | reported |
+| gated flops | 3,088 of 5,372 (57.5%) | 4,317 of 5,380 (80.2%) | reported |
+| cell area after routing | 918,620 um2 | 883,488 um2 | reported |
+
+The power figures are sign-off's estimates from the workload's activity; the tree power
+and the buffer counts are the project's breakdown (`make power-breakdown`, runs W1 and
+R18). A1 of release 1.1 was rebuilt from R18's A0 by the same ECO steps (see the record).
+
+### Release 1.0 figures
 
 | target | limit | A0 | A1 | run |
 |---|---|---|---|---|
@@ -49,41 +76,53 @@ both, and every project check passed on both layouts.
 
 ## Status
 
-The RTL is frozen at commit e4d80b5, and A1's changes are patches on it in `eco/`. The
-standard-cell area at the floorplan is 812,494 um2: 689,748 um2 of cells and ties,
-74,565 um2 more for the scan flops and 48,181 um2 of spare groups (the kit has no tap
-cells).
+Release 1.0's RTL was frozen at commit e4d80b5, and A1's changes are patches on it in
+`eco/`. Release 1.1 adds ten clock gates to that RTL (3a46e0d). Its standard-cell area at
+the floorplan is 803,454 um2: 680,592 um2 of cells and ties, 74,681 um2 more for the scan
+flops and 48,181 um2 of spare groups (the kit has no tap cells), in release 1.0's outline.
 
 Closed:
 
 - Specification, interface, unit interfaces, floorplan and clocking, design review tables
-  (R1 to R12, S1 to S4, and the respin's C1 to C3), verification plan, integration notes
-  and release notes (`doc/`).
+  (R1 to R12, S1 to S4, the respin's C1 to C3 and the power recovery's P1 to P3),
+  verification plan, integration notes and release notes (`doc/`).
 - RTL at 12 candidates, reference model, self-checking testbench, and unit testbenches of
-  the configuration crossing and of the predictor; every function check in CI, with the
-  respin's patched RTL.
-- A0's layout: floorplan with spare groups, scan stitched by location, clock distribution
-  by zone with designed SRAM leads, reset release by zone, routing and post-route rounds
-  on extracted parasitics at every corner, antenna repair, supply feed points. SIGNOFF
-  PASS from a clean checkout (R15, R16) and under `--release` (R15r).
-- A1: both changes built from spare gates on A0's routed database by a scripted ECO on
-  Metal2 and Metal3, XOR against A0 with its bad case, SIGNOFF PASS to A0's limits (R15,
-  R16, R15r).
-- Hand-off views of both revisions (`make handoff`).
+  the configuration crossing, the predictor and the selection's clock gates; every
+  function check in CI, with the respin's patched RTL.
+- Release 1.0: A0 and A1 SIGNOFF PASS from a clean checkout (R15, R16) and under
+  `--release` (R15r), hand-off views of both revisions.
+- Release 1.1's power goal: 84.89 mW against 92 mW (sign-off, R18). The power breakdown
+  (`make power-breakdown`) judges a stage before a full run.
+- Release 1.1's function and timing: bench, coverage, mutants, equivalence, crossings,
+  setup (+0.441 ns) and hold (+0.039 ns) at every corner in both modes, DRC, LVS, routing,
+  antennas, grid and drop pass in R18, and the scan flush, the reset check and the
+  stricter antenna deck pass on its layout.
 
 Open:
 
+- Release 1.1 is not signed off (R18): 27 clock pins over 150 ps of slew at the typical
+  corner, worst 238.52 ps; `clk_tap_east_column` drives 10 loads against 8; three pins of
+  `u_scheduler` over the slow corner's slew limit; one bank output at 77.67 fF against
+  64 fF; `clk` skew 0.402 ns against 0.35 ns in the clock report. Each is listed in
+  `signoff/pending`, with its cause in `runs/r18_power_release.rst`. The hand-off views
+  of release 1.1 were not built, and A1 of release 1.1 is in the same record.
+- The fourth post-route round of R18 stopped on a fault inside the tool's timing repair,
+  after reading an extraction that still named the matching cells the round had just
+  taken out. The rounds' estimates still read better than their extraction
+  (`runs/q7_round_estimates.rst`); a fix that was tried did not land.
+- Lever not taken: downsizing on routed slack and holding the difference lanes' operands.
+  The predictor and the configuration crossing keep their clocks ungated, because their
+  locked unit testbenches have no scan enable port.
 - Change 1 waits for the customer's picture-quality approval. Should it be withdrawn,
   `make signoff A1_CHANGES=change2` builds A1 with change 2 alone, which gave SIGNOFF
   PASS from R16's A0 (run R16c2).
-- Sign-off's mutant check counts the predictor's `step[2]` stuck-at-1 mutant as a
-  survivor; the predictor's unit testbench catches it (`make predictor-unit-bad`), but
-  sign-off's bench cannot reach inside the design (`doc/verification.rst`).
-- Worst setup slack is +0.131 ns, on the reference port register's path into channel 1's
-  bank write enable.
+- Sign-off's mutant check counts two control mutants as survivors: the predictor's
+  `step[2]` stuck at 1, caught by `make predictor-unit-bad`, and the selection's gate
+  enable held at 1 (mutant 108), caught by `make select-gate-bad`. Sign-off's bench
+  cannot reach inside the design (`doc/verification.rst`).
 - The block has no metal fill, and the kit's density rules were not run.
-- Sign-off's equivalence of RTL and netlist rests on 20,000 random cycles for 88 of
-  18,000 compare points (bits of `u_field_engine.accumulator`).
+- Sign-off's equivalence of RTL and netlist rests on 20,000 random cycles for 90 of
+  18,072 compare points (R18).
 
 ## Layout of the repository
 
@@ -115,12 +154,13 @@ signoff run signoff/mbaff.toml --only lock,design,bench,mutants,coverage
 CI (`.ci/run`) runs it, checks that the committed cases equal the model's output, runs the
 configuration crossing's unit testbench and its bad input (`make config-cases
 config-cases-bad`), runs the predictor's unit testbench and its bad input (`make
-predictor-unit predictor-unit-bad`), patches a copy of the sources for respin A1 and runs
+predictor-unit predictor-unit-bad`) and the selection's gate testbench and its bad input
+(`make select-gate select-gate-bad`), patches a copy of the sources for respin A1 and runs
 `signoff run signoff/mbaff_a1.toml --only lock,design,bench` on it, runs the flow through
 global placement with its own checks (`make flow-ci`), runs the stricter antenna deck on
 its bad case (`make check-antenna-strict-bad`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
-checkout of commit 18c71f8 it passed (9 passed, 0 failed) in 6 min 16 s, as root with an
+checkout of commit ccda123 it passed (10 passed, 0 failed) in 9 min 56 s, as root with an
 empty HOME; later commits change only documents and run records.
 
 ## Building
@@ -130,6 +170,8 @@ empty HOME; later commits change only documents and run records.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make predictor-unit` | the predictor's unit testbench on the RTL |
 | `make predictor-unit-bad` | the same bench on a copy of the predictor with `step[2]` held at 1; passes only if the bench fails |
+| `make select-gate` | the selection's unit testbench of its clock gates on the RTL |
+| `make select-gate-bad` | the same bench on a copy of the selection whose select gate enable is held at 1; passes only if the bench fails |
 | `make synth floorplan place` | synthesis, floorplan with scan flops, power grid and spares, placement |
 | `make groute image` | global-route estimate and the layout picture |
 | `make flow-ci` | the CI part of the flow with the floorplan check |
@@ -137,7 +179,9 @@ empty HOME; later commits change only documents and run records.
 | `make views` | hand-off views: abstract LEF, netlists with and without supplies, a SPEF and a Liberty model for each corner, SDC of both modes |
 | `make project-checks` | scan flush, four-state reset check, clock report and the kit's stricter antenna deck on the final layout |
 | `make check-antenna-strict-bad` | the stricter antenna deck on a gate under a long Metal2 wire; passes only if the deck fails |
-| `make check-clock-report-bad` | the clock report on a late SRAM and on a clock net round the stack; passes only if it fails on both |
+| `make check-clock-report-bad` | the clock report on a late SRAM, on a clock net round the stack and on an address flop clocked with its bank; passes only if it fails on all three |
+| `make power-breakdown STAGE=4_cts` | typical-corner power of a stage's netlist on the workload's activity (gate-level simulation, SAIF, the flow's power report), grouped by clock zone and level, flops by unit and gating, banks and logic; `STAGE=6_final` takes the final SPEF |
+| `make power-breakdown-bad` | the same on a netlist whose bench fails; passes only if the breakdown stops |
 | `make a1-function A1_CHANGES="change2 change1"` | the respin's patched sources, cases and design file in `build/a1/` |
 | `make a1-synth` | synthesis of the patched sources |
 | `make eco xor xor-bad` | A1's database, views and GDS from A0's routed database in `build/a1/`, the XOR of both GDS, and the XOR's bad case |
