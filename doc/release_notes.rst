@@ -52,9 +52,10 @@ Open in release 1.1:
 * 27 clock pins over 150 ps of slew at the typical corner, the east column's tap over the
   fanout of 8, three signal pins in the scheduler over the slow corner's slew limit and
   one bank output over its capacitance limit (sign-off's clocks and electrical checks).
-* ``clk`` skew of 0.402 ns against 0.35 ns. Branches of 64 flops in the bands spread
-  0.2 ns inside themselves, and the fourth post-route round, which matches the roots
-  again, stopped on a fault inside the tool's timing repair.
+* ``clk`` skew of 0.402 ns against 0.35 ns. The tree stage's legalization moved flops up
+  to 284 um from the leaf buffers that had been placed and sized for them, so some roots
+  spread 0.2 ns inside themselves, and the fourth post-route round, which matches the
+  roots again, stopped on a fault inside the tool's timing repair.
 * The post-route rounds still rest on the best of four; each round's estimate reads
   better than its extraction (record ``runs/q7_round_estimates.rst``).
 * Cells are not yet downsized on routed slack, and the difference lanes' operands are not

@@ -94,20 +94,34 @@ extraction that still named the matching cells which the round had just taken ou
 Diagnosis
 ---------
 
-The misses come from the new tree:
+The misses come from the new tree. Its buffers stand at their sinks' centroids, inside
+the fences, and the legalization that follows displaced cells by up to 206 um (after the
+tree) and 284 um (after the tree stage's repair, with 136 cells pulled into their fence),
+flops among them. The leaf of ``u_field_engine.reference[62]`` shows it:
 
-* Skew. Round 3 measured 0.315 ns over its roots before its repair and took matching cells
-  out of 8 late roots, and round 4, which would have timed them again, crashed. On the
-  final extraction the early end of the skew is held by roots whose own 64 flops spread
-  0.2 ns, such as ``clk_root_south_band_36`` (a ``buf_8`` over flops scattered across the
-  band): a cell taken out for its late flops makes its early flops the earliest of
-  ``clk``.
+.. code-block:: text
+
+   stage       u_field_engine.reference[62]   u_field_engine.reference[60]   leaf driver
+   4_1_stitch  (914.88, 291.06)               (926.40, 306.18)
+   4_cts       (698.88, 223.02)               (924.96,  98.28)               clk_tree_south_band_gate1_1_103 buf_2 at (921.12, 309.96)
+
+The leaf was sized as a ``buf_2`` for eight flops within about 30 um, and two of them now
+stand over 200 um away.
+
 * Clock slew. 27 flops, below the field engine's gate, see up to 238.52 ps at the typical
-  corner. Their leaf and root buffers were sized on a wire estimate at the tree stage,
-  and the trim made some roots ``buf_2``.
+  corner, behind leaves like this one.
+* Skew. The same leaves make the early and late ends of their roots: the root above this
+  leaf, ``clk_root_south_band_36`` (a ``buf_8`` over 64 flops), spreads 0.2 ns on its own.
+  Round 3 measured 0.315 ns over the roots and took matching cells out of 8 late roots,
+  and round 4, which would have timed them again, crashed.
 * Fanout. The east column's tap drives the zone's tree and nine clock gates, ten loads.
 * The scheduler's three slew misses and the bank output's capacitance are signal nets
   that the post-route repair left, as in the rounds' own count (slew 3, cap 1).
+
+The next tree stage must group the sinks on their legal places (legalize the tree's
+buffers first, then form and size the leaves again), feed a zone's gates through a level
+of their own when a tap would drive more than eight loads, and read the clock slew at
+the tree stage.
 
 Each needs a change in the tree stage or an ECO round on the routed database, and then a
 full sign-off of A0 and A1 again. They stand in ``signoff/pending``.
