@@ -42,9 +42,9 @@ gated flops                         57.5%                80.2%                re
 cell area after routing             918,620 um2          883,488 um2          reported
 =================================== ==================== ==================== ==============
 
-The power is sign-off's estimate from the workload's activity. A1 of release 1.1 was
-rebuilt from R18's A0 by the same ECO steps; its result is in the run record
-(``runs/r18_power_release.rst``). The hand-off views of release 1.1 were not built,
+The power is sign-off's estimate from the workload's activity. A1 of release 1.1 has no
+sign-off result: R18's rebuild of A1 from its A0 was still in change 2's ECO step when
+these notes were written, after two tries whose route left 3 violations at spare pins. The hand-off views of release 1.1 were not built,
 because ``make handoff`` follows a passing ``make signoff``.
 
 Open in release 1.1:

@@ -123,5 +123,15 @@ buffers first, then form and size the leaves again), feed a zone's gates through
 of their own when a tap would drive more than eight loads, and read the clock slew at
 the tree stage.
 
-Each needs a change in the tree stage or an ECO round on the routed database, and then a
+A1
+--
+
+``make signoff-a1`` ran beside A0's sign-off. Change 2's ECO step needed more than two
+tries, each ending at spare pins, and the result was not in when this record was written:
+
+.. code-block:: text
+
+   ECO RETRY: change2: the route left 3 violations and changed 0 other nets, see build/a1/reports/eco_change2_drc.rpt; the step runs again without the spares at the violations
+
+Each A0 miss needs a change in the tree stage or an ECO round on the routed database, and then a
 full sign-off of A0 and A1 again. They stand in ``signoff/pending``.

@@ -47,7 +47,9 @@ utilization to the frozen outline; none changes what `make signoff` builds.
 
 The power figures are sign-off's estimates from the workload's activity; the tree power
 and the buffer counts are the project's breakdown (`make power-breakdown`, runs W1 and
-R18). A1 of release 1.1 was rebuilt from R18's A0 by the same ECO steps (see the record).
+R18). A1 of release 1.1 has no result yet: R18's rebuild of A1 from its A0 was still in
+change 2's ECO step when these figures were taken, whose route had left 3 violations at
+spare pins in each of its first two tries (the step takes three).
 
 ### Release 1.0 figures
 
@@ -105,7 +107,7 @@ Open:
   `u_scheduler` over the slow corner's slew limit; one bank output at 77.67 fF against
   64 fF; `clk` skew 0.402 ns against 0.35 ns in the clock report. Each is listed in
   `signoff/pending`, with its cause in `runs/r18_power_release.rst`. The hand-off views
-  of release 1.1 were not built, and A1 of release 1.1 is in the same record.
+  of release 1.1 were not built, and A1 of release 1.1 has no sign-off result.
 - The fourth post-route round of R18 stopped on a fault inside the tool's timing repair,
   after reading an extraction that still named the matching cells the round had just
   taken out. The rounds' estimates still read better than their extraction
@@ -160,7 +162,7 @@ predictor-unit predictor-unit-bad`) and the selection's gate testbench and its b
 global placement with its own checks (`make flow-ci`), runs the stricter antenna deck on
 its bad case (`make check-antenna-strict-bad`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
-checkout of commit ccda123 it passed (10 passed, 0 failed) in 9 min 56 s, as root with an
+checkout of commit e8b0c21 it passed (10 passed, 0 failed) in 7 min 46 s, as root with an
 empty HOME; later commits change only documents and run records.
 
 ## Building
