@@ -50,16 +50,16 @@ Reference and current beats
 Before the search of pair (x, y) the fetch unit sends the reference beats and the input
 buffer the current beats of that pair, in this order:
 
-=================== =============================== ==========================================
-input               beats                           beat content
-=================== =============================== ==========================================
+=================== ================================ ==========================================
+input               beats                            beat content
+=================== ================================ ==========================================
 reference, x = 0    80: column pairs (0, 1), (2, 3)  bits 63:0 column c, bits 127:64 column c+1,
-                                                    of window row r and parity p; within a
-                                                    column pair parity 0 rows 0..19, then
-                                                    parity 1 rows 0..19
-reference, x > 0    40: column pair (2x+2, 2x+3)    as above
-current             64                              beat 2l+h: pixels 8h..8h+7 of pair line l
-=================== =============================== ==========================================
+                                                     of window row r and parity p; within a
+                                                     column pair parity 0 rows 0..19, then
+                                                     parity 1 rows 0..19
+reference, x > 0    40: column pair (2x+2, 2x+3)     as above
+current             64                               beat 2l+h: pixels 8h..8h+7 of pair line l
+=================== ================================ ==========================================
 
 Column c holds picture pixels ``8c-8 .. 8c-1`` of pair row y, window row r of parity p is
 picture line ``32y - 4 + 2r + p``, and a word holds pixel 0 (leftmost) in bits 7:0.
