@@ -17,6 +17,7 @@ proc new_cell {master name x y} {
     set dy [ord::microns_to_dbu $y]
     set dx [expr {min(max($dx, [$core xMin]), [$core xMax] - [$cell getWidth])}]
     set dy [expr {min(max($dy, [$core yMin]), [$core yMax] - [$cell getHeight])}]
+    lassign [off_macros $dx $dy [$cell getWidth] [$cell getHeight]] dx dy
     $inst setLocation $dx $dy
     $inst setPlacementStatus PLACED
     # A new cell joins the fence that it stands in, so that it is never pulled by its
@@ -30,6 +31,44 @@ proc new_cell {master name x y} {
         }
     }
     return $inst
+}
+
+# A point that falls on a macro, with its halo, moves to the nearest side of it: a leaf
+# buffer at the centroid of flops on both sides of the line memory stood on the memory,
+# and the legalizer moved it 171 um, away from all of its flops (run T24).
+proc off_macros {dx dy width height} {
+    global sram_halo macro_boxes
+    if {![info exists macro_boxes]} {
+        set macro_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set halo [ord::microns_to_dbu $sram_halo]
+    foreach box $macro_boxes {
+        lassign $box xmin ymin xmax ymax
+        set x0 [expr {$xmin - $halo - $width}]
+        set y0 [expr {$ymin - $halo - $height}]
+        set x1 [expr {$xmax + $halo}]
+        set y1 [expr {$ymax + $halo}]
+        if {$dx <= $x0 || $dx >= $x1 || $dy <= $y0 || $dy >= $y1} continue
+        # Only a side with rows beyond it, inside the core, is a choice: above the line
+        # memory there are none, and a leaf put there was moved 102 um (run T26).
+        set core [[ord::get_db_block] getCoreArea]
+        set choices {}
+        foreach choice [list [list [expr {$dx - $x0}] $x0 $dy] [list [expr {$x1 - $dx}] $x1 $dy] \
+                [list [expr {$dy - $y0}] $dx $y0] [list [expr {$y1 - $dy}] $dx $y1]] {
+            lassign $choice - cx cy
+            if {$cx >= [$core xMin] && $cx + $width <= [$core xMax] && $cy >= [$core yMin] && $cy + $height <= [$core yMax]} {
+                lappend choices $choice
+            }
+        }
+        if {![llength $choices]} continue
+        lassign [lindex [lsort -integer -index 0 $choices] 0] - dx dy
+    }
+    return [list $dx $dy]
 }
 
 proc new_net {name} {
@@ -92,11 +131,14 @@ proc path_points {x0 y0 x1 y1 step {order vertical}} {
 }
 
 # A branch from a net, whose driver stands at (x0, y0), to (x1, y1): repeaters along the
-# path, and the net that reaches the end.
-proc branch {net x0 y0 x1 y1 prefix {order vertical}} {
+# path, every step um (trunk_step unless given), and the net that reaches the end.
+proc branch {net x0 y0 x1 y1 prefix {order vertical} {step ""}} {
     global trunk_buffer trunk_step
+    if {$step eq ""} {
+        set step $trunk_step
+    }
     set index 0
-    foreach point [path_points $x0 $y0 $x1 $y1 $trunk_step $order] {
+    foreach point [path_points $x0 $y0 $x1 $y1 $step $order] {
         set repeater [new_cell $trunk_buffer ${prefix}_rep$index {*}$point]
         [cell_input $repeater] connect $net
         set net [new_net ${prefix}_rep${index}_net]
@@ -338,14 +380,39 @@ proc clock_tree_master {points x y} {
 # A tree of eight loads a buffer, built level by level from the sinks up, so that every
 # sink lies the same number of stages below the top. Each buffer stands at the centroid
 # of its loads and is sized by their load. Returns the top buffer.
+# A leaf group wider than clock_leaf_span, half-perimeter, is halved until it fits: one
+# leaf of ring flops on both sides of the line memory drove 150 fF of wire from a buf_16
+# and gave 169 ps of clock slew at the typical corner on the estimate (run T26).
+set clock_leaf_span 400.0
+proc group_span {group} {
+    set xs [lmap point $group {lindex $point 1}]
+    set ys [lmap point $group {lindex $point 2}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc narrow_groups {groups span} {
+    set result {}
+    foreach group $groups {
+        if {[llength $group] < 2 || [group_span $group] <= $span} {
+            lappend result $group
+        } else {
+            lappend result {*}[narrow_groups [even_groups $group 2] $span]
+        }
+    }
+    return $result
+}
 proc clock_tree {terms prefix} {
+    global clock_leaf_span
     set loads [lmap term $terms {list $term {*}[term_centre $term]}]
     set level 0
     while {1} {
         incr level
         set index 0
         set drivers {}
-        foreach group [even_groups $loads [expr {([llength $loads] + 7) / 8}]] {
+        set groups [even_groups $loads [expr {([llength $loads] + 7) / 8}]]
+        if {$level == 1} {
+            set groups [narrow_groups $groups $clock_leaf_span]
+        }
+        foreach group $groups {
             set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
             set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group])}]
             set master [clock_tree_master $group $x $y]

@@ -99,6 +99,7 @@ set roots {}
 # span a whole band in the larger trees: branches below one top arrived up to 0.24 ns
 # apart (run T20), and 0.27 ns inside one branch below a top of 840 flops (run R17).
 set root_sinks 64
+set gate_step 200.0
 proc tree_sinks {inst} {
     set sinks {}
     foreach term [[[cell_output $inst] getNet] getITerms] {
@@ -143,7 +144,9 @@ dict for {zone terms} $flops {
     if {![dict exists $gates $zone]} continue
     set index 0
     # A gate stands beside the top of its own tree, since its weak output cannot drive a
-    # long wire (0.7 ns into an 840-flop tree from the gate's logic, run T20).
+    # long wire (0.7 ns into an 840-flop tree from the gate's logic, run T20). Its branch
+    # from the tap has a repeater every gate_step: a gate 360 um from the east column's
+    # tap, with none, read 165 ps of clock slew at the typical corner (run T23).
     foreach gate [dict get $gates $zone] {
         incr index
         set gated [[cell_output $gate] getNet]
@@ -157,8 +160,37 @@ dict for {zone terms} $flops {
         lassign [inst_centre $top] gate_x gate_y
         $gate setLocation [ord::microns_to_dbu [expr {$gate_x - 4.0}]] [lindex [$top getLocation] 1]
         lassign [inst_centre $gate] gate_x gate_y
-        [cell_input $gate] connect [branch $tap_net $x $y $gate_x $gate_y clk_gate_${zone}_$index]
+        [cell_input $gate] connect [branch $tap_net $x $y $gate_x $gate_y clk_gate_${zone}_$index vertical $gate_step]
     }
+}
+
+# A tap drives its zone's tree and a branch to each of its gates: over eight loads (ten
+# in the east column in run R18, against Liberty's fanout of 8), the loads are split by
+# place among trunk buffers beside the tap, one level that every branch of the zone shares.
+proc limit_tap_fanout {tap_net x y zone} {
+    global trunk_buffer
+    set loads [lmap term [$tap_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $loads] <= 8} {
+        return 0
+    }
+    set points [lmap term $loads {list $term {*}[term_centre $term]}]
+    set index 0
+    foreach group [even_groups $points [expr {([llength $loads] + 7) / 8}]] {
+        set inst [new_cell $trunk_buffer clk_tap_${zone}_fan[incr index] $x $y]
+        set net [new_net [$inst getName]_net]
+        [cell_output $inst] connect $net
+        [cell_input $inst] connect $tap_net
+        foreach point $group {
+            [lindex $point 0] disconnect
+            [lindex $point 0] connect $net
+        }
+    }
+    puts "tap of $zone: [llength $loads] loads split among $index buffers"
+    return $index
+}
+dict for {zone tap} $taps {
+    lassign [inst_centre $tap] x y
+    limit_tap_fanout [[cell_output $tap] getNet] $x $y $zone
 }
 
 foreach zone [dict keys $gates] {
@@ -195,180 +227,32 @@ dict for {zone pins} $srams {
 }
 
 # RING CLOCK TREE
-# Liberty allows a fanout of eight on every net, the tree included, so leaf clusters
-# take at most eight sinks.
-set cluster_size 8
-set cluster_diameter 60
-set buffer_distance 100
-clock_tree_synthesis \
-    -clk_nets ring_clk \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-    -root_buf sg13g2_buf_8 \
-    -sink_clustering_enable \
-    -sink_clustering_size $cluster_size \
-    -sink_clustering_max_diameter $cluster_diameter \
-    -macro_clustering_size $cluster_size \
-    -distance_between_buffers $buffer_distance \
-    -repair_clock_nets
-
-# TREE NETS OVER THE LIMITS
-# Where the tool puts no buffer at a branch point, a root's buffer drives the level below
-# directly (16 buffers on 11 roots in run R5, against Liberty's fanout of 8), and a small
-# tree such as ring_clk's joins distant sinks in one cluster (a leaf net 600 um wide in R5,
-# 163 ps of slew at the typical corner). The loads of such a net are split by place, in
-# halves along the longer side, until each group has at most cluster_size loads and, on a
-# leaf net, spans at most leaf_span; each group then gets a buffer of the driver's size at
-# its centroid. The zone matching below evens out an added stage at the roots. A span of
-# 150 um split 184 leaf nets, whose added stage the matching cannot see inside a root:
-# clk skew on the global route rose from 0.332 to 0.439 ns (run T6); the span is therefore
-# set to catch only leaves that join distant groups of sinks. Even so, the 108 flops
-# below split leaves in run R6 arrived up to 0.28 ns after the rest of their roots on
-# the extracted layout, and made the latest arrivals of clk. A split leaf therefore keeps
-# its level where its parent net has room: the new buffers join the parent net beside
-# the driver instead of hanging below it.
-set leaf_span 300.0
-proc split_load_groups {loads limit span} {
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] <= $limit && ($span eq "" || $width + $height <= $span)} {
-        return [list $loads]
-    }
-    if {[llength $loads] < 2} {
-        return [list $loads]
-    }
-    set index [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -real -index $index $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-        [split_load_groups [lrange $sorted $half end] $limit $span]]
+# ring_clk's flops get a tree built as the zones' are: eight loads a buffer (Liberty's
+# fanout limit), level by level from the sinks up, each buffer at its loads' centroid and
+# sized by their load, and trunk buffers from the port to its top. The tool's tree that
+# stood here left its leaf buffers up to 240 um from their sinks' centroid, and the
+# legalizer moved one of them 206 um: three ring flops read 154 ps of clock slew at the
+# typical corner against 150 ps (run R18).
+set ring_net [$block findNet ring_clk]
+if {$ring_net eq "NULL"} {
+    fail "no net ring_clk"
 }
-proc split_tree_nets {limit span} {
-    set block [ord::get_db_block]
-    set added 0
-    set copied 0
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set driver ""
-        set loads {}
-        set leaf 1
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver $term
-            } elseif {[$term isInputSignal]} {
-                lassign [term_centre $term] x y
-                lappend loads [list $term $x $y]
-                if {[[$term getMTerm] getSigType] ne "CLOCK"} {
-                    set leaf 0
-                }
-            }
-        }
-        if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-        lappend nets [list $net $driver $loads $leaf]
-    }
-    foreach item $nets {
-        lassign $item net driver loads leaf
-        set groups [split_load_groups $loads $limit [expr {$leaf ? $span : ""}]]
-        if {[llength $groups] < 2} continue
-        set master [[$driver getInst] getMaster]
-        # A leaf whose parent net has room for the new buffers keeps its stage count: the
-        # driver keeps the first group, moved to its centroid, and each other group gets a
-        # copy of the driver on the parent net. Elsewhere the groups hang below the driver.
-        set parent [[[$driver getInst] findITerm A] getNet]
-        set parent_loads [llength [lmap term [$parent getITerms] {
-            if {![$term isInputSignal]} continue
-            set term
-        }]]
-        set copy [expr {$leaf && $parent_loads + [llength $groups] - 1 <= $limit}]
-        set first 1
-        foreach group $groups {
-            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
-            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
-            set location [list [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
-                [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]]
-            if {$copy && $first} {
-                set first 0
-                [$driver getInst] setLocation {*}$location
-                [$driver getInst] setPlacementStatus PLACED
-                incr copied
-                continue
-            }
-            set name [[$driver getInst] getName]_split_$added
-            set inst [odb::dbInst_create $block $master $name]
-            $inst setLocation {*}$location
-            $inst setPlacementStatus PLACED
-            set output [odb::dbNet_create $block ${name}_net]
-            $output setSigType CLOCK
-            foreach load $group {
-                set term [lindex $load 0]
-                $term disconnect
-                $term connect $output
-            }
-            [$inst findITerm A] connect [expr {$copy ? $parent : $net}]
-            [$inst findITerm X] connect $output
-            incr added
-        }
-    }
-    puts "tree nets split: $added buffers added, $copied leaf nets split at their own level"
-    return $added
+# Each zone that holds ring flops gets a tree of its own, and a branch from the port: one
+# tree over both zones joined flops on either side of the line memory in one leaf, and its
+# top drove 212 fF of wire to them (run T25).
+set ring_terms [lmap term [$ring_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+set ring_zones {}
+foreach term $ring_terms {
+    $term disconnect
+    dict lappend ring_zones [zone_of_inst $regions [$term getInst]] $term
 }
-set tree_splits [split_tree_nets $cluster_size $leaf_span]
-puts "tree nets split: $tree_splits buffers added"
-
-# LEAF DRIVERS FAR FROM THEIR SINKS
-# The tool can leave a leaf's buffer at its branch point, far from the sinks that it
-# drives: in run R10 ring_clk's leaf clknet_5_5_0_ring_clk was driven by a buf_8 684 um
-# from its five flops' centroid, through 837 um of routed wire, and three of them read
-# up to 151.91 ps of clock slew at the typical corner against 150 ps. A leaf driver
-# farther than leaf_reach from its sinks' centroid is moved to that centroid, where its
-# wire is short, and its parent, a buffer of the same size or larger with few loads,
-# drives the longer wire. Only trees outside the zone matching (ring_clk's) are moved.
-set leaf_reach 300.0
-proc move_far_leaf_drivers {reach} {
-    set block [ord::get_db_block]
-    set moved 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set driver ""
-        set xs {}
-        set ys {}
-        set leaf 1
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver $term
-            } elseif {[$term isInputSignal]} {
-                if {[[$term getMTerm] getSigType] ne "CLOCK"} {
-                    set leaf 0
-                }
-                lassign [term_centre $term] x y
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-        if {$driver eq "" || !$leaf || ![llength $xs] || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-        # A leaf below a matched clk root keeps its place: a move lengthens its parent's
-        # wire inside the root's own tree, which the root matching cannot see (run R12: a
-        # leaf moved 381 um, and its root spanned 0.38 ns in its own tree).
-        if {[string match *clk_root_* [[$driver getInst] getName]]} continue
-        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-        set inst [$driver getInst]
-        lassign [inst_centre $inst] driver_x driver_y
-        if {abs($driver_x - $x) + abs($driver_y - $y) <= $reach} continue
-        set master [$inst getMaster]
-        $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
-            [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
-        $inst setPlacementStatus PLACED
-        puts [format "leaf driver %s moved %.0f um to its %d sinks" [$inst getName] \
-            [expr {abs($driver_x - $x) + abs($driver_y - $y)}] [llength $xs]]
-        incr moved
-    }
-    return $moved
+lassign [term_centre [lindex [$ring_net getBTerms] 0]] ring_x ring_y
+dict for {zone terms} $ring_zones {
+    set ring_top [clock_tree $terms ring_tree_$zone]
+    lassign [inst_centre $ring_top] top_x top_y
+    [cell_input $ring_top] connect [branch $ring_net $ring_x $ring_y $top_x $top_y ring_trunk_$zone]
+    puts "ring_clk: [llength $terms] sinks in $zone"
 }
-set far_leaves [move_far_leaf_drivers $leaf_reach]
-puts "leaf drivers moved to their sinks: $far_leaves"
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean clock arrival, so the SDC is read again now that
@@ -481,9 +365,16 @@ close $fh
 # reset distribution's recovery paths, and the margin carries it past them.
 set cts_setup_margin 0.1
 set hold_margin 0.03
+# Flops keep their size, as in the post-route rounds: in run R18 this repair made 16 of
+# the south band's flops sdfrbpq_2, the legalizer found room for them up to 284 um away,
+# and their leaves, built and sized for where they stood, gave 27 clock pins over 150 ps
+# and a root that spread 0.2 ns on the routed layout.
+set_dont_use [clocked_masters]
 set snapshot [placement_snapshot]
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [clocked_masters]
+set_dont_use $place_dont_use
 legalize_changes $snapshot
 optimize_mirroring
 check_placement -verbose

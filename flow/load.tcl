@@ -387,6 +387,14 @@ proc legalize_changes {snapshot} {
             lappend locked $inst
         }
     }
+    # Each legalized cell's move is kept, so that the log names the largest: a cell moved
+    # far leaves its nets, a clock leaf's among them, much longer than they were built.
+    set free {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set free $inst [$inst getLocation]
+        }
+    }
     # A new cell that finds no free site within the legalizer's reach among the locked
     # cells gets the cells within 10 um of every changed cell freed, and the legalization
     # is run again.
@@ -421,6 +429,41 @@ proc legalize_changes {snapshot} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    set moves {}
+    dict for {inst location} $free {
+        lassign $location x0 y0
+        lassign [$inst getLocation] x1 y1
+        set moved [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+        if {$moved > 20.0} {
+            lappend moves [list $moved [$inst getName] {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $value}]]
+        }
+    }
+    puts "legalize_changes: [dict size $free] cells legalized, [llength $moves] moved over 20 um"
+    foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 9] {
+        puts [format "legalize_changes:   %.1f um %s from (%.1f, %.1f) to (%.1f, %.1f)" {*}$move]
+    }
+}
+
+# CELLS WITH A CLOCK PIN
+# The library cells that a repair may not choose as a new size where a cell's move would
+# take it away from its clock leaf.
+proc clocked_masters {} {
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master isBlock]} continue
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] eq "CLOCK"} {
+                    lappend masters [$master getName]
+                    break
+                }
+            }
+        }
+    }
+    if {![llength $masters]} {
+        fail "no cell with a clock pin in the libraries"
+    }
+    return $masters
 }
 
 proc save_stage {name} {

@@ -5,10 +5,10 @@ source flow/repair.tcl
 # Rounds on the routed database: the design is extracted, repaired for the electrical
 # limits, setup and hold on the extracted parasitics, the cells that the repair added or
 # resized are legalized, only the nets whose pins changed are routed again, globally
-# and then in detail, and the antennas on the new wires are repaired. Each round is a
-# session of its own (flow/post_route_round.tcl): once a session has run a global route,
-# the resizer builds its trees from the global routes, and a repair in the next round
-# stopped on a net whose route it could not follow (RSZ-0074, run Q5).
+# and then in detail, and the antennas on the new wires are repaired. Each round runs in
+# sessions of its own (flow/post_route_round.tcl, in two phases): once a session has run
+# a global route, the resizer builds its trees from the global routes, and a repair in
+# the next round stopped on a net whose route it could not follow (RSZ-0074, run Q5).
 
 # TIMING ON EXTRACTED PARASITICS
 # Each database is extracted and timed in both modes by sessions of their own
@@ -98,8 +98,11 @@ for {set round 0} {1} {incr round} {
     set output $build/5_3_round_[expr {$round + 1}].odb
     set round_summary $reports/5_3_round_[expr {$round + 1}].txt
     set log $build/logs/5_3_round_[expr {$round + 1}].log
-    set round_env [list ROUND=[expr {$round + 1}] ROUND_INPUT=$database ROUND_SPEF=$spef ROUND_OUTPUT=$output \
-        ROUND_SUMMARY=$round_summary]
+    set roots_output $build/5_3_round_[expr {$round + 1}]_roots.odb
+    set changes $build/5_3_round_[expr {$round + 1}]_changes.txt
+    set round_env [list ROUND=[expr {$round + 1}] ROUND_SPEF=$spef ROUND_SUMMARY=$round_summary ROUND_CHANGES=$changes]
+    set roots_env [list ROUND_PHASE=roots ROUND_INPUT=$database ROUND_OUTPUT=$roots_output]
+    set repair_env [list ROUND_PHASE=repair ROUND_INPUT=$roots_output ROUND_OUTPUT=$output]
     file delete $output
     # A round that stops is run once more, since both such stops so far came without a
     # message from the tool (a segmentation fault in repair_timing in run Q6, R11's second
@@ -108,8 +111,10 @@ for {set round 0} {1} {incr round} {
     # that round left.
     set failed ""
     foreach try {1 2} {
-        file delete $output
-        if {![catch {exec env {*}$round_env openroad -no_init -no_splash -exit flow/post_route_round.tcl > $log 2>@1} message]
+        file delete $output $roots_output $changes
+        if {![catch {exec env {*}$round_env {*}$roots_env openroad -no_init -no_splash -exit flow/post_route_round.tcl > $log 2>@1} message]
+                && [file exists $roots_output] && [file exists $changes]
+                && ![catch {exec env {*}$round_env {*}$repair_env openroad -no_init -no_splash -exit flow/post_route_round.tcl >> $log 2>@1} message]
                 && [file exists $output]} {
             set failed ""
             break

@@ -48,7 +48,18 @@ proc net_signatures {} {
     return $signatures
 }
 
-set summary [open $::env(ROUND_SUMMARY) w]
+# PHASES
+# A round runs in two sessions. The first (ROUND_PHASE=roots) matches the clock roots
+# again on the extraction, below, and writes its database with the list of the cells and
+# nets that it changed; the second (ROUND_PHASE=repair) reads that database and repairs.
+# In one session, the repair after the roots' matching cells were taken out stopped twice
+# with a segmentation fault in repair_timing (R18's fourth round), with the timing read
+# again in between.
+set phase $::env(ROUND_PHASE)
+if {$phase ni {roots repair}} {
+    fail "ROUND_PHASE is $phase, not roots or repair"
+}
+set summary [open $::env(ROUND_SUMMARY) [expr {$phase eq "roots" ? "w" : "a"}]]
 # REPAIR
 # The extraction, scaled for each corner, stands for every net that the repair leaves
 # alone; a net that it adds or changes gets the placement estimate beneath it. A repair on
@@ -118,10 +129,12 @@ proc estimate_calibration {spef} {
     read_corner_spefs $spef $stage_corners
     return [list [llength $sample] $extracted $estimated $ratio]
 }
-lassign [estimate_calibration $spef] sampled extracted estimated wire_ratio
-puts $summary [format "round %d: estimate calibrated on %d nets: %.1f pF extracted, %.1f pF estimated, signal wire scaled by %.3f" \
-    $round $sampled [expr {$extracted * 1e12}] [expr {$estimated * 1e12}] $wire_ratio]
-flush $summary
+if {$phase eq "repair"} {
+    lassign [estimate_calibration $spef] sampled extracted estimated wire_ratio
+    puts $summary [format "round %d: estimate calibrated on %d nets: %.1f pF extracted, %.1f pF estimated, signal wire scaled by %.3f" \
+        $round $sampled [expr {$extracted * 1e12}] [expr {$estimated * 1e12}] $wire_ratio]
+    flush $summary
+}
 
 set snapshot [placement_snapshot]
 set signatures [net_signatures]
@@ -135,10 +148,12 @@ set signatures [net_signatures]
 # loses the matching cells in front of it, nearest first, until their delays, as timed on
 # the extraction, make up the excess, but never so many that its earliest flop would
 # come before the earliest of clk; if they fall short and its own buffer was made
-# smaller by the trim, that buffer goes back to buf_8. Hold is repaired after this.
+# smaller by the trim, that buffer is made one size larger (below). Hold is repaired after this.
 source flow/clock_trunk.tcl
 set clock_skew_limit 0.35
 set clock_skew_margin 0.05
+set sram_floor_lead 0.95
+set root_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 proc clock_tree_sinks {net} {
     set sinks {}
     set frontier [list $net]
@@ -172,7 +187,7 @@ proc net_driver {net} {
     return ""
 }
 proc repair_late_roots {} {
-    global clock_skew_limit clock_skew_margin summary round
+    global clock_skew_limit clock_skew_margin sram_floor_lead root_sizes summary round
     set block [ord::get_db_block]
     sta::worst_slack_cmd max
     set ranges {}
@@ -190,12 +205,42 @@ proc repair_late_roots {} {
     set latest [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]]
     puts $summary [format "round %d: clk roots %d, earliest flop %.3f ns, latest %.3f ns, skew %.3f ns" \
         $round [dict size $ranges] $earliest $latest [expr {$latest - $earliest}]]
+    # Each flop that launches into an SRAM or captures from it has a floor: its SRAM's clock
+    # arrival plus sram_floor_lead. A root's room is the least margin of its flops over
+    # their floors, and its matching cells are taken out only within that room: a round
+    # on R18's third round took them out on 62 roots and left the line memory leading its
+    # flops by 0.828 ns at the slow corner and 0.347 ns at the fast one, short of 0.85 and
+    # 0.35 ns. At 0.95 ns the fast corner's lead keeps about 0.4 ns.
+    set floors {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set clock_pin [sta::find_pin "[$inst getName]/A_CLK"]
+        if {$clock_pin eq "" || $clock_pin eq "NULL"} {
+            fail "[$inst getName] has no A_CLK pin"
+        }
+        set floor [expr {[rise_arrival $clock_pin slow] + $sram_floor_lead}]
+        foreach flop [concat [capture_flops $inst] [launch_flops $inst]] {
+            if {![dict exists $floors $flop] || [dict get $floors $flop] < $floor} {
+                dict set floors $flop $floor
+            }
+        }
+    }
+    if {![dict size $floors]} {
+        fail "no flops found around the SRAMs"
+    }
     # The cells and their delays are read first, on the timing of the unchanged netlist,
     # and taken out afterwards.
     set plans {}
     dict for {root range} $ranges {
         set excess [expr {[lindex $range 1] - $earliest - ($clock_skew_limit - $clock_skew_margin)}]
         if {$excess <= 0} continue
+        set room inf
+        foreach pin [clock_tree_sinks [[cell_output $root] getNet]] {
+            set flop [[sta::sta_to_db_inst [$pin instance]] getName]
+            if {[dict exists $floors $flop]} {
+                set room [expr {min($room, [rise_arrival $pin slow] - [dict get $floors $flop])}]
+            }
+        }
         set saved 0.0
         set elements {}
         set term [cell_input $root]
@@ -208,12 +253,28 @@ proc repair_late_roots {} {
             set input [cell_input $element]
             set delay [expr {[rise_arrival [sta::find_pin [$element getName]/[[$driver getMTerm] getName]] slow]
                 - [rise_arrival [sta::find_pin [$element getName]/[[$input getMTerm] getName]] slow]}]
-            if {[lindex $range 0] - $saved - $delay < $earliest} break
+            if {[lindex $range 0] - $saved - $delay < $earliest || $saved + $delay > $room} break
             lappend elements [list $element $delay]
             set saved [expr {$saved + $delay}]
             set term $input
         }
-        dict set plans $root [list $excess $saved $elements]
+        # A root whose cells fall short, and whose own buffer the trim made smaller, is made
+        # one size larger where the gain taken for it, 0.6 of its own delay, keeps both
+        # bounds: made a buf_8 from a buf_2 at once for 0.040 ns over, R18's
+        # clk_root_north_band_57 brought its flops 0.27 ns earlier in a round on R18's third
+        # round, and the line memory then led them by 0.828 ns.
+        set larger ""
+        set size [lsearch -exact $root_sizes [[$root getMaster] getName]]
+        if {$saved < $excess && $size > 0} {
+            set output [cell_output $root]
+            set own [expr {[rise_arrival [sta::find_pin [$root getName]/[[$output getMTerm] getName]] slow]
+                - [rise_arrival [sta::find_pin [$root getName]/[[[cell_input $root] getMTerm] getName]] slow]}]
+            set gain [expr {0.6 * $own}]
+            if {[lindex $range 0] - $saved - $gain >= $earliest && $saved + $gain <= $room} {
+                set larger [lindex $root_sizes [expr {$size - 1}]]
+            }
+        }
+        dict set plans $root [list $excess $saved $elements $larger]
     }
     # CLOCK ROOTS EARLY ON THE ROUTED LAYOUT
     # A late root without matching cells left stays late (R13's clk_root_south_band_1, 0.064
@@ -278,7 +339,7 @@ proc repair_late_roots {} {
         incr repaired
     }
     dict for {root plan} $plans {
-        lassign $plan excess saved elements
+        lassign $plan excess saved elements larger
         set removed {}
         foreach item $elements {
             lassign $item element delay
@@ -295,9 +356,9 @@ proc repair_late_roots {} {
             $term connect $feed
         }
         set resized ""
-        if {$saved < $excess && [[$root getMaster] getName] ne "sg13g2_buf_8"} {
-            set resized " and its [[$root getMaster] getName] made sg13g2_buf_8"
-            $root swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        if {$larger ne ""} {
+            set resized " and its [[$root getMaster] getName] made $larger"
+            $root swapMaster [[ord::get_db] findMaster $larger]
         }
         puts $summary [format "round %d: clock root %s late by %.3f ns: %d matching cells taken out (%.3f ns)%s: %s" \
             $round [$root getName] $excess [llength $removed] $saved $resized [join $removed ", "]]
@@ -305,14 +366,44 @@ proc repair_late_roots {} {
     }
     return $repaired
 }
-set late_roots [repair_late_roots]
-flush $summary
-# The nets of the cells taken out are gone from the extraction, so the timing is read
-# again before anything else asks for it: R11's second round stopped without a message
-# in the next timing query after taking out five cells.
-if {$late_roots} {
-    estimate_parasitics -placement
-    read_corner_spefs $spef $stage_corners
+if {$phase eq "roots"} {
+    set late_roots [repair_late_roots]
+    flush $summary
+    set fh [open $::env(ROUND_CHANGES) w]
+    puts $fh "roots $late_roots"
+    set after [placement_snapshot]
+    dict for {name key} $after {
+        if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $key} {
+            puts $fh [list inst $name]
+        }
+    }
+    dict for {name pins} [net_signatures] {
+        if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
+            puts $fh [list net $name]
+        }
+    }
+    close $fh
+    close $summary
+    write_db $::env(ROUND_OUTPUT)
+    exit
+}
+# The first session's changes count as this round's: its cells are legalized and its
+# nets routed again with the repair's.
+set fh [open $::env(ROUND_CHANGES)]
+set late_roots ""
+foreach line [split [read $fh] "\n"] {
+    if {$line eq ""} continue
+    lassign $line kind name
+    switch $kind {
+        roots { set late_roots $name }
+        inst { dict unset snapshot $name }
+        net { dict unset signatures $name }
+        default { fail "$::env(ROUND_CHANGES): unknown line $line" }
+    }
+}
+close $fh
+if {$late_roots eq ""} {
+    fail "$::env(ROUND_CHANGES) gives no count of late roots"
 }
 
 # NETS BROKEN ONLY ELECTRICALLY FROM THE WEST CHANNEL
@@ -426,12 +517,18 @@ if {$round >= 2} {
 puts $summary "round $round: $path_cells cells on failing paths moved to their nets"
 flush $summary
 
-# NETS OVER A LIMIT AT A CLOCKED DRIVER
+# NETS OVER A LIMIT ON THE EXTRACTION
 # A flop keeps its size in the rounds (below), so a flop's output over its capacitance or
 # slew limit is left to buffering, which the repair judges on the estimate: after a round
 # on R13's second round, four transport and port registers drove 315 to 351 fF of routed
-# wire against 300 fF, from the east column to a bank channel and a band. Such a net gets a
-# buf_8 beside its flop, which takes every load.
+# wire against 300 fF, from the east column to a bank channel and a band. The same holds
+# for any driver whose routed net detours far from the straight line that the estimate
+# draws: R18 kept a scheduler net from the east column to channel 2 at 2.744 ns of slew
+# against 2.507 (the estimate met the limit, so the repair left it), and a bank output,
+# A_DOUT[7] of u_ref_bank_p0_b1, at 77.67 fF against 64 fF into a single buffer. Such a net
+# gets a buf_8 beside its driver, which takes every load, unless it was split at the
+# stack's mouths or its driver is such a buffer already; beside a macro's pin the buffer
+# stands beside the macro's edge at the pin, where the bank's pins face the channel.
 proc electrical_violator_nets {} {
     set nets {}
     tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators -no_line_splits -max_count 1000000}
@@ -446,7 +543,7 @@ proc electrical_violator_nets {} {
     }
     return [dict values $nets]
 }
-proc drive_clocked_nets {nets {master sg13g2_buf_8}} {
+proc drive_violator_nets {nets skip {master sg13g2_buf_8}} {
     global stack_split_count
     if {![info exists stack_split_count]} {
         set stack_split_count 0
@@ -456,23 +553,27 @@ proc drive_clocked_nets {nets {master sg13g2_buf_8}} {
     set added 0
     foreach net $nets {
         if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[lsearch -exact $skip $net] >= 0} continue
         set driver [net_driver $net]
         if {$driver eq ""} continue
-        set clocked 0
-        foreach term [[$driver getInst] getITerms] {
-            if {[[$term getMTerm] getSigType] eq "CLOCK"} {
-                set clocked 1
-            }
-        }
+        set driver_inst [$driver getInst]
+        if {[string match stack_drive_* [$driver_inst getName]]} continue
         set loads [net_loads $net]
-        if {!$clocked || [llength $loads] < 2} continue
+        if {![llength $loads]} continue
         set name stack_drive_[incr stack_split_count]
         while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
             set name stack_drive_[incr stack_split_count]
         }
         set inst [odb::dbInst_create $block $cell $name]
-        set box [[$driver getInst] getBBox]
-        $inst setLocation [expr {[$box xMin] - [$cell getWidth]}] [$box yMin]
+        set box [$driver_inst getBBox]
+        if {[[$driver_inst getMaster] isBlock]} {
+            lassign [term_centre $driver] pin_x pin_y
+            set pin_y [ord::microns_to_dbu $pin_y]
+            $inst setLocation [expr {[ord::microns_to_dbu $pin_x] - [$cell getWidth] / 2}] \
+                [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - [$cell getHeight] : [$box yMax]}]
+        } else {
+            $inst setLocation [expr {[$box xMin] - [$cell getWidth]}] [$box yMin]
+        }
         $inst setPlacementStatus PLACED
         set output [odb::dbNet_create $block ${name}_net]
         foreach term $loads {
@@ -490,7 +591,7 @@ set violators [electrical_violator_nets]
 set crossing [stack_crossing_nets]
 set mouth_buffers [split_stack_nets $crossing]
 set drive_buffers [drive_west_nets $crossing]
-incr drive_buffers [drive_clocked_nets $violators]
+incr drive_buffers [drive_violator_nets $violators $crossing]
 # The split is made in the database, under the resizer's parasitics, which then stop the
 # repair (EST-0104, run R7d): every net is estimated again and the extraction read again.
 # A split net keeps its extracted wire to the far channels, less the pins that it lost
@@ -505,21 +606,7 @@ if {$mouth_buffers || $drive_buffers || $late_roots || $path_cells} {
 # u_field_engine.current[34] an sdfrbpq_2, the legalizer put it in channel 3, and its
 # south band leaf net then ran 520 um round the stack. No cell with a clock pin is chosen
 # as a new size while the round repairs, and a flop's output net can still be buffered.
-set clocked_masters {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master isBlock]} continue
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] eq "CLOCK"} {
-                lappend clocked_masters [$master getName]
-                break
-            }
-        }
-    }
-}
-if {![llength $clocked_masters]} {
-    fail "no cell with a clock pin in the libraries"
-}
+set clocked_masters [clocked_masters]
 set_dont_use $clocked_masters
 
 set_dont_use $delay_cells

@@ -79,3 +79,80 @@ proc zone_of_inst {regions inst} {
     }
     return [zone_of_point $regions {*}[inst_centre $inst]]
 }
+
+# FLOPS AROUND AN SRAM
+proc is_flop {inst} {
+    return [expr {[$inst findITerm SCD] ne "NULL" || ([$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL")}]
+}
+
+# Registers fed by an SRAM's outputs, directly or through a few gates.
+proc capture_flops {inst} {
+    set found {}
+    set frontier {}
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend frontier [$term getNet]
+        }
+    }
+    set seen {}
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set load [$term getInst]
+                if {[[$load getMaster] isBlock]} continue
+                if {[is_flop $load]} {
+                    if {[[$term getMTerm] getName] in {D SCD}} {
+                        dict set found [$load getName] 1
+                    }
+                    continue
+                }
+                if {[dict exists $seen $load]} continue
+                dict set seen $load 1
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict keys $found]
+}
+
+# Flops that launch into an SRAM's inputs, directly or through a few gates.
+proc launch_flops {inst} {
+    set found {}
+    set frontier {}
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getMTerm] getName] ne "A_CLK"} {
+            lappend frontier [$term getNet]
+        }
+    }
+    set seen {}
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach term [$net getITerms] {
+                if {![$term isOutputSignal]} continue
+                set driver [$term getInst]
+                if {[[$driver getMaster] isBlock]} continue
+                if {[is_flop $driver]} {
+                    dict set found [$driver getName] 1
+                    continue
+                }
+                if {[dict exists $seen $driver]} continue
+                dict set seen $driver 1
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict keys $found]
+}
