@@ -239,7 +239,9 @@ if {$ring_net eq "NULL"} {
 }
 # Each zone that holds ring flops gets a tree of its own, and a branch from the port: one
 # tree over both zones joined flops on either side of the line memory in one leaf, and its
-# top drove 212 fF of wire to them (run T25).
+# top drove 212 fF of wire to them (run T25). The branch runs along the north band first,
+# since the port stands above the bank stack: down first, the east column's branch crossed
+# the stack (run T27).
 set ring_terms [lmap term [$ring_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
 set ring_zones {}
 foreach term $ring_terms {
@@ -250,7 +252,7 @@ lassign [term_centre [lindex [$ring_net getBTerms] 0]] ring_x ring_y
 dict for {zone terms} $ring_zones {
     set ring_top [clock_tree $terms ring_tree_$zone]
     lassign [inst_centre $ring_top] top_x top_y
-    [cell_input $ring_top] connect [branch $ring_net $ring_x $ring_y $top_x $top_y ring_trunk_$zone]
+    [cell_input $ring_top] connect [branch $ring_net $ring_x $ring_y $top_x $top_y ring_trunk_$zone horizontal]
     puts "ring_clk: [llength $terms] sinks in $zone"
 }
 
