@@ -131,3 +131,4 @@ include flow/a1.mk
 include flow/eco.mk
 include flow/power.mk
 include flow/select_gate.mk
+include flow/clock_slew.mk
