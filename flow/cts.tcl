@@ -208,9 +208,12 @@ foreach zone [dict keys $gates] {
 # The lead is set on placement estimates and grew by 0.11 to 0.22 ns to the routed layout
 # (run R6: 1.03 to 1.09 ns here, 1.20 to 1.29 ns at the slow corner and 0.52 to 0.55 ns
 # at the fast one after routing). Every path into an SRAM loses the lead from its setup
-# budget, the worst paths of R6 among them, so the lead here aims at about 1.0 ns after
-# routing: 0.15 ns over the 0.85 ns needed at the slow corner.
-set sram_lead 0.80
+# budget, the worst paths of R6 among them, so the lead here aimed at about 1.0 ns after
+# routing with 0.80 ns. The global route's trim below only delays the SRAM branches, to
+# sram_trim_lead, and cannot lengthen a lead: with the new tree the trim added little to
+# the roots, and 0.80 ns here gave 0.811 ns on the global route and 0.334 ns at the fast
+# corner, short of 0.35 ns (run T29). The lead here is therefore sram_trim_lead itself.
+set sram_lead 1.0
 dict for {zone pins} $srams {
     lassign [dict get $feeds $zone] feed feed_x feed_y
     set sum 0.0
@@ -244,6 +247,7 @@ if {$ring_net eq "NULL"} {
 # the stack (run T27).
 set ring_terms [lmap term [$ring_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
 set ring_zones {}
+set ring_tops {}
 foreach term $ring_terms {
     $term disconnect
     dict lappend ring_zones [zone_of_inst $regions [$term getInst]] $term
@@ -251,6 +255,7 @@ foreach term $ring_terms {
 lassign [term_centre [lindex [$ring_net getBTerms] 0]] ring_x ring_y
 dict for {zone terms} $ring_zones {
     set ring_top [clock_tree $terms ring_tree_$zone]
+    dict set ring_tops $zone [list $ring_top $terms]
     lassign [inst_centre $ring_top] top_x top_y
     [cell_input $ring_top] connect [branch $ring_net $ring_x $ring_y $top_x $top_y ring_trunk_$zone horizontal]
     puts "ring_clk: [llength $terms] sinks in $zone"
@@ -310,6 +315,22 @@ dict for {zone tap} $taps {
         }
     }
     pad_input [cell_input $tap] [pad_choice $room] clk_tap_$zone
+}
+# The ring_clk port stands above the north band, so the east column's ring tree hangs at
+# the end of the longer branch: its flops arrived 0.58 ns after the north band's on the
+# estimate (run T28). Each ring zone's top is delayed until its mid-range arrival at the
+# slow corner meets the latest zone's, once, before the rounds' legalization.
+set ring_ranges {}
+dict for {zone top} $ring_tops {
+    set times [lmap term [lindex $top 1] {rise_arrival [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]] slow}]
+    dict set ring_ranges $zone [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+set ring_latest [tcl::mathfunc::max {*}[lmap range [dict values $ring_ranges] {middle $range}]]
+dict for {zone top} $ring_tops {
+    set pads [pad_choice [expr {$ring_latest - [middle [dict get $ring_ranges $zone]]}]]
+    puts [format "ring_clk %s: mid-range %.3f ns, latest %.3f ns, %d delay cells" $zone \
+        [middle [dict get $ring_ranges $zone]] $ring_latest [llength $pads]]
+    pad_input [cell_input [lindex $top 0]] $pads ring_pad_$zone
 }
 for {set round 0} {$round < 6} {incr round} {
     legalize_changes $pad_snapshot
