@@ -107,6 +107,14 @@ W2    power breakdown of R17's tree stage  power report    n/a       n/a       n
 T22   R17's stitch, 64-flop roots          tree's GR       -0.111    -0.194    -0.051    n/a       n/a    803,454
 Q7    R16's rounds timed on two views      post-route 2    n/a       n/a       n/a       n/a       n/a    812,494
 R18   clean make signoff of 3a46e0d        A0 sign-off     +0.441    0         +0.039    0         0      803,454
+T23   R18's stitch, flops keep their size  tree's GR       +0.029    0         +0.010    n/a       n/a    803,454
+T25   tree buffers off the macros          tree's GR       -0.030    -0.058    -0.058    n/a       n/a    803,454
+T27   one ring tree a zone, 400 um leaves  tree stage      n/a       n/a       n/a       n/a       n/a    803,454
+T28   ring branches along the north band   tree's GR       +0.047    0         +0.001    n/a       n/a    803,454
+T29   ring zones matched at their tops     tree's GR       +0.088    0         +0.027    n/a       n/a    803,454
+T30   SRAM branches lead by 1.0 ns         tree's GR       +0.088    0         +0.027    n/a       n/a    803,454
+Q8    R18's round 4 in two sessions        post-route 4    +0.251    0         +0.024    0         0      803,454
+Q9    Q8 with SRAM floors on the roots     post-route 4    +0.251    0         +0.019    0         0      803,454
 E9    R10's change 2, change 1 again       A1 change 1     n/a       n/a       n/a       n/a       0      812,494
 E10   R10's A0, ECO of 0233a5d             A1 XOR          -0.673    -2.385    +0.196    n/a       0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
@@ -120,7 +128,7 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5),
 :doc:`g6_strip_split`, :doc:`t6_tree_splits` (T6 and T7), :doc:`q1_post_route` (Q1 to Q4),
 :doc:`r6_post_route_stage` (R6, Q5, Q6), :doc:`r7_corner_parasitics` (R7 to R7f),
-:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y), :doc:`r11_calibrated_rounds` (R10z to R13), :doc:`e9_spare_access` (E9, E10), :doc:`r14_closing_rounds` (G14, R13x to R13t, R14, R14s), :doc:`r16_release` (R15, R15r, R16, R16c2, R16b), :doc:`w1_power_baseline`, :doc:`t20_balanced_tree` (T20, T21), :doc:`w2_tree_stage_power` (R17, W2, T22), :doc:`q7_round_estimates`, :doc:`r18_power_release`. P4 to P19c were run on copies of the flow with the settings
+:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y), :doc:`r11_calibrated_rounds` (R10z to R13), :doc:`e9_spare_access` (E9, E10), :doc:`r14_closing_rounds` (G14, R13x to R13t, R14, R14s), :doc:`r16_release` (R15, R15r, R16, R16c2, R16b), :doc:`w1_power_baseline`, :doc:`t20_balanced_tree` (T20, T21), :doc:`w2_tree_stage_power` (R17, W2, T22), :doc:`q7_round_estimates`, :doc:`r18_power_release`, :doc:`t23_tree_legalization` (T23 to T30), :doc:`q8_round_phases` (Q8, Q9). P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -200,3 +208,9 @@ routing stage. Q7 timed R16's round databases again on their extraction and on t
 that each round's repair saw. R18 is ``make signoff`` on a clean checkout of 3a46e0d; its
 slack is sign-off's, and sign-off failed its clocks and electrical checks. Area from R17
 on is that of the RTL with the new clock gates.
+T23 to T30 ran the tree stage on R18's stitched database, each with the commit's
+``flow/cts.tcl`` in a copy of the flow; their slack and hold are the tree stage's own after
+its repair, on placement parasitics, hold at the fast corner. T27 stopped in the stage's
+clock report; T24 and T26 stopped after the first legalization and have no row. Q8 and Q9
+ran a fourth post-route round on R18's third-round database; their slack and hold are
+``flow/post_route_timing.tcl``'s in ``func``, hold at the fast corner.
