@@ -612,9 +612,13 @@ set_dont_use $clocked_masters
 set_dont_use $delay_cells
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set sram_nets [buffer_sram_inputs]
-repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100
+# The repair swaps no pins: on the routed database a pin swap's disconnect reaches the
+# global router's net callback, which stopped the session with a segmentation fault
+# (grt::GlobalRouter::addDirtyNet under rsz::SwapPinsMove::swapPins) in the fourth round
+# of R18 and of R19, in both tries each time.
+repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 -skip_pin_swap
 if {[dict get [repair_figures] setup_slow] < 0 && [remove_rebuffer_chains]} {
-    repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 -skip_pin_swap
 }
 # Taking buffers out leaves drivers over the fanout and slew limits, so the design
 # repair runs again before the hold repair.
