@@ -138,6 +138,11 @@ set groute_setup_margin 0.05
 set electrical_margin 20
 estimate_parasitics -global_routing
 set figures [repair_figures]
+# Cells with a clock pin keep their size here, as in the tree stage and the post-route
+# rounds: in runs R19 and R20 this repair made u_frame_engine.reference[45] an sdfrbpq_2,
+# the legalizer moved it 110 um across a strip into channel 0, and its north band leaf
+# then crossed the bank stack (the clock report's failure on the final layout).
+set_dont_use [clocked_masters]
 set fh [open $reports/5_1_groute_timing.txt w]
 puts $fh [figures_line "before repair" $figures]
 for {set pass 1} {$groute_repair && $pass <= $groute_passes && ![repair_met $figures]} {incr pass} {
