@@ -1,29 +1,29 @@
 name,figure,value
 mbaff,bench_pair_cycles,708
-mbaff,cell_area_um2,883488
+mbaff,cell_area_um2,881033
 mbaff,core_area_um2,1.92259e+06
 mbaff,die_area_um2,1.94703e+06
-mbaff,excepted_endpoints,1356
+mbaff,excepted_endpoints,1362
 mbaff,exceptions,10
-mbaff,hold_slack_ns,0.039381
+mbaff,hold_slack_ns,0.074559
 mbaff,max_delays_ns,7.52
 mbaff,period_ns,7.52
-mbaff,power_mw,84.8945
-mbaff,setup_slack_ns,0.440989
+mbaff,power_mw,84.6875
+mbaff,setup_slack_ns,0.421658
 mbaff,synth_cells,47850
-mbaff,timed_endpoints,23580
-mbaff,wire_length_um,3.80505e+06
+mbaff,timed_endpoints,23583
+mbaff,wire_length_um,3.78434e+06
 mbaff_a1,bench_pair_cycles,708
-mbaff_a1,cell_area_um2,918620
+mbaff_a1,cell_area_um2,881033
 mbaff_a1,core_area_um2,1.92259e+06
 mbaff_a1,die_area_um2,1.94703e+06
-mbaff_a1,excepted_endpoints,1338
+mbaff_a1,excepted_endpoints,1362
 mbaff_a1,exceptions,10
-mbaff_a1,hold_slack_ns,0.071172
+mbaff_a1,hold_slack_ns,0.07346
 mbaff_a1,max_delays_ns,7.52
 mbaff_a1,period_ns,7.52
-mbaff_a1,power_mw,107.427
-mbaff_a1,setup_slack_ns,0.130648
-mbaff_a1,synth_cells,49272
-mbaff_a1,timed_endpoints,23510
-mbaff_a1,wire_length_um,3.88128e+06
+mbaff_a1,power_mw,84.6923
+mbaff_a1,setup_slack_ns,0.421658
+mbaff_a1,synth_cells,47894
+mbaff_a1,timed_endpoints,23583
+mbaff_a1,wire_length_um,3.7976e+06

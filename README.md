@@ -183,6 +183,7 @@ empty HOME; later commits change only documents and run records.
 | `make check-antenna-strict-bad` | the stricter antenna deck on a gate under a long Metal2 wire; passes only if the deck fails |
 | `make check-clock-report-bad` | the clock report on a late SRAM, on a clock net round the stack and on an address flop clocked with its bank; passes only if it fails on all three |
 | `make power-breakdown STAGE=4_cts` | typical-corner power of a stage's netlist on the workload's activity (gate-level simulation, SAIF, the flow's power report), grouped by clock zone and level, flops by unit and gating, banks and logic; `STAGE=6_final` takes the final SPEF |
+| `make clock-slew STAGE=4_cts` | the clock pins' slew at the typical corner on a stage's database, on the placement estimate or on `SPEF=...`, with the worst pins and their nets; a report for judging a tree before a full run |
 | `make power-breakdown-bad` | the same on a netlist whose bench fails; passes only if the breakdown stops |
 | `make a1-function A1_CHANGES="change2 change1"` | the respin's patched sources, cases and design file in `build/a1/` |
 | `make a1-synth` | synthesis of the patched sources |
