@@ -781,6 +781,53 @@ proc load_point {load} {
     }
     return [center [[lindex $load 1] getBBox]]
 }
+# A0 NETS INTO AN SRAM
+# An SRAM's inputs allow 0.595 ns of slew at the slow corner, against 2.507 ns at a cell's.
+# In R22's A1, change 2's inverter on u_decision.left_write, the register that drives the
+# line memory's A_WEN, hung its input wire on that net far from the register, and A_WEN
+# read 1.196 ns. A patch that reads a net with an SRAM input on it reads it through a
+# pair of spare inverters taken nearest the net's driver, so that the SRAM's net gains
+# only the first inverter's input and the wire to it.
+set sram_pairs 0
+foreach signal [dict keys $signal_net] {
+    set net [dict get $signal_net $signal]
+    set macro_pins [lmap term [$net getITerms] {
+        expr {[$term isInputSignal] && [[[$term getInst] getMaster] isBlock] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]}
+    }]
+    if {![llength $macro_pins]} continue
+    set loads [signal_loads $signal]
+    if {![llength $loads]} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        fail "$step: [$net getName] drives [join $macro_pins {, }] and has no driver"
+    }
+    set point [center [$driver getBBox]]
+    set first ${signal}_sram_a
+    set second ${signal}_sram_b
+    foreach {name source} [list $first $signal $second $first] {
+        lassign [take_spare $inv_cell $point] inst spare_point
+        dict set gate_spare $name $inst
+        dict set gate_cell $name $inv_cell
+        dict set gate_pins $name [list A $source]
+        dict set signal_point $name $spare_point
+        lappend gate_order $name
+        set point $spare_point
+    }
+    foreach load $loads {
+        if {[lindex $load 0] eq "gate"} {
+            set pins [dict get $gate_pins [lindex $load 1]]
+            set at [lsearch -exact $pins [lindex $load 2]]
+            dict set gate_pins [lindex $load 1] [lreplace $pins [expr {$at + 1}] [expr {$at + 1}] $second]
+        } else {
+            set at [lsearch -exact $targets [list $signal [lindex $load 1]]]
+            set targets [lreplace $targets $at $at [list $second [lindex $load 1]]]
+        }
+    }
+    note "$step: input $signal drives [join $macro_pins {, }]: its [llength $loads] patch loads read it through [dict get $gate_spare $first] and [dict get $gate_spare $second]"
+    incr sram_pairs
+}
+note "$step: $sram_pairs inverter pairs on nets into an SRAM"
+
 set pairs 0
 foreach signal [concat [dict keys $signal_net] $gate_order] {
     set loads [signal_loads $signal]

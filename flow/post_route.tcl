@@ -92,7 +92,7 @@ for {set round 0} {1} {incr round} {
     }
     set score [round_score $by_mode]
     if {$best eq "" || [better_score $score [lindex $best 1]]} {
-        set best [list $round $score $database]
+        set best [list $round $score $database $spef]
     }
     if {$met || $round == $post_route_rounds} break
     set output $build/5_3_round_[expr {$round + 1}].odb
@@ -135,7 +135,56 @@ for {set round 0} {1} {incr round} {
     flush $summary
     set database $output
 }
-lassign $best best_round best_score best_database
+
+# ELECTRICAL ROUND
+# The last round's reroute can leave a net over a limit with no round after it to drive
+# it (R22: one pin at 2.664 ns against 2.507 ns after its fourth round, the only miss at
+# sign-off). If the kept round has such a net, one more round in the electrical phase
+# (flow/post_route_round.tcl) drives it from the kept round's database and extraction,
+# and is kept in its place if it scores better.
+lassign $best best_round best_score best_database best_spef
+if {[lindex $best_score 2] > 0} {
+    set round [expr {$round + 1}]
+    set output $build/5_3_electrical.odb
+    set round_summary $reports/5_3_electrical.txt
+    set log $build/logs/5_3_electrical.log
+    set round_env [list ROUND=$round ROUND_PHASE=electrical ROUND_SPEF=$best_spef ROUND_SUMMARY=$round_summary \
+        ROUND_INPUT=$best_database ROUND_OUTPUT=$output]
+    set failed ""
+    foreach try {1 2} {
+        file delete $output
+        if {![catch {exec env {*}$round_env openroad -no_init -no_splash -exit flow/post_route_round.tcl > $log 2>@1} message]
+                && [file exists $output]} {
+            set failed ""
+            break
+        }
+        set failed $message
+        file copy -force $log [file rootname $log]_try$try.log
+        puts $summary "round $round (electrical) try $try FAILED ($message), see [file rootname $log]_try$try.log"
+        flush $summary
+    }
+    if {$failed ne ""} {
+        puts $summary "round $round (electrical) FAILED twice; the stage keeps round $best_round's database"
+        puts "post-route round $round (electrical) failed twice, see $log; the stage keeps round $best_round's database"
+    } else {
+        set fh [open $round_summary]
+        puts -nonewline $summary [read $fh]
+        close $fh
+        set spef $build/5_3_electrical.spef
+        file delete $spef
+        set by_mode {}
+        foreach mode {func shift} {
+            set figures [time_database $output $spef $mode electrical]
+            summary_line "round $round" $mode $figures
+            dict set by_mode $mode $figures
+        }
+        set score [round_score $by_mode]
+        if {[better_score $score $best_score]} {
+            set best [list $round $score $output $spef]
+        }
+    }
+}
+lassign $best best_round best_score best_database best_spef
 lassign $best_score best_misses best_worst best_electrical
 puts $summary [format "kept round %d: %d classes missed, worst setup %.3f ns, %d electrical misses in the worse mode" \
     $best_round $best_misses $best_worst $best_electrical]

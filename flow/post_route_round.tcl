@@ -55,11 +55,20 @@ proc net_signatures {} {
 # In one session, the repair after the roots' matching cells were taken out stopped twice
 # with a segmentation fault in repair_timing (R18's fourth round), with the timing read
 # again in between.
+#
+# A third phase (ROUND_PHASE=electrical) follows the last round when the round that the
+# stage keeps still has a net over a slew, capacitance or fanout limit: R22's fourth and
+# last round left one pin at 2.664 ns against 2.507 ns at the slow corner, on a net that
+# the round's reroute had made, and no round came after it to drive that net. It reads the
+# kept round's database and extraction, puts a buf_8 beside the driver of each net over a
+# limit (drive_violator_nets, below), repairs the design rules with the rounds' margin,
+# and routes the changed nets again. It matches no clock root and repairs no setup or
+# hold, so it changes only what the electrical limits need.
 set phase $::env(ROUND_PHASE)
-if {$phase ni {roots repair}} {
-    fail "ROUND_PHASE is $phase, not roots or repair"
+if {$phase ni {roots repair electrical}} {
+    fail "ROUND_PHASE is $phase, not roots, repair or electrical"
 }
-set summary [open $::env(ROUND_SUMMARY) [expr {$phase eq "roots" ? "w" : "a"}]]
+set summary [open $::env(ROUND_SUMMARY) [expr {$phase eq "repair" ? "a" : "w"}]]
 # REPAIR
 # The extraction, scaled for each corner, stands for every net that the repair leaves
 # alone; a net that it adds or changes gets the placement estimate beneath it. A repair on
@@ -389,9 +398,15 @@ if {$phase eq "roots"} {
 }
 # The first session's changes count as this round's: its cells are legalized and its
 # nets routed again with the repair's.
-set fh [open $::env(ROUND_CHANGES)]
+if {$phase eq "electrical"} {
+    set changes_text "roots 0"
+} else {
+    set fh [open $::env(ROUND_CHANGES)]
+    set changes_text [read $fh]
+    close $fh
+}
 set late_roots ""
-foreach line [split [read $fh] "\n"] {
+foreach line [split $changes_text "\n"] {
     if {$line eq ""} continue
     lassign $line kind name
     switch $kind {
@@ -401,7 +416,6 @@ foreach line [split [read $fh] "\n"] {
         default { fail "$::env(ROUND_CHANGES): unknown line $line" }
     }
 }
-close $fh
 if {$late_roots eq ""} {
     fail "$::env(ROUND_CHANGES) gives no count of late roots"
 }
@@ -511,7 +525,7 @@ proc move_path_cells {reach} {
 # (-2.606 against -1.837 ns); moved from the second round on, 35 cells took R11's first
 # round to -0.179 ns (R11x). The cells are moved from the second round on.
 set path_cells 0
-if {$round >= 2} {
+if {$round >= 2 && $phase eq "repair"} {
     set path_cells [move_path_cells $path_cell_reach]
 }
 puts $summary "round $round: $path_cells cells on failing paths moved to their nets"
@@ -588,10 +602,18 @@ proc drive_violator_nets {nets skip {master sg13g2_buf_8}} {
 }
 
 set violators [electrical_violator_nets]
-set crossing [stack_crossing_nets]
-set mouth_buffers [split_stack_nets $crossing]
-set drive_buffers [drive_west_nets $crossing]
-incr drive_buffers [drive_violator_nets $violators $crossing]
+if {$phase eq "electrical"} {
+    set crossing {}
+    set mouth_buffers 0
+    set drive_buffers [drive_violator_nets $violators {}]
+    puts $summary "round $round: [llength $violators] nets over a limit on the extraction: [join [lmap net $violators {$net getName}] {, }]"
+    flush $summary
+} else {
+    set crossing [stack_crossing_nets]
+    set mouth_buffers [split_stack_nets $crossing]
+    set drive_buffers [drive_west_nets $crossing]
+    incr drive_buffers [drive_violator_nets $violators $crossing]
+}
 # The split is made in the database, under the resizer's parasitics, which then stop the
 # repair (EST-0104, run R7d): every net is estimated again and the extraction read again.
 # A split net keeps its extracted wire to the far channels, less the pins that it lost
@@ -611,20 +633,27 @@ set_dont_use $clocked_masters
 
 set_dont_use $delay_cells
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-set sram_nets [buffer_sram_inputs]
-# The repair swaps no pins: on the routed database a pin swap's disconnect reaches the
-# global router's net callback, which stopped the session with a segmentation fault
-# (grt::GlobalRouter::addDirtyNet under rsz::SwapPinsMove::swapPins) in the fourth round
-# of R18 and of R19, in both tries each time.
-repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 -skip_pin_swap
-if {[dict get [repair_figures] setup_slow] < 0 && [remove_rebuffer_chains]} {
+if {$phase eq "electrical"} {
+    set sram_nets 0
+} else {
+    set sram_nets [buffer_sram_inputs]
+    # The repair swaps no pins: on the routed database a pin swap's disconnect reaches the
+    # global router's net callback, which stopped the session with a segmentation fault
+    # (grt::GlobalRouter::addDirtyNet under rsz::SwapPinsMove::swapPins) in the fourth round
+    # of R18 and of R19, in both tries each time.
     repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 -skip_pin_swap
+    if {[dict get [repair_figures] setup_slow] < 0 && [remove_rebuffer_chains]} {
+        repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 -skip_pin_swap
+    }
+    # Taking buffers out leaves drivers over the fanout and slew limits, so the design
+    # repair runs again before the hold repair.
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $post_route_hold_margin
 }
-# Taking buffers out leaves drivers over the fanout and slew limits, so the design
-# repair runs again before the hold repair.
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $post_route_hold_margin
+if {$phase eq "electrical"} {
+    unset_dont_use $delay_cells
+}
 unset_dont_use $clocked_masters
 set_dont_use [concat $place_dont_use sg13g2_buf_1 sg13g2_buf_2]
 puts $summary [figures_line "round $round repaired" [repair_figures]]

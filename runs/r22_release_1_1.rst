@@ -1,0 +1,98 @@
+R19 and R22: release 1.1 from a clean checkout
+==============================================
+
+R19 is ``make signoff SIGNOFF_FLAGS="-j 7 --record"`` on a clean checkout of 9514896, the
+first commit with the tree stage of runs T23 to T28 and the post-route changes of Q8 and
+Q9. Its placement equalled R18's cell for cell (same RTL, flow up to the tree stage
+unchanged), so its tree stage equalled T28. Two runs of later commits were stopped once
+R19 had shown their faults (R20 on 208915c, R21 on ed78ac2, each in its post-route stage),
+and R22 is the release run.
+
+R19
+---
+
+.. code-block:: text
+
+   pass setup/func/slow_1p08V_125C 0.11453 ns (at least 0), u_frame_engine.reference[44]$_DFF_P_/Q to u_frame_engine.pair_sum[151]$_DFF_P_/D
+   pass hold/func/fast_1p32V_m40C 0.0739 ns
+   pass power_mw 84.743 (at most 92)
+   fail slew/func/typ_1p20V_25C 241.99 ps (at most 150), u_frame_engine.reference[45]$_DFF_P_/CLK; 8 of 5380 pins over
+   pass port_skew/func/slow_1p08V_125C/ring_clk 0.30001 ns (at most 1.2)
+   electrical: every item passes; the pending row mbaff:electrical then fails ("nothing fails under the pending row")
+   SIGNOFF FAIL mbaff (not signed off): 27 passed; failed: electrical; open: clocks
+   FAIL clock net clk_tree_north_band_gate1_1_61_net spans the stack: clk_tree_north_band_gate1_1_61 in north_band to u_frame_engine.reference\[45\]$_DFF_P_ in channel_0, 183.7 um round it
+
+What R19 showed:
+
+- The new tree holds the clock slew: of R18's 27 pins over 150 ps, none is left; the 8 pins
+  over are the leaf of one flop, ``u_frame_engine.reference[45]``, which the routing
+  stage's repair made an ``sdfrbpq_2``. The legalizer moved it 110 um, from (758.9, 1156.7)
+  in the north band to (770.4, 1058.4) in channel 0, across a strip: its leaf then crossed
+  the bank stack, and the clock report failed on it. The routing stage now keeps clocked
+  cells at their size, as the tree stage and the rounds do (7ee0243). R20's routing stage
+  moved the same flop the same way.
+- ``electrical`` passes at every corner: the scheduler's slew and ``A_DOUT[7]`` are
+  repaired by the drive buffers beside their drivers, and the east column's tap drives two
+  buffers.
+- ``clk`` skew 0.274 ns at the slow corner on the final layout (clock report), SRAM leads
+  0.383 ns and more at the fast corner.
+- ``ring_clk``'s two zones stood 0.53 ns apart (north band 0.815 ns mean, east column
+  1.353 ns, slow corner): R19 predates their matching (208915c), and its ring port register
+  skew read 0.300 ns against 1.2 ns.
+- The post-route rounds read -1.576, -1.435, -0.304 and -0.042 ns (flow's timing), and the
+  fourth round stopped twice with a segmentation fault, as R18's had, although its clock
+  roots' matching now ran in a session of its own (0 late roots in that round). The stack
+  trace is the same in both runs: ``rsz::SwapPinsMove::swapPins`` ->
+  ``odb::dbITerm::disconnect`` -> ``grt::GlobalRouter::addDirtyNet``. The rounds' setup
+  repair now swaps no pins (ed78ac2). Sign-off timed R19's third round at +0.115 ns.
+- Sign-off power 84.743 mW.
+
+Sign-off pending rows: with electrical passing and the clock slew miss traced to one moved
+flop, ``signoff/pending`` was emptied for R22 (de4c34c).
+
+R22
+---
+
+R22 is ``make signoff SIGNOFF_FLAGS="-j 7 --record"`` on a clean checkout of 7ee0243, with
+de4c34c (``signoff/pending`` emptied, nothing else) taken in before the sign-off ran. Its
+tree stage equalled T30 (placement equal to R18's). Its figures are those of
+``runs/signoff.csv`` of d35b562, which ``--record`` wrote.
+
+.. code-block:: text
+
+   post-route rounds (flow's own, slow corner, func): -0.920, -0.879, -0.804, +0.169, +0.250 ns; round 4 kept
+   A0  pass setup 0.421658 ns, hold 0.074559 ns (fast), power_mw 84.6875 (at most 92)
+   A0  pass clocks: clock slew 116.25 ps at the typical corner (at most 150)
+   A0  pass port skew 0.096 ns; ir 0.141%; drc, lvs, goals
+   A0  fail electrical: fanout21732/A slew 2.664 ns (at most 2.507), slow corner, func and shift
+   A0  SIGNOFF FAIL mbaff: 28 passed; failed: electrical
+   A1  pass setup 0.421658 ns, hold 0.07346 ns, power_mw 84.6923; frozen, goals, equiv
+   A1  fail electrical: fanout21732/A 2.665 ns; u_predictor.u_line_mem.u_macro/A_WEN 1.196 ns (at most 0.5952), slow
+   A1  XOR PASS; changed masks Metal1 Via1 Metal2 Via2 Metal3
+   clock report (final layout, extracted): PASS
+     clk skew 0.259 ns slow; insertion slow 2.810 to 3.068 ns (mean 2.948), fast 1.197 to 1.309 ns (mean 1.245)
+     ring_clk insertion 1.276 ns slow, 0.520 ns fast, skew 0.134 ns
+     SRAM leads 1.001 ns and more slow, 0.407 ns and more fast
+   scan flush 1,244 bits, reset check 510 samples, strict antenna deck 0 gates: pass (A0 and A1)
+
+What R22 showed:
+
+- The tree of T30 holds every clock limit on the routed layout: clock slew 116.25 ps,
+  ``clk`` skew 0.259 ns, ring port register skew 0.096 ns, and the SRAM leads above their
+  floors at both corners.
+- The fourth post-route round completed with the rounds' repair swapping no pins
+  (93f66db), where R18's and R19's had stopped twice; its +0.250 ns was sign-off's
+  +0.422 ns.
+- Power 84.69 mW against the 92 mW goal.
+- The only miss of A0 is one pin over the slow corner's slew limit, on the input of a
+  buffer that the repair had added. It is on a net that the fourth round changed and
+  routed again, and no round follows the fourth to drive it (the rounds drive such nets
+  beside their drivers, flow/post_route_round.tcl). The post-route stage now runs one
+  more round, in an electrical phase only, when the round that it keeps has a net over a
+  limit.
+- A1 adds one miss: the line memory's ``A_WEN``, driven by ``u_decision.left_write``,
+  whose net change 2 taps for its inverter on that register. An SRAM input allows
+  0.5952 ns at the slow corner. The ECO now reads such a net through a pair of spare
+  inverters beside its driver.
+
+Both misses stand in ``signoff/pending`` until a run without them.
