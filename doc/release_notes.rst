@@ -6,56 +6,60 @@ Release 1.1 (candidate, not signed off)
 
 Release 1.1 keeps release 1.0's function, outline, pins, macro placement, spare groups,
 scan chains and limits, and brings the block's power on the sustained workload from
-107.42 mW to 84.89 mW at the typical corner (sign-off, run R18), against the goal of
-92 mW that the limits now hold. It is not signed off: A0's sign-off fails its clocks and
-electrical checks, and the clock report fails on ``clk`` skew. Release 1.0 stands as the
-signed-off release, and commit 8ede7b2 rebuilds it.
+107.42 mW to 84.69 mW at the typical corner (sign-off, run R22), against the goal of
+92 mW that the limits now hold. It is not signed off: in R22, a clean ``make signoff``,
+A0 and A1 pass every check but ``electrical``, which fails on one pin in each, and in A1
+on a second. Release 1.0 stands as the signed-off release, and commit 8ede7b2 rebuilds
+it.
 
 What changed:
 
 * The clock tree below each zone's tap is an eight-way tree of our own, built level by
-  level from the sinks, with leaves sized by their load. It has 1,112 buffers and delay
-  cells on ``clk`` against 1,820, and draws 8.83 mW against 24.38 mW (project breakdown,
-  runs W1 and R18).
+  level from the sinks, with leaves sized by their load, leaf groups no wider than
+  400 um, and no flop resized or moved by the tree stage's legalization. In R18 it had
+  1,112 buffers and delay cells on ``clk`` against 1,820, and drew 8.83 mW against
+  24.38 mW (project breakdown, runs W1 and R18). ``ring_clk`` has one tree a zone, the
+  two matched at their tops.
 * Ten new clock gates, each with a registered enable, stop the clock of 1,373 flops that
   load once a group or once a pair: the cost results, the selection's costs and bests, the
   decision's sums and difference, the scheduler's pair fields and the refill position.
   80.2% of the flops are now behind a gate (57.5% before). Throughput stays 708 cycles a
   pair and decision latency 7 cycles.
+* Each SRAM's lead counts its launch flops as well as its capture flops; the tree sets
+  every SRAM branch to lead by 1.0 ns on the placement estimate, and the post-route rounds
+  keep the flops around an SRAM at least 0.95 ns after it at the slow corner.
 * The banks were not changed. The scheduler already reads no bank in the frame engine's
   idle slots.
+* The post-route rounds match the clock roots in a session of their own, swap no pins and
+  resize no clocked cell.
 
 =================================== ==================== ==================== ==============
-figure, A0                          release 1.0 (R16)    release 1.1 (R18)    limit
+figure, A0                          release 1.0 (R16)    release 1.1 (R22)    limit
 =================================== ==================== ==================== ==============
 verdict                             SIGNOFF PASS         SIGNOFF FAIL:        every check
-                                                         clocks, electrical   passes
-power, typical corner               107.42 mW            84.89 mW             92 mW
-setup slack, slow corner            +0.131 ns            +0.441 ns            >= 0
-hold slack, fast corner             +0.071 ns            +0.039 ns            >= 0
-``clk`` skew, slow corner           0.281 ns             0.402 ns             0.35 ns
-``clk`` insertion, slow / fast      3.426 / 1.456 ns     3.215 / 1.346 ns     reported
-clock slew, typical corner          77.61 ps             238.52 ps            150 ps
-port register skew, ``clk``         0.117 ns             0.206 ns             0.5 ns
-clock buffers and delay cells       1,820                1,112                reported
+                                                         electrical           passes
+power, typical corner               107.42 mW            84.69 mW             92 mW
+setup slack, slow corner            +0.131 ns            +0.422 ns            >= 0
+hold slack, fast corner             +0.071 ns            +0.075 ns            >= 0
+``clk`` skew, slow corner           0.281 ns             0.259 ns             0.35 ns
+``clk`` insertion, slow / fast      3.426 / 1.456 ns     2.948 / 1.245 ns     reported
+clock slew, typical corner          77.61 ps             116.25 ps            150 ps
 gated flops                         57.5%                80.2%                reported
-cell area after routing             918,620 um2          883,488 um2          reported
+cell area after routing             918,620 um2          881,033 um2          reported
 =================================== ==================== ==================== ==============
 
-The power is sign-off's estimate from the workload's activity. A1 of release 1.1 has no
-sign-off result: R18's rebuild of A1 from its A0 was still in change 2's ECO step when
-these notes were written, after two tries whose route left 3 violations at spare pins. The hand-off views of release 1.1 were not built,
-because ``make handoff`` follows a passing ``make signoff``.
+The power is sign-off's estimate from the workload's activity. A1 of R22 reads 84.69 mW,
++0.422 ns of setup and +0.073 ns of hold, passes ``frozen``, ``goals`` and ``equiv``, and
+its XOR against A0 is clean below Metal1 (Metal1, Via1, Metal2, Via2 and Metal3 changed).
 
 Open in release 1.1:
 
-* 27 clock pins over 150 ps of slew at the typical corner, the east column's tap over the
-  fanout of 8, three signal pins in the scheduler over the slow corner's slew limit and
-  one bank output over its capacitance limit (sign-off's clocks and electrical checks).
-* ``clk`` skew of 0.402 ns against 0.35 ns. The tree stage's legalization moved flops up
-  to 284 um from the leaf buffers that had been placed and sized for them, so some roots
-  spread 0.2 ns inside themselves, and the fourth post-route round, which matches the
-  roots again, stopped on a fault inside the tool's timing repair.
+* ``electrical``: ``fanout21732/A`` at 2.664 ns against 2.507 ns at the slow corner in A0
+  and A1, on a net that the last post-route round routed again with no round after it;
+  in A1 also the line memory's ``A_WEN`` at 1.196 ns against 0.5952 ns, on the register
+  ``u_decision.left_write`` that change 2 taps. The flow of 07eb6fe adds an electrical
+  round after the last post-route round and reads an SRAM's net in the ECO through spare
+  inverters beside its driver; its run, R24, had not ended when these notes were written.
 * The post-route rounds still rest on the best of four; each round's estimate reads
   better than its extraction (record ``runs/q7_round_estimates.rst``).
 * Cells are not yet downsized on routed slack, and the difference lanes' operands are not

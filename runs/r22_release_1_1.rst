@@ -96,3 +96,13 @@ What R22 showed:
   inverters beside its driver.
 
 Both misses stand in ``signoff/pending`` until a run without them.
+
+R23
+---
+
+R23 is ``make signoff`` on a clean checkout of d35b562 (R22's flow; the commit adds R22's
+records and pending rows) on a new machine. Its synthesis (47,850 cells), floorplan, tree
+stage (+0.088 ns setup, +0.027 ns hold at the fast corner, ``clk`` skew 0.245 ns on the
+estimate) and the post-route stage's round 0 (-0.920 ns in ``func``, 77 slew and 58
+capacitance misses on the first extraction) equal R22's. It was paused with SIGSTOP in
+its first post-route round so that R24, the run of the fixes, had the machine's cores.

@@ -9,7 +9,7 @@ kit, built with 12 candidates per engine.
 
 ![routed layout](runs/6_final.png)
 
-A0's routed layout of the release 1.1 candidate from run R18, drawn by `flow/image.py`
+A0's routed layout of the release 1.1 candidate from run R22, drawn by `flow/image.py`
 from the final DEF.
 
 Release 1.0 is the signed-off release. A0, the base revision, and A1, its metal-only
@@ -20,36 +20,37 @@ its records: `git checkout 8ede7b2`, link `build/` and run `make signoff` then `
 handoff`. Its `lock` check compares against the locked limits of release 1.0, which did
 not yet hold the power goal.
 
-Release 1.1 brings the workload's power from 107.42 mW to **84.89 mW** at the typical
+Release 1.1 brings the workload's power from 107.42 mW to **84.69 mW** at the typical
 corner, under the goal of 92 mW, at the same clock, outline, pins, function and limits.
-It is **not signed off**. In run R18, `make signoff` on a clean checkout of 3a46e0d,
-A0's sign-off failed its `clocks` check (27 clock pins over 150 ps of slew) and its
-`electrical` check (one clock tap over the fanout of 8, three signal slews, one SRAM
-output's capacitance), and the clock report failed on `clk` skew (0.402 ns against
-0.35 ns). These stand in `signoff/pending`. The release notes (`doc/release_notes.rst`)
-give both releases, and the record of R18 is `runs/r18_power_release.rst`. Later commits
-than 3a46e0d add a unit testbench, records and documents, and hold the floorplan check's
-utilization to the frozen outline; none changes what `make signoff` builds.
+It is **not signed off**. In run R22, `make signoff` on a clean checkout of 7ee0243 (with
+`signoff/pending` emptied before the sign-off ran), A0 and A1 passed every check but
+`electrical`: one pin, `fanout21732/A`, at 2.664 ns of slew against 2.507 ns at the slow
+corner, and in A1 also the line memory's `A_WEN` at 1.196 ns against 0.5952 ns. Every
+clock limit, setup, hold, power, DRC, LVS, drop, A1's `frozen`, `goals` and `equiv`, the
+XOR and every project check passed on both layouts. The record of R22 is
+`runs/r22_release_1_1.rst`, and the release notes (`doc/release_notes.rst`) give both
+releases. Commit 07eb6fe adds an electrical round after the post-route rounds and reads
+an SRAM's net in the ECO through spare inverters beside its driver, for those two misses;
+no run of it has ended yet.
 
-| figure, A0 | release 1.0 (R16) | release 1.1 candidate (R18) | limit |
+| figure, A0 | release 1.0 (R16) | release 1.1 candidate (R22) | limit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks, electrical | every check passes |
-| power, typical corner, workload | 107.42 mW | 84.89 mW | at most 92 mW |
-| setup slack, slow corner | +0.131 ns | +0.441 ns | >= 0 |
-| hold slack, fast corner | +0.071 ns | +0.039 ns | >= 0 |
-| `clk` skew, slow corner (clock report) | 0.281 ns | 0.402 ns | 0.35 ns |
-| `clk` insertion delay, mean, slow / fast | 3.426 / 1.456 ns | 3.215 / 1.346 ns | reported |
-| clock slew, typical corner | 77.61 ps | 238.52 ps | 150 ps |
-| clock buffers and delay cells on `clk` | 1,820 (1,601 `buf_8`) | 1,112 (768 `buf_2`, 216 `buf_4`) | reported |
-| `clk` tree power (project breakdown) | 24.38 mW (W1) | 8.83 mW | reported |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (one pin) | every check passes |
+| power, typical corner, workload | 107.42 mW | 84.69 mW | at most 92 mW |
+| setup slack, slow corner | +0.131 ns | +0.422 ns | >= 0 |
+| hold slack, fast corner | +0.071 ns | +0.075 ns | >= 0 |
+| `clk` skew, slow corner (clock report) | 0.281 ns | 0.259 ns | 0.35 ns |
+| `clk` insertion delay, mean, slow / fast | 3.426 / 1.456 ns | 2.948 / 1.245 ns | reported |
+| clock slew, typical corner | 77.61 ps | 116.25 ps | 150 ps |
+| clock buffers and delay cells on `clk` | 1,820 (1,601 `buf_8`) | not counted in R22 | reported |
+| `clk` tree power (project breakdown) | 24.38 mW (W1) | not measured in R22 | reported |
 | gated flops | 3,088 of 5,372 (57.5%) | 4,317 of 5,380 (80.2%) | reported |
-| cell area after routing | 918,620 um2 | 883,488 um2 | reported |
+| cell area after routing | 918,620 um2 | 881,033 um2 | reported |
 
 The power figures are sign-off's estimates from the workload's activity; the tree power
-and the buffer counts are the project's breakdown (`make power-breakdown`, runs W1 and
-R18). A1 of release 1.1 has no result yet: R18's rebuild of A1 from its A0 was still in
-change 2's ECO step when these figures were taken, whose route had left 3 violations at
-spare pins in each of its first two tries (the step takes three).
+and the buffer counts are the project's breakdown (`make power-breakdown`, run W1). The
+breakdown of R22's final layout was lost with the machine it ran on and was not run
+again. The gated fraction is the RTL's (R18 and R22 share it).
 
 ### Release 1.0 figures
 
@@ -93,25 +94,26 @@ Closed:
   function check in CI, with the respin's patched RTL.
 - Release 1.0: A0 and A1 SIGNOFF PASS from a clean checkout (R15, R16) and under
   `--release` (R15r), hand-off views of both revisions.
-- Release 1.1's power goal: 84.89 mW against 92 mW (sign-off, R18). The power breakdown
+- Release 1.1's power goal: 84.69 mW against 92 mW (sign-off, R22). The power breakdown
   (`make power-breakdown`) judges a stage before a full run.
-- Release 1.1's function and timing: bench, coverage, mutants, equivalence, crossings,
-  setup (+0.441 ns) and hold (+0.039 ns) at every corner in both modes, DRC, LVS, routing,
-  antennas, grid and drop pass in R18, and the scan flush, the reset check and the
-  stricter antenna deck pass on its layout.
+- Release 1.1's function, clocks and timing: bench, coverage, mutants, equivalence,
+  crossings, setup (+0.422 ns) and hold (+0.075 ns) at every corner in both modes, clock
+  slew (116.25 ps), `clk` skew (0.259 ns), SRAM leads, DRC, LVS, routing, antennas, grid
+  and drop pass in R22 on A0 and A1, and the scan flush, the reset check, the clock report
+  and the stricter antenna deck pass on both layouts. A1's XOR is clean below Metal1.
+- The post-route rounds swap no pins, and the fourth round completes (R22).
 
 Open:
 
-- Release 1.1 is not signed off (R18): 27 clock pins over 150 ps of slew at the typical
-  corner, worst 238.52 ps; `clk_tap_east_column` drives 10 loads against 8; three pins of
-  `u_scheduler` over the slow corner's slew limit; one bank output at 77.67 fF against
-  64 fF; `clk` skew 0.402 ns against 0.35 ns in the clock report. Each is listed in
-  `signoff/pending`, with its cause in `runs/r18_power_release.rst`. The hand-off views
-  of release 1.1 were not built, and A1 of release 1.1 has no sign-off result.
-- The fourth post-route round of R18 stopped on a fault inside the tool's timing repair,
-  after reading an extraction that still named the matching cells the round had just
-  taken out. The rounds' estimates still read better than their extraction
-  (`runs/q7_round_estimates.rst`); a fix that was tried did not land.
+- Release 1.1 is not signed off (R22): `electrical` fails on one pin in A0 and A1
+  (`fanout21732/A`, 2.664 ns against 2.507 ns at the slow corner), left by the last
+  post-route round's reroute, and in A1 on the line memory's `A_WEN` (1.196 ns against
+  0.5952 ns), whose register change 2 taps. Both stood in `signoff/pending` until 0c4dfdc,
+  which empties it for run R24 of the fixes in 07eb6fe; R24 had not ended when this was
+  written. `make handoff` ran on R22's build after its failing sign-off; its result was
+  lost with that machine before it was read.
+- The rounds' estimates still read better than their extraction
+  (`runs/q7_round_estimates.rst`), so the stage keeps the best of its rounds.
 - Lever not taken: downsizing on routed slack and holding the difference lanes' operands.
   The predictor and the configuration crossing keep their clocks ungated, because their
   locked unit testbenches have no scan enable port.
@@ -124,7 +126,7 @@ Open:
   cannot reach inside the design (`doc/verification.rst`).
 - The block has no metal fill, and the kit's density rules were not run.
 - Sign-off's equivalence of RTL and netlist rests on 20,000 random cycles for 90 of
-  18,072 compare points (R18).
+  18,072 compare points (R18; R22 not read for it).
 
 ## Layout of the repository
 
