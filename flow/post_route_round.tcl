@@ -602,11 +602,26 @@ proc drive_violator_nets {nets skip {master sg13g2_buf_8}} {
 }
 
 set violators [electrical_violator_nets]
+proc load_names {net} {
+    return [lsort [lmap term [net_loads $net] {list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+}
 if {$phase eq "electrical"} {
+    # A net over a limit with loads in a bank channel is split at that channel's mouth,
+    # from the west too: in R24 the fourth round's buf_8 beside a west-channel driver,
+    # stack_drive_84, drove fanout21732 in a bank channel 414 um east through a route that
+    # the router took round the stack, and that load read 2.665 ns of slew. Each other net
+    # over a limit gets a buf_8 beside its driver.
     set crossing {}
-    set mouth_buffers 0
-    set drive_buffers [drive_violator_nets $violators {}]
-    puts $summary "round $round: [llength $violators] nets over a limit on the extraction: [join [lmap net $violators {$net getName}] {, }]"
+    set ::stack_timing_nets {}
+    set before {}
+    foreach net $violators {
+        dict set ::stack_timing_nets [$net getName] 1
+        dict set before [$net getName] [load_names $net]
+    }
+    set mouth_buffers [split_stack_nets $violators]
+    set unsplit [lmap net $violators {expr {[load_names $net] eq [dict get $before [$net getName]] ? $net : [continue]}}]
+    set drive_buffers [drive_violator_nets $unsplit {}]
+    puts $summary "round $round: [llength $violators] nets over a limit on the extraction: [join [lmap net $violators {$net getName}] {, }]; $mouth_buffers mouth buffers, $drive_buffers drive buffers"
     flush $summary
 } else {
     set crossing [stack_crossing_nets]
