@@ -1,16 +1,17 @@
 ADRASTEA-MBAFF release notes
 ============================
 
-Release 1.1 (candidate, not signed off)
----------------------------------------
+Release 1.1 (A0 signed off, A1 not signed off)
+----------------------------------------------
 
 Release 1.1 keeps release 1.0's function, outline, pins, macro placement, spare groups,
 scan chains and limits, and brings the block's power on the sustained workload from
-107.42 mW to 84.69 mW at the typical corner (sign-off, run R22), against the goal of
-92 mW that the limits now hold. It is not signed off: in R22, a clean ``make signoff``,
-A0 and A1 pass every check but ``electrical``, which fails on one pin in each, and in A1
-on a second. Release 1.0 stands as the signed-off release, and commit 8ede7b2 rebuilds
-it.
+107.42 mW to 84.68 mW at the typical corner (sign-off, run R25), against the goal of
+92 mW that the limits now hold. A0 gives SIGNOFF PASS in R25, a ``make signoff`` in a
+clean checkout of 2525a3b that resumed R24's build after its fourth post-route round
+(R24 is a clean run of 0c4dfdc, equal to 2525a3b up to that round). A1 is not signed off:
+its sign-off fails ``electrical`` on the line memory's write enable (R24). Release 1.0
+stands as the signed-off release of both revisions, and commit 8ede7b2 rebuilds it.
 
 What changed:
 
@@ -31,35 +32,39 @@ What changed:
 * The banks were not changed. The scheduler already reads no bank in the frame engine's
   idle slots.
 * The post-route rounds match the clock roots in a session of their own, swap no pins and
-  resize no clocked cell.
+  resize no clocked cell. An electrical round after the last round splits at its channel's
+  mouth, or drives beside its driver, each net that the last reroute left over a limit.
 
 =================================== ==================== ==================== ==============
-figure, A0                          release 1.0 (R16)    release 1.1 (R22)    limit
+figure, A0                          release 1.0 (R16)    release 1.1 (R25)    limit
 =================================== ==================== ==================== ==============
-verdict                             SIGNOFF PASS         SIGNOFF FAIL:        every check
-                                                         electrical           passes
-power, typical corner               107.42 mW            84.69 mW             92 mW
+verdict                             SIGNOFF PASS         SIGNOFF PASS         every check
+                                                                              passes
+power, typical corner               107.42 mW            84.68 mW             92 mW
 setup slack, slow corner            +0.131 ns            +0.422 ns            >= 0
 hold slack, fast corner             +0.071 ns            +0.075 ns            >= 0
-``clk`` skew, slow corner           0.281 ns             0.259 ns             0.35 ns
+``clk`` skew, slow corner           0.281 ns             0.258 ns             0.35 ns
 ``clk`` insertion, slow / fast      3.426 / 1.456 ns     2.948 / 1.245 ns     reported
 clock slew, typical corner          77.61 ps             116.25 ps            150 ps
+port register skew                  0.148 ns             0.096 ns             0.5 ns
 gated flops                         57.5%                80.2%                reported
-cell area after routing             918,620 um2          881,033 um2          reported
+cell area after routing             918,620 um2          881,056 um2          reported
 =================================== ==================== ==================== ==============
 
-The power is sign-off's estimate from the workload's activity. A1 of R22 reads 84.69 mW,
-+0.422 ns of setup and +0.073 ns of hold, passes ``frozen``, ``goals`` and ``equiv``, and
-its XOR against A0 is clean below Metal1 (Metal1, Via1, Metal2, Via2 and Metal3 changed).
+The power is sign-off's estimate from the workload's activity. A1 of R22 failed only
+``electrical``, with ``frozen``, ``goals`` and ``equiv`` passing; A1 of R24 passes
+``frozen`` and ``equiv``, fails ``electrical``, and its XOR against A0 is clean below Metal1
+(Metal1, Via1, Metal2, Via2 and Metal3 changed). R24's A1 sign-off had not ended when these
+notes were written.
 
 Open in release 1.1:
 
-* ``electrical``: ``fanout21732/A`` at 2.664 ns against 2.507 ns at the slow corner in A0
-  and A1, on a net that the last post-route round routed again with no round after it;
-  in A1 also the line memory's ``A_WEN`` at 1.196 ns against 0.5952 ns, on the register
-  ``u_decision.left_write`` that change 2 taps. The flow of 07eb6fe adds an electrical
-  round after the last post-route round and reads an SRAM's net in the ECO through spare
-  inverters beside its driver; its run, R24, had not ended when these notes were written.
+* A1's ``electrical``: the line memory's ``A_WEN`` at 1.356 ns against 0.5952 ns at the
+  slow corner (R24; 1.196 ns in R22), and over at the typical and fast corners. Change 2
+  taps ``u_decision.left_write``, which drives it. Reading it through a spare inverter
+  pair beside the register did not help, and no other metal-only remedy was tried.
+* A0's sign-off rests on R25, which resumed a clean run's build after its fourth
+  post-route round; one clean ``make signoff`` of the closing commit has not been run.
 * The post-route rounds still rest on the best of four; each round's estimate reads
   better than its extraction (record ``runs/q7_round_estimates.rst``).
 * Cells are not yet downsized on routed slack, and the difference lanes' operands are not

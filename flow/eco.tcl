@@ -823,7 +823,7 @@ foreach signal [dict keys $signal_net] {
             set targets [lreplace $targets $at $at [list $second [lindex $load 1]]]
         }
     }
-    note "$step: input $signal drives [join $macro_pins {, }]: its [llength $loads] patch loads read it through [dict get $gate_spare $first] and [dict get $gate_spare $second]"
+    note "$step: input $signal drives [join $macro_pins {, }]: its [llength $loads] patch loads read it through [[dict get $gate_spare $first] getName] and [[dict get $gate_spare $second] getName]"
     incr sram_pairs
 }
 note "$step: $sram_pairs inverter pairs on nets into an SRAM"

@@ -106,3 +106,72 @@ stage (+0.088 ns setup, +0.027 ns hold at the fast corner, ``clk`` skew 0.245 ns
 estimate) and the post-route stage's round 0 (-0.920 ns in ``func``, 77 slew and 58
 capacitance misses on the first extraction) equal R22's. It was paused with SIGSTOP in
 its first post-route round so that R24, the run of the fixes, had the machine's cores.
+
+R24 and E24
+-----------
+
+R24 is ``make signoff SIGNOFF_FLAGS="-j 7 --record"`` on a clean checkout of 0c4dfdc: the
+flow of 07eb6fe (an electrical round after the last post-route round; the ECO reads an
+SRAM's net through spare inverters beside its driver) with ``signoff/pending`` empty. Its
+stages up to the fourth post-route round equal R22's (rounds -0.920, -0.879, -0.804,
++0.169, +0.250 ns in ``func``). Its electrical round did nothing:
+
+.. code-block:: text
+
+   round 4  func  setup slow   0.250  hold slow 0.119  fast 0.051  slew 1  cap 0
+   round 5: 1 nets over a limit on the extraction: stack_drive_84_net
+   round 5: ... 0 nets changed ...
+   kept round 4: 1 classes missed, worst setup 0.250 ns, 1 electrical misses in the worse mode
+   A0  fail slew/func/slow_1p08V_125C: 1 pins over; worst fanout21732/A 2.664 ns (at most 2.507)
+   A0  SIGNOFF FAIL mbaff (not signed off): 28 passed; failed: electrical
+
+The net over the limit is driven by ``stack_drive_84``, the ``buf_8`` that the fourth
+round had put beside a west-channel driver at (36.5, 744.7) um, and the electrical round
+leaves a net alone whose driver is such a buffer. Its loads are ``fanout21731`` beside it
+(0.18 ns of slew) and ``fanout21732`` in channel 0 at (450.7, 1035.7) um (2.665 ns). Its
+routed wire reaches x = 1,004 um and y = 1,223 um: the router took it round the stack and
+into channel 0 from the east. The stack's mouth split (``split_stack_nets``) serves such a
+load, but from the west it splits only nets on failing paths. The electrical round now
+splits every net over a limit at the mouth of the channel that holds its loads (2525a3b).
+
+E24 ran that round alone (``ROUND_PHASE=electrical``, ``flow/post_route_round.tcl`` of
+2525a3b) on R24's round-4 database and extraction, and timed its layout with
+``flow/post_route_timing.tcl`` as the stage does:
+
+.. code-block:: text
+
+   round 5: 1 nets over a limit on the extraction: stack_drive_84_net; 1 mouth buffers, 0 drive buffers
+   round 5: ... 2 nets changed, global route overflow 0, router violations 0, antenna nets 0
+   round 5  func  setup slow 0.250  hold slow 0.119  fast 0.051  slew 0  cap 0  fanout 0  clock 0
+   round 5  shift setup slow 3.368  hold slow 0.119  fast 0.051  slew 0  cap 0  fanout 0  clock 0
+
+R24's A1 took change 2's reading of ``u_decision.left_write`` through the inverter pair
+``spare_159_09`` and ``spare_171_09``, beside the register, at (1001.8, 931.8) and
+(1060.8, 931.8) um, and tapped the net for that one load. It did not help: A1's sign-off
+read ``A_WEN`` at 1.356 ns against 0.5952 ns at the slow corner (1.196 ns in R22), 0.7991
+ns against 0.476 ns at the typical corner and 0.4618 ns against 0.38 ns at the fast one.
+The tap itself, wherever it stands, loads a net whose A0 slew sits near the SRAM's limit;
+what does is not yet known, since A0's slew at that pin was not read. The inverter pair
+stays in the flow (it takes the patch's wire off the SRAM's net), and the miss is open.
+
+R25
+---
+
+R25 is ``make signoff SIGNOFF_FLAGS="-j 7 --record"`` in a clean checkout of 2525a3b on a
+copy of R24's build through the post-route stage's fourth round, with E24's layout as the
+post-route stage's result (the round that 2525a3b's stage runs after R24's four rounds,
+which equal its own): finish, GDS, views, project checks, both sign-offs and A1 ran anew.
+
+.. code-block:: text
+
+   A0  pass setup 0.421658 ns (func, slow), hold 0.074559 ns (func, fast)
+   A0  pass power_mw 84.682 (at most 92); clock power 8.882 mW
+   A0  pass electrical 19 of 19; clocks 16 of 16: clock slew 116.25 ps (typ), port skew 0.096 ns
+   A0  pass ir 0.141%, drc 0, lvs, routing (0 router violations), goals
+   A0  SIGNOFF PASS mbaff: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   clock report: PASS; clk 2.810 to 3.068 ns slow (mean 2.948, skew 0.258), 1.197 to 1.309 ns fast (mean 1.245)
+     ring_clk mean 1.276 ns slow, 0.520 ns fast; SRAM leads 1.001 ns and more slow, 0.407 ns and more fast
+   scan flush 16 chains, 1,244 bits: PASS; reset check 510 samples: PASS; strict antenna deck: 0 gates
+
+Cell area 881,056 um2 and wire 3,781,458 um, against R22's 881,033 um2 and 3,784,340 um:
+the mouth buffer added one cell and the split net lost its 2.9 mm detour.

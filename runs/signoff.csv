@@ -1,6 +1,6 @@
 name,figure,value
 mbaff,bench_pair_cycles,708
-mbaff,cell_area_um2,881033
+mbaff,cell_area_um2,881056
 mbaff,core_area_um2,1.92259e+06
 mbaff,die_area_um2,1.94703e+06
 mbaff,excepted_endpoints,1362
@@ -8,11 +8,11 @@ mbaff,exceptions,10
 mbaff,hold_slack_ns,0.074559
 mbaff,max_delays_ns,7.52
 mbaff,period_ns,7.52
-mbaff,power_mw,84.6875
+mbaff,power_mw,84.6816
 mbaff,setup_slack_ns,0.421658
 mbaff,synth_cells,47850
 mbaff,timed_endpoints,23583
-mbaff,wire_length_um,3.78434e+06
+mbaff,wire_length_um,3.78146e+06
 mbaff_a1,bench_pair_cycles,708
 mbaff_a1,cell_area_um2,881033
 mbaff_a1,core_area_um2,1.92259e+06

@@ -9,8 +9,8 @@ kit, built with 12 candidates per engine.
 
 ![routed layout](runs/6_final.png)
 
-A0's routed layout of the release 1.1 candidate from run R22, drawn by `flow/image.py`
-from the final DEF.
+A0's routed layout of release 1.1 from run R25, drawn by `flow/image.py` from the final
+DEF.
 
 Release 1.0 is the signed-off release. A0, the base revision, and A1, its metal-only
 respin with the decision tie-break and the search range edge flag, both give **SIGNOFF
@@ -20,37 +20,37 @@ its records: `git checkout 8ede7b2`, link `build/` and run `make signoff` then `
 handoff`. Its `lock` check compares against the locked limits of release 1.0, which did
 not yet hold the power goal.
 
-Release 1.1 brings the workload's power from 107.42 mW to **84.69 mW** at the typical
+Release 1.1 brings the workload's power from 107.42 mW to **84.68 mW** at the typical
 corner, under the goal of 92 mW, at the same clock, outline, pins, function and limits.
-It is **not signed off**. In run R22, `make signoff` on a clean checkout of 7ee0243 (with
-`signoff/pending` emptied before the sign-off ran), A0 and A1 passed every check but
-`electrical`: one pin, `fanout21732/A`, at 2.664 ns of slew against 2.507 ns at the slow
-corner, and in A1 also the line memory's `A_WEN` at 1.196 ns against 0.5952 ns. Every
-clock limit, setup, hold, power, DRC, LVS, drop, A1's `frozen`, `goals` and `equiv`, the
-XOR and every project check passed on both layouts. The record of R22 is
-`runs/r22_release_1_1.rst`, and the release notes (`doc/release_notes.rst`) give both
-releases. Commit 07eb6fe adds an electrical round after the post-route rounds and reads
-an SRAM's net in the ECO through spare inverters beside its driver, for those two misses;
-no run of it has ended yet.
+**A0 of release 1.1 gives SIGNOFF PASS** (29 checks) in run R25: `make signoff` in a clean
+checkout of 2525a3b on a copy of R24's build through the fourth post-route round, with
+the stage's electrical round run alone on that round's database (run E24), so that
+finish, GDS, views, project checks and both sign-offs ran anew. A one-command clean run
+of 2525a3b has not been made; R24, a clean run of 0c4dfdc, equals it up to that round.
+**A1 of release 1.1 is not signed off**: in R24 its sign-off failed `electrical` on the
+line memory's `A_WEN` (1.356 ns against 0.5952 ns at the slow corner), on the register
+that change 2 taps; in R22 every other A1 check passed. That row stands in
+`signoff/pending`. The records are `runs/r22_release_1_1.rst` (R19 to R25), and the
+release notes (`doc/release_notes.rst`) give both releases.
 
-| figure, A0 | release 1.0 (R16) | release 1.1 candidate (R22) | limit |
+| figure, A0 | release 1.0 (R16) | release 1.1 (R25) | limit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (one pin) | every check passes |
-| power, typical corner, workload | 107.42 mW | 84.69 mW | at most 92 mW |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (A0); A1 fails electrical (R24) | every check passes |
+| power, typical corner, workload | 107.42 mW | 84.68 mW | at most 92 mW |
 | setup slack, slow corner | +0.131 ns | +0.422 ns | >= 0 |
 | hold slack, fast corner | +0.071 ns | +0.075 ns | >= 0 |
-| `clk` skew, slow corner (clock report) | 0.281 ns | 0.259 ns | 0.35 ns |
+| `clk` skew, slow corner (clock report) | 0.281 ns | 0.258 ns | 0.35 ns |
 | `clk` insertion delay, mean, slow / fast | 3.426 / 1.456 ns | 2.948 / 1.245 ns | reported |
 | clock slew, typical corner | 77.61 ps | 116.25 ps | 150 ps |
-| clock buffers and delay cells on `clk` | 1,820 (1,601 `buf_8`) | not counted in R22 | reported |
-| `clk` tree power (project breakdown) | 24.38 mW (W1) | not measured in R22 | reported |
+| clock buffers and delay cells on `clk` | 1,820 (1,601 `buf_8`) | 1,112 in R18's tree; not counted on R25 | reported |
+| clock power (sign-off) | not read in R16 | 8.88 mW | reported |
 | gated flops | 3,088 of 5,372 (57.5%) | 4,317 of 5,380 (80.2%) | reported |
-| cell area after routing | 918,620 um2 | 881,033 um2 | reported |
+| cell area after routing | 918,620 um2 | 881,056 um2 | reported |
 
-The power figures are sign-off's estimates from the workload's activity; the tree power
-and the buffer counts are the project's breakdown (`make power-breakdown`, run W1). The
-breakdown of R22's final layout was lost with the machine it ran on and was not run
-again. The gated fraction is the RTL's (R18 and R22 share it).
+The power figures are sign-off's estimates from the workload's activity; release 1.0's
+tree power, 24.38 mW, is the project's breakdown (`make power-breakdown`, run W1), and
+R18's tree drew 8.83 mW on the same breakdown. The gated fraction is the RTL's (R18 to
+R25 share it).
 
 ### Release 1.0 figures
 
@@ -94,24 +94,31 @@ Closed:
   function check in CI, with the respin's patched RTL.
 - Release 1.0: A0 and A1 SIGNOFF PASS from a clean checkout (R15, R16) and under
   `--release` (R15r), hand-off views of both revisions.
-- Release 1.1's power goal: 84.69 mW against 92 mW (sign-off, R22). The power breakdown
+- Release 1.1's power goal: 84.68 mW against 92 mW (sign-off, R25). The power breakdown
   (`make power-breakdown`) judges a stage before a full run.
-- Release 1.1's function, clocks and timing: bench, coverage, mutants, equivalence,
-  crossings, setup (+0.422 ns) and hold (+0.075 ns) at every corner in both modes, clock
-  slew (116.25 ps), `clk` skew (0.259 ns), SRAM leads, DRC, LVS, routing, antennas, grid
-  and drop pass in R22 on A0 and A1, and the scan flush, the reset check, the clock report
-  and the stricter antenna deck pass on both layouts. A1's XOR is clean below Metal1.
-- The post-route rounds swap no pins, and the fourth round completes (R22).
+- Release 1.1's A0: SIGNOFF PASS in R25, with setup +0.422 ns and hold +0.075 ns at every
+  corner in both modes, clock slew 116.25 ps, every electrical limit, DRC, LVS, routing,
+  antennas, grid and drop; the scan flush, the reset check, the clock report (`clk` skew
+  0.258 ns, SRAM leads 1.001 ns slow and 0.407 ns fast) and the stricter antenna deck
+  pass on its layout.
+- The post-route rounds swap no pins, the fourth round completes (R22), and an electrical
+  round after the last one splits or drives a net that the last reroute left over a limit
+  (E24, R25).
 
 Open:
 
-- Release 1.1 is not signed off (R22): `electrical` fails on one pin in A0 and A1
-  (`fanout21732/A`, 2.664 ns against 2.507 ns at the slow corner), left by the last
-  post-route round's reroute, and in A1 on the line memory's `A_WEN` (1.196 ns against
-  0.5952 ns), whose register change 2 taps. Both stood in `signoff/pending` until 0c4dfdc,
-  which empties it for run R24 of the fixes in 07eb6fe; R24 had not ended when this was
-  written. `make handoff` ran on R22's build after its failing sign-off; its result was
-  lost with that machine before it was read.
+- Release 1.1's A1 is not signed off: in R24, `electrical` fails on the line memory's
+  `A_WEN` (1.356 ns against 0.5952 ns at the slow corner, and over at the typical and fast
+  corners). Change 2 taps `u_decision.left_write`, which drives it, for one inverter; read
+  through a spare inverter pair beside the register (R24), the tap broke the limit further
+  than R22's tap at the patch (1.196 ns). Listed in `signoff/pending`. R22's A1 passed
+  every other check, `frozen`, `goals` and `equiv` among them; R24's passed `frozen` and
+  `equiv` with the XOR clean below Metal1, and its sign-off and R25's A1 had not ended
+  when this was written.
+- Release 1.1's A0 figures come from R25, which resumed R24's build after its fourth
+  post-route round; no single clean `make signoff` of 2525a3b has run. The hand-off views
+  of release 1.1 were built by R25's `make signoff` (`build/mbaff/views`), and `make
+  handoff` did not run, because it follows a passing `make signoff` of both revisions.
 - The rounds' estimates still read better than their extraction
   (`runs/q7_round_estimates.rst`), so the stage keeps the best of its rounds.
 - Lever not taken: downsizing on routed slack and holding the difference lanes' operands.
@@ -164,8 +171,9 @@ predictor-unit predictor-unit-bad`) and the selection's gate testbench and its b
 global placement with its own checks (`make flow-ci`), runs the stricter antenna deck on
 its bad case (`make check-antenna-strict-bad`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
-checkout of commit e8b0c21 it passed (10 passed, 0 failed) in 7 min 46 s, as root with an
-empty HOME; later commits change only documents and run records.
+checkout of commit 583c8e1 it passed (10 passed, 0 failed) in 12 min 39 s, as root with an
+empty HOME, beside two flow runs; later commits change the post-route and ECO scripts,
+which CI does not run, and documents and run records.
 
 ## Building
 
