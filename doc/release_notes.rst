@@ -61,8 +61,10 @@ Open in release 1.1:
 
 * A1's ``electrical``: the line memory's ``A_WEN`` at 1.356 ns against 0.5952 ns at the
   slow corner (R24; 1.196 ns in R22), and over at the typical and fast corners. Change 2
-  taps ``u_decision.left_write``, which drives it. Reading it through a spare inverter
-  pair beside the register did not help, and no other metal-only remedy was tried.
+  taps ``u_decision.left_write``, which drives it. The ECO reads such a net through a
+  spare inverter pair near its driver, but takes spares only from those judged near the
+  patch, and the pair stood 500 um from the register; spares judged near the register
+  were not tried.
 * A0's sign-off rests on R25, which resumed a clean run's build after its fourth
   post-route round; one clean ``make signoff`` of the closing commit has not been run.
 * The post-route rounds still rest on the best of four; each round's estimate reads

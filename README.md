@@ -109,9 +109,11 @@ Open:
 
 - Release 1.1's A1 is not signed off: in R24, `electrical` fails on the line memory's
   `A_WEN` (1.356 ns against 0.5952 ns at the slow corner, and over at the typical and fast
-  corners). Change 2 taps `u_decision.left_write`, which drives it, for one inverter; read
-  through a spare inverter pair beside the register (R24), the tap broke the limit further
-  than R22's tap at the patch (1.196 ns). Listed in `signoff/pending`. R22's A1 passed
+  corners). Change 2 taps `u_decision.left_write`, which drives it, for one inverter. The ECO
+  meant to read it through a spare inverter pair beside the register, but takes spares
+  only from those judged free near the patch's anchor, and the nearest stood 500 um from
+  the register, so R24's tap hung that wire on a net that reads 0.324 ns in A0 (R22's tap
+  at the patch: 1.196 ns). Judging spares near the register as well was not done. Listed in `signoff/pending`. R22's A1 passed
   every other check, `frozen`, `goals` and `equiv` among them; R24's passed `frozen` and
   `equiv` with the XOR clean below Metal1, and its sign-off and R25's A1 had not ended
   when this was written.
