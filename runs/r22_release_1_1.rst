@@ -154,8 +154,8 @@ On R25's A0 the register ``u_decision.left_write`` (an ``sdfrbpq_1`` at (969.1, 
 drives ``A_WEN`` at (625.0, 1465.0) um with 0.324 ns of slew at the slow corner, and three
 cells beside it. The pair "beside the driver" stood 500 um south of it: the ECO takes
 spares only from those that it judged free near the patch's anchor, and the nearest of
-those to the register was ``spare_159_09``. The tap then hung about 500 um of Metal2 and
-Metal3 on a one-drive register's net. A spare judged near the register itself is what the
+those to the register was ``spare_159_09``. The tap then hung about 500 um of wire on
+the net of a register of the smallest drive. A spare judged near the register itself is what the
 rule needs; it was not written or run. The miss is open.
 
 R25
