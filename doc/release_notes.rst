@@ -17,9 +17,9 @@ What changed:
 
 * The clock tree below each zone's tap is an eight-way tree of our own, built level by
   level from the sinks, with leaves sized by their load, leaf groups no wider than
-  400 um, and no flop resized or moved by the tree stage's legalization. In R18 it had
-  1,112 buffers and delay cells on ``clk`` against 1,820, and drew 8.83 mW against
-  24.38 mW (project breakdown, runs W1 and R18). ``ring_clk`` has one tree a zone, the
+  400 um, and no flop resized or moved by the tree stage's legalization. In R25 it has
+  961 buffers and delay cells on ``clk`` against 1,820, and draws 8.87 mW against
+  24.38 mW (project breakdown, runs W1 and R25). ``ring_clk`` has one tree a zone, the
   two matched at their tops.
 * Ten new clock gates, each with a registered enable, stop the clock of 1,373 flops that
   load once a group or once a pair: the cost results, the selection's costs and bests, the
@@ -51,11 +51,12 @@ gated flops                         57.5%                80.2%                re
 cell area after routing             918,620 um2          881,056 um2          reported
 =================================== ==================== ==================== ==============
 
-The power is sign-off's estimate from the workload's activity. A1 of R22 failed only
-``electrical``, with ``frozen``, ``goals`` and ``equiv`` passing; A1 of R24 passes
-``frozen`` and ``equiv``, fails ``electrical``, and its XOR against A0 is clean below Metal1
-(Metal1, Via1, Metal2, Via2 and Metal3 changed). R24's A1 sign-off had not ended when these
-notes were written.
+The power is sign-off's estimate from the workload's activity. The tree of R25 has 961
+buffers and delay cells on ``clk`` (1,820 in release 1.0) and draws 8.87 mW (24.38 mW),
+on the project's breakdown (``make power-breakdown``, runs W1 and R25). A1 of R22 and of
+R24 failed only ``electrical`` (R24: 29 passed, ``frozen``, ``goals`` and ``equiv`` among
+them, power 84.69 mW, hold +0.074 ns), and R24's XOR against A0 is clean below Metal1
+(Metal1, Via1, Metal2, Via2 and Metal3 changed).
 
 Open in release 1.1:
 

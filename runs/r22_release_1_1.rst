@@ -179,3 +179,21 @@ which equal its own): finish, GDS, views, project checks, both sign-offs and A1 
 
 Cell area 881,056 um2 and wire 3,781,458 um, against R22's 881,033 um2 and 3,784,340 um:
 the mouth buffer added one cell and the split net lost its 2.9 mm detour.
+
+``make power-breakdown STAGE=6_final`` on R25's build (typical corner, final SPEF, the
+workload's activity):
+
+.. code-block:: text
+
+   clk tree buffers and delay cells      961 cells   3.03 internal  5.84 switching  8.87 mW
+   clk gates                              19                                     0.06 mW
+   ring_clk tree                          32                                     0.11 mW
+   flops on clk, gated / ungated        4317 / 912                    22.35 / 5.07 mW
+   banks                                   8                                    25.99 mW
+   other logic                                                                  22.24 mW
+   total                                                                        84.85 mW
+   flops: 5380, of which gated 4317 (80.2%)
+   clk tree cells: 529 buf_2, 271 buf_4, 69 buf_8, 40 buf_16, 29 dlygate4sd2_1, 12 dlygate4sd1_1, 11 dlygate4sd3_1
+
+R24's A1 sign-off: SIGNOFF FAIL, 29 passed (``frozen``, ``goals``, ``equiv`` among them),
+failed ``electrical`` alone; power 84.692 mW, setup +0.422 ns, hold +0.074 ns.

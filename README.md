@@ -29,7 +29,7 @@ finish, GDS, views, project checks and both sign-offs ran anew. A one-command cl
 of 2525a3b has not been made; R24, a clean run of 0c4dfdc, equals it up to that round.
 **A1 of release 1.1 is not signed off**: in R24 its sign-off failed `electrical` on the
 line memory's `A_WEN` (1.356 ns against 0.5952 ns at the slow corner), on the register
-that change 2 taps; in R22 every other A1 check passed. That row stands in
+that change 2 taps; in R22 and R24 every other A1 check passed. That row stands in
 `signoff/pending`. The records are `runs/r22_release_1_1.rst` (R19 to R25), and the
 release notes (`doc/release_notes.rst`) give both releases.
 
@@ -42,15 +42,15 @@ release notes (`doc/release_notes.rst`) give both releases.
 | `clk` skew, slow corner (clock report) | 0.281 ns | 0.258 ns | 0.35 ns |
 | `clk` insertion delay, mean, slow / fast | 3.426 / 1.456 ns | 2.948 / 1.245 ns | reported |
 | clock slew, typical corner | 77.61 ps | 116.25 ps | 150 ps |
-| clock buffers and delay cells on `clk` | 1,820 (1,601 `buf_8`) | 1,112 in R18's tree; not counted on R25 | reported |
-| clock power (sign-off) | not read in R16 | 8.88 mW | reported |
+| clock buffers and delay cells on `clk` | 1,820 (1,601 `buf_8`) | 961 (529 `buf_2`, 271 `buf_4`, 69 `buf_8`, 40 `buf_16`, 52 delay cells) | reported |
+| `clk` tree power (project breakdown) | 24.38 mW (W1) | 8.87 mW (R25) | reported |
 | gated flops | 3,088 of 5,372 (57.5%) | 4,317 of 5,380 (80.2%) | reported |
 | cell area after routing | 918,620 um2 | 881,056 um2 | reported |
 
-The power figures are sign-off's estimates from the workload's activity; release 1.0's
-tree power, 24.38 mW, is the project's breakdown (`make power-breakdown`, run W1), and
-R18's tree drew 8.83 mW on the same breakdown. The gated fraction is the RTL's (R18 to
-R25 share it).
+The power figures are sign-off's estimates from the workload's activity; the tree power,
+the buffer counts and the gated flops are the project's breakdown (`make
+power-breakdown STAGE=6_final`, runs W1 and R25; the breakdown's total on R25 is
+84.85 mW against sign-off's 84.68 mW).
 
 ### Release 1.0 figures
 
@@ -113,10 +113,9 @@ Open:
   meant to read it through a spare inverter pair beside the register, but takes spares
   only from those judged free near the patch's anchor, and the nearest stood 500 um from
   the register, so R24's tap hung that wire on a net that reads 0.324 ns in A0 (R22's tap
-  at the patch: 1.196 ns). Judging spares near the register as well was not done. Listed in `signoff/pending`. R22's A1 passed
-  every other check, `frozen`, `goals` and `equiv` among them; R24's passed `frozen` and
-  `equiv` with the XOR clean below Metal1, and its sign-off and R25's A1 had not ended
-  when this was written.
+  at the patch: 1.196 ns). Judging spares near the register as well was not done. Listed in `signoff/pending`. R22's and R24's
+  A1 sign-offs passed every other check (29 in R24), `frozen`, `goals` and `equiv` among
+  them, with the XOR clean below Metal1; R25's A1 had not ended when this was written.
 - Release 1.1's A0 figures come from R25, which resumed R24's build after its fourth
   post-route round; no single clean `make signoff` of 2525a3b has run. The hand-off views
   of release 1.1 were built by R25's `make signoff` (`build/mbaff/views`), and `make
@@ -173,9 +172,8 @@ predictor-unit predictor-unit-bad`) and the selection's gate testbench and its b
 global placement with its own checks (`make flow-ci`), runs the stricter antenna deck on
 its bad case (`make check-antenna-strict-bad`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
-checkout of commit 583c8e1 it passed (10 passed, 0 failed) in 12 min 39 s, as root with an
-empty HOME, beside two flow runs; later commits change the post-route and ECO scripts,
-which CI does not run, and documents and run records.
+checkout of commit ddabbdb it passed (10 passed, 0 failed) in 11 min 4 s, as root with an
+empty HOME, beside other runs; later commits change only documents and run records.
 
 ## Building
 
