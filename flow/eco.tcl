@@ -393,25 +393,30 @@ proc path_items {path} {
 # A0 routed freely over spares whose pins it did not use. An access point of a spare pin
 # is free if no other net's Metal2 comes within a via and its spacing of it; the spare
 # groups' tie nets do not count, since they are routed again. Other nets' wires are read
-# within access_reach of the anchor.
+# within the reach of each spare center (see FREE SPARES).
 set lower_layer [lindex $eco_layers 0]
 set bucket [ord::microns_to_dbu 10.0]
 proc read_foreign {reach_um} {
-    global anchor reach region foreign block tech lower_layer bucket
+    global spare_centers reach regions foreign block tech lower_layer bucket
     set reach [ord::microns_to_dbu $reach_um]
-    set region [list [expr {[lindex $anchor 0] - $reach}] [expr {[lindex $anchor 1] - $reach}] \
-        [expr {[lindex $anchor 0] + $reach}] [expr {[lindex $anchor 1] + $reach}]]
+    set regions [lmap point $spare_centers {
+        list [expr {[lindex $point 0] - $reach}] [expr {[lindex $point 1] - $reach}] \
+            [expr {[lindex $point 0] + $reach}] [expr {[lindex $point 1] + $reach}]
+    }]
     set foreign {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL" || [regexp {^spare_\d+_\d+_tie$} [$net getName]]} continue
         set near 0
         foreach guide [$net getGuides] {
-            lassign $region x0 y0 x1 y1
             set box [$guide getBox]
-            if {[$box xMin] <= $x1 && $x0 <= [$box xMax] && [$box yMin] <= $y1 && $y0 <= [$box yMax]} {
-                set near 1
-                break
+            foreach region $regions {
+                lassign $region x0 y0 x1 y1
+                if {[$box xMin] <= $x1 && $x0 <= [$box xMax] && [$box yMin] <= $y1 && $y0 <= [$box yMax]} {
+                    set near 1
+                    break
+                }
             }
+            if {$near} break
         }
         if {!$near} continue
         foreach path [wire_paths [$net getWire]] {
@@ -540,7 +545,35 @@ proc above_note {net} {
 
 # FREE SPARES
 # A spare gate is free while every input is tied, its output drives nothing and every
-# signal pin is usable; a spare flop while its D input is tied and usable.
+# signal pin is usable; a spare flop while its D input is tied and usable. Spares are
+# judged within the reach of each spare center: the patch's anchor, and the driver of each
+# A0 net into an SRAM that the patch reads, where that net's spare inverters are taken
+# (see A0 NETS INTO AN SRAM). Judged near the anchor alone, R24's change 2 found no free
+# inverter near u_decision.left_write and took a pair 500 um from it, and the line
+# memory's A_WEN read 1.356 ns against 0.5952 ns at the slow corner.
+proc macro_inputs {net} {
+    return [lmap term [$net getITerms] {
+        expr {[$term isInputSignal] && [[[$term getInst] getMaster] isBlock] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]}
+    }]
+}
+set spare_centers [list $anchor]
+foreach signal [dict keys $signal_net] {
+    set net [dict get $signal_net $signal]
+    if {![llength [macro_inputs $net]]} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    lappend spare_centers [center [$driver getBBox]]
+    note "$step: spares also judged near [$net getName]'s driver ([microns [lindex [lindex $spare_centers end] 0]], [microns [lindex [lindex $spare_centers end] 1]]) um, since the net drives [join [macro_inputs $net] {, }]"
+}
+proc near_center {point} {
+    global spare_centers reach
+    foreach center $spare_centers {
+        if {[distance $point $center] < $reach} {
+            return 1
+        }
+    }
+    return 0
+}
 set avoided {}
 if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
     set avoided [split [string trim [read [set handle [open $::env(ECO_AVOID)]]]] "\n"]
@@ -548,7 +581,7 @@ if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
     note "$step: [llength $avoided] spares left out after an earlier route"
 }
 proc judge_spares {} {
-    global block free blocked high_tied penalty avoided access_penalty scan_flop reach anchor eco_layers
+    global block free blocked high_tied penalty avoided access_penalty scan_flop eco_layers
     set free {}
     set blocked 0
     set penalty [ord::microns_to_dbu $access_penalty]
@@ -585,7 +618,7 @@ proc judge_spares {} {
             }
             if {!$usable} continue
         }
-        if {[distance [center [$inst getBBox]] $anchor] >= $reach} continue
+        if {![near_center [center [$inst getBBox]]]} continue
         set high 0
         foreach term $pins {
             if {[$term isInputSignal] && [dict exists $high_ties [[$term getNet] getName]]} {
@@ -608,9 +641,9 @@ proc judge_spares {} {
     }
 }
 
-# A change takes its spares nearest first within access_reach of its anchor. Where fewer
-# free spares of a cell stand there than the change has gates of it, the spares are judged
-# again within half as far again, at most twice: on R13's layout, 128 spares within 250 um
+# A change takes its spares nearest first within access_reach of its spare centers. Where
+# fewer free spares of a cell stand there than the change has gates of it, the spares are
+# judged again within half as far again, at most twice: on R13's layout, 128 spares within 250 um
 # of change 1's anchor at the east edge had every access point of a pin under A0's wires,
 # and no free nand2_1 was left for its 15.
 set need {}
@@ -629,11 +662,11 @@ for {set widen 0} {1} {incr widen} {
         }
     }
     if {![llength $short] || $widen == 2} break
-    note "$step: too few free spares within [format %.0f $spare_reach] um of the anchor: [join $short {, }]; judged again within [format %.0f [expr {$spare_reach * 1.5}]] um"
+    note "$step: too few free spares within [format %.0f $spare_reach] um of the spare centers: [join $short {, }]; judged again within [format %.0f [expr {$spare_reach * 1.5}]] um"
     set spare_reach [expr {$spare_reach * 1.5}]
 }
-note "$step: $blocked free spares near the anchor have a pin whose access points A0's wires all cover"
-note "$step: $high_tied free spares near the anchor are tied by nets above [lindex $eco_layers end]"
+note "$step: $blocked free spares near the spare centers have a pin whose access points A0's wires all cover"
+note "$step: $high_tied free spares near the spare centers are tied by nets above [lindex $eco_layers end]"
 
 proc take_spare {cell point} {
     global free step
@@ -782,18 +815,37 @@ proc load_point {load} {
     return [center [[lindex $load 1] getBBox]]
 }
 # A0 NETS INTO AN SRAM
-# An SRAM's inputs allow 0.595 ns of slew at the slow corner, against 2.507 ns at a cell's.
+# An SRAM's inputs allow 0.595 ns of slew at the slow corner, against 2.507 ns at a cell's,
+# and the register that drives such a net may be a weak one. A patch that reads a net with
+# an SRAM input on it leaves that net's load as it is where it can: where an A0 inverter
+# already reads the net, and its output net has room and no SRAM input, the patch's loads
+# read that output through one spare inverter taken nearest the A0 inverter. Otherwise
+# they read the net through a pair of spare inverters taken nearest its driver, so that
+# the SRAM's net gains only the first inverter's input and the wire to it.
 # In R22's A1, change 2's inverter on u_decision.left_write, the register that drives the
 # line memory's A_WEN, hung its input wire on that net far from the register, and A_WEN
-# read 1.196 ns. A patch that reads a net with an SRAM input on it reads it through a
-# pair of spare inverters taken nearest the net's driver, so that the SRAM's net gains
-# only the first inverter's input and the wire to it.
-set sram_pairs 0
+# read 1.196 ns. With a pair 87 um from the register, on R26's routed database before the
+# post-route rounds, A_WEN read 0.549 ns against the register's 0.324 ns alone (OpenRCX,
+# slow corner); the line memory's own inverter u_predictor.u_line_mem.g1 reads the net.
+proc inverted_copy {net} {
+    global max_fanout
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {![regexp {^sg13g2_inv_} [[$inst getMaster] getName]] || [regexp {^spare_\d+_\d+$} [$inst getName]]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set copy [$output getNet]
+            if {[llength [macro_inputs $copy]] || [llength [sinks_of $copy]] + 1 > $max_fanout} continue
+            return [list $inst $copy]
+        }
+    }
+    return ""
+}
+set sram_reads 0
 foreach signal [dict keys $signal_net] {
     set net [dict get $signal_net $signal]
-    set macro_pins [lmap term [$net getITerms] {
-        expr {[$term isInputSignal] && [[[$term getInst] getMaster] isBlock] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]}
-    }]
+    set macro_pins [macro_inputs $net]
     if {![llength $macro_pins]} continue
     set loads [signal_loads $signal]
     if {![llength $loads]} continue
@@ -801,32 +853,46 @@ foreach signal [dict keys $signal_net] {
     if {$driver eq ""} {
         fail "$step: [$net getName] drives [join $macro_pins {, }] and has no driver"
     }
-    set point [center [$driver getBBox]]
-    set first ${signal}_sram_a
-    set second ${signal}_sram_b
-    foreach {name source} [list $first $signal $second $first] {
+    set copy [inverted_copy $net]
+    if {$copy ne ""} {
+        lassign $copy copy_inst copy_net
+        set inverted ${signal}_inverted
+        dict set signal_net $inverted $copy_net
+        dict set signal_point $inverted [center [$copy_inst getBBox]]
+        set chain [list ${signal}_sram $inverted]
+        set point [center [$copy_inst getBBox]]
+        set through [list "[$copy_inst getName] (to [$copy_net getName])"]
+    } else {
+        set chain [list ${signal}_sram_a $signal ${signal}_sram_b ${signal}_sram_a]
+        set point [center [$driver getBBox]]
+        set through {}
+    }
+    set spares {}
+    foreach {name source} $chain {
         lassign [take_spare $inv_cell $point] inst spare_point
         dict set gate_spare $name $inst
         dict set gate_cell $name $inv_cell
         dict set gate_pins $name [list A $source]
         dict set signal_point $name $spare_point
         lappend gate_order $name
+        lappend spares [$inst getName]
         set point $spare_point
+        set last $name
     }
     foreach load $loads {
         if {[lindex $load 0] eq "gate"} {
             set pins [dict get $gate_pins [lindex $load 1]]
             set at [lsearch -exact $pins [lindex $load 2]]
-            dict set gate_pins [lindex $load 1] [lreplace $pins [expr {$at + 1}] [expr {$at + 1}] $second]
+            dict set gate_pins [lindex $load 1] [lreplace $pins [expr {$at + 1}] [expr {$at + 1}] $last]
         } else {
             set at [lsearch -exact $targets [list $signal [lindex $load 1]]]
-            set targets [lreplace $targets $at $at [list $second [lindex $load 1]]]
+            set targets [lreplace $targets $at $at [list $last [lindex $load 1]]]
         }
     }
-    note "$step: input $signal drives [join $macro_pins {, }]: its [llength $loads] patch loads read it through [[dict get $gate_spare $first] getName] and [[dict get $gate_spare $second] getName]"
-    incr sram_pairs
+    note "$step: input $signal drives [join $macro_pins {, }]: its [llength $loads] patch loads read it through [join [concat $through $spares] { and }]"
+    incr sram_reads
 }
-note "$step: $sram_pairs inverter pairs on nets into an SRAM"
+note "$step: $sram_reads inputs on nets into an SRAM read through spare inverters"
 
 set pairs 0
 foreach signal [concat [dict keys $signal_net] $gate_order] {
