@@ -108,6 +108,20 @@ inverters, each taking up to eight loads nearest to it. Neither change needs a p
 E2): change 1 drives the three loads that A0's mode root drove, and A0's buffer tree
 behind them stays.
 
+An SRAM input allows 0.595 ns of slew at the slow corner, and change 2 reads
+``u_decision.left_write``, whose register (an ``sdfrbpq_1``) drives the line memory's
+``A_WEN`` at 0.324 ns in A0. Tapped for a gate near the patch, whose anchor lies 750 um
+from the register, the net read 1.196 ns (R22); read through a spare inverter pair that stood 500 um from the register,
+1.356 ns (R24), since spares were judged only near the anchor. A patch input on an A0 net
+into an SRAM is therefore read where the net gains no load: where an A0 inverter already
+reads the net and its output net has room and no SRAM input, through that output and one
+spare inverter taken nearest the A0 inverter; otherwise through a spare inverter pair
+nearest the net's driver. Spares are judged near each such driver as well as near the
+anchor. Change 2 reads ``left_write`` through the line memory's own inverter
+``u_predictor.u_line_mem.g1`` and ``spare_094_09`` (29 spare gates in all), and on
+R26's routed database ``A_WEN`` stayed at 0.323 ns (run E26); a pair 87 um from the
+register gave 0.549 ns there.
+
 
 Rewiring and layers
 -------------------

@@ -151,12 +151,12 @@ R24's A1 took change 2's reading of ``u_decision.left_write`` through the invert
 read ``A_WEN`` at 1.356 ns against 0.5952 ns at the slow corner (1.196 ns in R22), 0.7991
 ns against 0.476 ns at the typical corner and 0.4618 ns against 0.38 ns at the fast one.
 On R25's A0 the register ``u_decision.left_write`` (an ``sdfrbpq_1`` at (969.1, 1432.6) um)
-drives ``A_WEN`` at (625.0, 1465.0) um with 0.324 ns of slew at the slow corner, and three
+drives ``A_WEN`` at (920.5, 1465.0) um (the line memory's corner is at (625.0, 1465.0) um,
+which an earlier edit of this record gave as the pin) with 0.324 ns of slew at the slow corner, and three
 cells beside it. The pair "beside the driver" stood 500 um south of it: the ECO takes
 spares only from those that it judged free near the patch's anchor, and the nearest of
 those to the register was ``spare_159_09``. The tap then hung about 500 um of wire on
-the net of a register of the smallest drive. A spare judged near the register itself is what the
-rule needs; it was not written or run. The miss is open.
+the net of a register of the smallest drive. The fix is E26's (below).
 
 R25
 ---
