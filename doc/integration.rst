@@ -110,12 +110,13 @@ report allows. Sign-off's port register skew at the slow corner is 0.117 ns on `
 and 0.148 ns on ``ring_clk``. A1's clock tree is A0's, and A1's sign-off reads the same
 mean arrivals to within 1 ps.
 
-Release 1.1 (A0 signed off in run R25; R22 gave the same clock figures) has a new tree
+Release 1.1 (A0 and A1 signed off in run R26; R22 and R25 gave the same clock figures) has a new tree
 below the taps and arrives earlier. Its clock report gives ``clk`` a mean of 2.948 ns (2.810 to 3.068 ns) at
 the slow corner and 1.245 ns (1.197 to 1.309 ns) at the fast corner, and ``ring_clk``
 1.276 ns and 0.520 ns (0.134 ns of skew at the slow corner). Sign-off's mean at the port
 registers at the typical corner is 1.751 ns on ``clk`` and 0.748 ns on ``ring_clk``, and
-its port register skew 0.096 ns. A chip
+its port register skew 0.096 ns. A1's clock report reads the same means to within 1 ps
+(2.948 ns slow, 1.246 ns fast) and A1's sign-off 0.096 ns of port register skew. A chip
 that integrates release 1.1 must take these insertion delays instead of the table's.
 
 
@@ -289,8 +290,8 @@ whole TopMetal1 straps (run R3)             0.270% (3.23 mV)      0.263% (3.15 m
 96 feed points, 200 um TopMetal2 (R16)      0.165% (1.98 mV)      0.226% (2.72 mV)
 =========================================== ===================== =====================
 
-Release 1.1 draws 84.68 mW on the same workload (run R25), and its drop is 0.141% on the
-worse rail.
+Release 1.1 draws 84.68 mW on the same workload (run R26; A1 84.69 mW), and its drop is
+0.141% on the worse rail (VSS; VDD 0.126%), on both revisions.
 
 The limit is 3% on each rail. R15 and A1's sign-off read the same drop as R16. In R16
 the worst instances are ``fanout23028`` at (433.4, 476.1) um for VDD, between two VDD

@@ -1,25 +1,24 @@
 ADRASTEA-MBAFF release notes
 ============================
 
-Release 1.1 (A0 signed off, A1 not signed off)
-----------------------------------------------
+Release 1.1
+-----------
 
 Release 1.1 keeps release 1.0's function, outline, pins, macro placement, spare groups,
 scan chains and limits, and brings the block's power on the sustained workload from
-107.42 mW to 84.68 mW at the typical corner (sign-off, run R25), against the goal of
-92 mW that the limits now hold. A0 gives SIGNOFF PASS in R25, a ``make signoff`` in a
-clean checkout of 2525a3b that resumed R24's build after its fourth post-route round
-(R24 is a clean run of 0c4dfdc, equal to 2525a3b up to that round). A1 is not signed off:
-its sign-off fails ``electrical`` on the line memory's write enable (R24). Release 1.0
-stands as the signed-off release of both revisions, and commit 8ede7b2 rebuilds it.
+107.42 mW to 84.68 mW at the typical corner (sign-off, run R26), against the goal of
+92 mW that the limits now hold. A0 and A1 give SIGNOFF PASS in R26, one clean checkout
+and one build taken from 2e1178a (A0's build stages) to 1193820 (both sign-offs and the
+hand-off package), the commits between changing no input of A0's stages. A0's figures
+equal R25's. Release 1.0 stays buildable from commit 8ede7b2.
 
 What changed:
 
 * The clock tree below each zone's tap is an eight-way tree of our own, built level by
   level from the sinks, with leaves sized by their load, leaf groups no wider than
-  400 um, and no flop resized or moved by the tree stage's legalization. In R25 it has
+  400 um, and no flop resized or moved by the tree stage's legalization. In R26 it has
   961 buffers and delay cells on ``clk`` against 1,820, and draws 8.87 mW against
-  24.38 mW (project breakdown, runs W1 and R25). ``ring_clk`` has one tree a zone, the
+  24.38 mW (project breakdown, runs W1 and R26). ``ring_clk`` has one tree a zone, the
   two matched at their tops.
 * Ten new clock gates, each with a registered enable, stop the clock of 1,373 flops that
   load once a group or once a pair: the cost results, the selection's costs and bests, the
@@ -34,9 +33,14 @@ What changed:
 * The post-route rounds match the clock roots in a session of their own, swap no pins and
   resize no clocked cell. An electrical round after the last round splits at its channel's
   mouth, or drives beside its driver, each net that the last reroute left over a limit.
+* A1's ECO reads a patch input on an A0 net into an SRAM without loading that net:
+  change 2 reads ``u_decision.left_write``, which drives the line memory's ``A_WEN``,
+  through the line memory's own inverter and one spare inverter beside it (29 spare
+  gates in change 2). In R24's A1 a spare pair 500 um from the register had brought
+  ``A_WEN`` to 1.356 ns against 0.5952 ns.
 
 =================================== ==================== ==================== ==============
-figure, A0                          release 1.0 (R16)    release 1.1 (R25)    limit
+figure, A0                          release 1.0 (R16)    release 1.1 (R26)    limit
 =================================== ==================== ==================== ==============
 verdict                             SIGNOFF PASS         SIGNOFF PASS         every check
                                                                               passes
@@ -51,23 +55,16 @@ gated flops                         57.5%                80.2%                re
 cell area after routing             918,620 um2          881,056 um2          reported
 =================================== ==================== ==================== ==============
 
-The power is sign-off's estimate from the workload's activity. The tree of R25 has 961
+The power is sign-off's estimate from the workload's activity. The tree of R26 has 961
 buffers and delay cells on ``clk`` (1,820 in release 1.0) and draws 8.87 mW (24.38 mW),
-on the project's breakdown (``make power-breakdown``, runs W1 and R25). A1 of R22 and of
-R24 failed only ``electrical`` (R24: 29 passed, ``frozen``, ``goals`` and ``equiv`` among
-them, power 84.69 mW, hold +0.074 ns), and R24's XOR against A0 is clean below Metal1
-(Metal1, Via1, Metal2, Via2 and Metal3 changed).
+on the project's breakdown (``make power-breakdown``, runs W1 and R26). A1 of R26 gives
+SIGNOFF PASS with ``frozen``, ``goals`` and ``equiv``: power 84.69 mW, setup +0.422 ns,
+hold +0.075 ns; its XOR against A0 is clean below Metal1 (Metal1, Via1, Metal2, Via2 and
+Metal3 changed).
 
 Open in release 1.1:
 
-* A1's ``electrical``: the line memory's ``A_WEN`` at 1.356 ns against 0.5952 ns at the
-  slow corner (R24; 1.196 ns in R22), and over at the typical and fast corners. Change 2
-  taps ``u_decision.left_write``, which drives it. The ECO reads such a net through a
-  spare inverter pair near its driver, but takes spares only from those judged near the
-  patch, and the pair stood 500 um from the register; spares judged near the register
-  were not tried.
-* A0's sign-off rests on R25, which resumed a clean run's build after its fourth
-  post-route round; one clean ``make signoff`` of the closing commit has not been run.
+* R26 is not one uninterrupted ``make signoff`` of the closing commit (see above).
 * The post-route rounds still rest on the best of four; each round's estimate reads
   better than its extraction (record ``runs/q7_round_estimates.rst``).
 * Cells are not yet downsized on routed slack, and the difference lanes' operands are not

@@ -1,12 +1,12 @@
-R19 and R22: release 1.1 from a clean checkout
-==============================================
+R19 to R26: release 1.1 from a clean checkout
+=============================================
 
 R19 is ``make signoff SIGNOFF_FLAGS="-j 7 --record"`` on a clean checkout of 9514896, the
 first commit with the tree stage of runs T23 to T28 and the post-route changes of Q8 and
 Q9. Its placement equalled R18's cell for cell (same RTL, flow up to the tree stage
 unchanged), so its tree stage equalled T28. Two runs of later commits were stopped once
-R19 had shown their faults (R20 on 208915c, R21 on ed78ac2, each in its post-route stage),
-and R22 is the release run.
+R19 had shown their faults (R20 on 208915c, R21 on ed78ac2, each in its post-route stage).
+R22 to R25 fixed the last misses, and R26 is the release run.
 
 R19
 ---
@@ -197,3 +197,90 @@ workload's activity):
 
 R24's A1 sign-off: SIGNOFF FAIL, 29 passed (``frozen``, ``goals``, ``equiv`` among them),
 failed ``electrical`` alone; power 84.692 mW, setup +0.422 ns, hold +0.074 ns.
+
+R25's A1 sign-off had not ended when its machine stopped, and its build was lost; its
+verdict is unknown.
+
+E26 and R26
+-----------
+
+R26 is the release run of 1.1, on one clean checkout and one build:
+
+1. ``make build/mbaff/6_final.gds`` in a clean checkout of 2e1178a (A0's stages, 106 min
+   on 15 cores).
+2. The checkout taken forward to 7a3df0d, which changes ``flow/eco.tcl`` only, and ``make
+   signoff SIGNOFF_FLAGS="-j 7 --record"``: make found A0's stages up to date and built
+   A1, the views, the project checks and both sign-offs.
+3. The checkout taken forward to 1193820 (``signoff/pending`` emptied, ``runs/signoff.csv``
+   from step 2, documents), then ``make signoff`` and ``make handoff``: every build stage
+   of A0 and A1 up to date, the project checks and both sign-offs run again, and the
+   record check comparing A0's figures with step 2's.
+
+A0's stages equal R24's and R25's: the post-route rounds read -0.920, -0.879, -0.804,
++0.169 and +0.250 ns in ``func`` and the electrical round, the fifth, added E24's mouth
+buffer (2 nets changed, 0 misses); the layout picture is byte for byte R25's.
+
+E26 tested 7a3df0d's ECO before step 2, in its own build: change 2 alone on R26's routed
+database before the post-route rounds (``5_route.odb`` as A0), and ``A_WEN``'s slew read
+by OpenRCX and OpenSTA at the slow corner (a probe script outside the repository):
+
+.. code-block:: text
+
+   A0, 5_route.odb                                      A_WEN 0.324 ns rise, 0.268 ns fall
+   eco.tcl with spares judged near the driver too,
+     pair spare_099_09/10 at (1068.5, 1430.7) um, 87 um from the register  0.549 ns rise
+   eco.tcl of 7a3df0d: left_write through u_predictor.u_line_mem.g1 (to _40485_)
+     and spare_094_09 at (974.9, 1351.3) um                                 0.323 ns rise
+   both routed with 0 violations and 0 nets over the antenna ratio
+
+The register ``u_decision.left_write`` is an ``sdfrbpq_1`` centred at (985.4, 1434.4) um;
+the nearest spare inverters, ``spare_095_09`` and ``spare_095_10`` 12 to 14 um from it,
+have every access point of a pin under A0's Metal2 and are not taken. The line memory's
+inverter ``g1`` reads ``left_write`` beside the register and drives one nand2 input, so
+the patch reads its output through one spare inverter, and the SRAM's net gains no load.
+
+Step 2 (sign-off with ``--record``):
+
+.. code-block:: text
+
+   A0  SIGNOFF PASS mbaff: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   A0  power_mw=84.682 setup_slack_ns=0.42166 hold_slack_ns=0.074559 cell_area_um2=8.8106e+05 wire_length_um=3.7815e+06
+   A0  scan flush 16 chains, 1244 bits; reset 510 samples; clock report PASS (clk skew 0.258 slow); strict antenna 0 gates
+   A1  change 2: 29 spares, left_write read through u_predictor.u_line_mem.g1 and spare_094_09; route 0 violations
+   A1  change 1: first route left 1 violation at spare_191_12, which the second try left out; 0 violations
+   A1  XOR PASS 34 layers compared, no layer below Metal1 differs; changed masks Metal1 Via1 Metal2 Via2 Metal3
+   A1  xor-bad: XOR FAIL layers below Metal1 differ: Activ.drawing (1/0) Cont.drawing (6/0) pSD.drawing (14/0) Recog.diode (99/31)
+   A1  scan flush 1244 bits, reset 510 samples, clock report PASS (clk skew 0.257 slow), strict antenna 0 gates
+   A1  FAIL  electrical   19 of 20 items passed
+         fail pending/*: nothing fails under the pending row mbaff_a1:electrical: remove the row
+         slew/func/slow_1p08V_125C pass: 0 pins over; worst u_channel_2.g_banks.u_ref_bank_p1_b2.u_macro/A_DIN[20] 0.5873 ns (at most 0.5952)
+         slew/func/typ_1p20V_25C pass: worst u_channel_0.g_banks.u_ref_bank_p0_b0.u_macro/A_DIN[33] 0.4153 ns (at most 0.476)
+         slew/func/fast_1p32V_m40C pass: worst u_channel_0.g_banks.u_ref_bank_p0_b0.u_macro/A_DIN[33] 0.3044 ns (at most 0.38)
+   A1  SIGNOFF FAIL mbaff_a1 (not signed off): 29 passed; failed: electrical
+   A1  power_mw=84.686 setup_slack_ns=0.42166 hold_slack_ns=0.075077 cell_area_um2=8.8106e+05 wire_length_um=3.7948e+06
+
+A1's only miss was the pending row of R24's ``A_WEN``, with nothing left under it; every
+limit of ``electrical`` passed. The row was removed (1193820) for step 3.
+
+Step 3 (``make signoff``, then ``make handoff``; 35 min for the sign-off target):
+
+.. code-block:: text
+
+   A0  PASS  record  16 of 16 items passed (A0's figures equal step 2's in runs/signoff.csv)
+   A0  SIGNOFF PASS mbaff: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   A0  figures as step 2: power_mw=84.682 setup_slack_ns=0.42166 hold_slack_ns=0.074559
+   A1  XOR PASS 34 layers compared, no layer below Metal1 differs
+   A1  PASS  electrical, frozen, goals (6 of 6), equiv (6 of 6), drc, lvs, routing, antenna, ir
+   A1  SIGNOFF PASS mbaff_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+   A1  figures as step 2: power_mw=84.686 setup_slack_ns=0.42166 hold_slack_ns=0.075077
+   make handoff: build/handoff/A0 and build/handoff/A1, each with LEF, netlists, three
+     Liberty views and SPEFs, both SDCs, GDS, synthesis netlist and sign-off report; A1
+     with xor.txt
+
+Sign-off's ``rtl`` check rests on 20,000 random cycles for 103 of 18,072 compare points
+on A0 and 85 of 18,075 on A1, and its mutant check names the two control survivors 106
+and 108 on both revisions (``doc/verification.rst``).
+
+``make power-breakdown STAGE=6_final`` on R26's build gives R25's table above line for
+line: ``clk`` tree 961 cells and 8.87 mW, flops gated 4,317 of 5,380 (80.2%), total
+84.85 mW against sign-off's 84.682 mW.

@@ -121,6 +121,8 @@ R23   clean make signoff of d35b562        post-route 1    -0.920    -32.97    -
 R24   clean make signoff of 0c4dfdc        A1 sign-off     +0.422    0         +0.075    0         0      803,454
 E24   R24's round 4, electrical round      post-route 5    +0.250    0         +0.051    0         0      803,454
 R25   2525a3b on R24's build with E24      A1 sign-off     +0.422    0         +0.075    0         0      803,454
+E26   ECO change 2 on R26's 5_route        A1 change 2     n/a       n/a       n/a       n/a       0      803,454
+R26   clean 2e1178a to 1193820, release    A1 sign-off     +0.422    0         +0.075    0         0      803,454
 E9    R10's change 2, change 1 again       A1 change 1     n/a       n/a       n/a       n/a       0      812,494
 E10   R10's A0, ECO of 0233a5d             A1 XOR          -0.673    -2.385    +0.196    n/a       0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
@@ -134,7 +136,7 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5),
 :doc:`g6_strip_split`, :doc:`t6_tree_splits` (T6 and T7), :doc:`q1_post_route` (Q1 to Q4),
 :doc:`r6_post_route_stage` (R6, Q5, Q6), :doc:`r7_corner_parasitics` (R7 to R7f),
-:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y), :doc:`r11_calibrated_rounds` (R10z to R13), :doc:`e9_spare_access` (E9, E10), :doc:`r14_closing_rounds` (G14, R13x to R13t, R14, R14s), :doc:`r16_release` (R15, R15r, R16, R16c2, R16b), :doc:`w1_power_baseline`, :doc:`t20_balanced_tree` (T20, T21), :doc:`w2_tree_stage_power` (R17, W2, T22), :doc:`q7_round_estimates`, :doc:`r18_power_release`, :doc:`t23_tree_legalization` (T23 to T30), :doc:`q8_round_phases` (Q8, Q9), :doc:`r22_release_1_1` (R19 to R25, E24). P4 to P19c were run on copies of the flow with the settings
+:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y), :doc:`r11_calibrated_rounds` (R10z to R13), :doc:`e9_spare_access` (E9, E10), :doc:`r14_closing_rounds` (G14, R13x to R13t, R14, R14s), :doc:`r16_release` (R15, R15r, R16, R16c2, R16b), :doc:`w1_power_baseline`, :doc:`t20_balanced_tree` (T20, T21), :doc:`w2_tree_stage_power` (R17, W2, T22), :doc:`q7_round_estimates`, :doc:`r18_power_release`, :doc:`t23_tree_legalization` (T23 to T30), :doc:`q8_round_phases` (Q8, Q9), :doc:`r22_release_1_1` (R19 to R26, E24, E26). P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -144,7 +146,7 @@ the finish stage, at the slow corner.
 R1's hold figure is the slow corner's -0.908 ns; the fast corner's -0.555 ns stood here
 before.
 
-``6_final.png`` is the routed layout of run R25 (release 1.0's, of R14 to R16, is in commit 8ede7b2) and ``3_place.png`` the placed layout of run
+``6_final.png`` is the routed layout of run R26, byte for byte R25's (release 1.0's, of R14 to R16, is in commit 8ede7b2) and ``3_place.png`` the placed layout of run
 P3, both written by ``flow/image.py``.
 T1 to T5 ran the tree stage on R3's stitched database. R4 and R5 are ``make signoff`` on
 clean checkouts (R4 of 73cd124, R5 of 73cd124 with the routing stage of 89fa553), both
@@ -232,3 +234,8 @@ R24 is ``make signoff`` on a clean checkout of 0c4dfdc; its slack is sign-off's.
 ``flow/post_route_timing.tcl``'s in ``func``. R25 is ``make signoff`` in a clean checkout of
 2525a3b on a copy of R24's build through the fourth round, E24's layout taken as the
 post-route result; its slack is sign-off's, and A0 gave SIGNOFF PASS.
+E26 ran 7a3df0d's ECO change 2 alone on R26's routed database before its post-route
+rounds, in a build of its own; its row has no slack, and DRC is the router's count. R26
+is the release run: A0's stages from a clean checkout of 2e1178a, then ``make signoff``
+in the same checkout at 7a3df0d and again at 1193820 (the commits between change no input
+of A0's stages), and ``make handoff``; its slack is sign-off's, A0's and A1's alike.

@@ -9,8 +9,8 @@ kit, built with 12 candidates per engine.
 
 ![routed layout](runs/6_final.png)
 
-A0's routed layout of release 1.1 from run R25, drawn by `flow/image.py` from the final
-DEF.
+A0's routed layout of release 1.1 from run R26 (byte for byte the picture of R25), drawn
+by `flow/image.py` from the final DEF.
 
 Release 1.0 is the signed-off release. A0, the base revision, and A1, its metal-only
 respin with the decision tie-break and the search range edge flag, both give **SIGNOFF
@@ -22,20 +22,20 @@ not yet hold the power goal.
 
 Release 1.1 brings the workload's power from 107.42 mW to **84.68 mW** at the typical
 corner, under the goal of 92 mW, at the same clock, outline, pins, function and limits.
-**A0 of release 1.1 gives SIGNOFF PASS** (29 checks) in run R25: `make signoff` in a clean
-checkout of 2525a3b on a copy of R24's build through the fourth post-route round, with
-the stage's electrical round run alone on that round's database (run E24), so that
-finish, GDS, views, project checks and both sign-offs ran anew. A one-command clean run
-of 2525a3b has not been made; R24, a clean run of 0c4dfdc, equals it up to that round.
-**A1 of release 1.1 is not signed off**: in R24 its sign-off failed `electrical` on the
-line memory's `A_WEN` (1.356 ns against 0.5952 ns at the slow corner), on the register
-that change 2 taps; in R22 and R24 every other A1 check passed. That row stands in
-`signoff/pending`. The records are `runs/r22_release_1_1.rst` (R19 to R25), and the
-release notes (`doc/release_notes.rst`) give both releases.
+**A0 and A1 of release 1.1 give SIGNOFF PASS** in run R26, on one clean checkout and one
+build: A0 was built from a clean checkout of 2e1178a up to its GDS, the checkout was then
+taken forward to 7a3df0d (the ECO's reading of A0 nets into an SRAM) for `make signoff
+SIGNOFF_FLAGS="-j 7 --record"`, where A1's only miss was its pending row, with nothing
+left under it, and then to 1193820 (that row removed) for `make signoff` and `make
+handoff`, which found every build stage up to date and ran the project checks and both
+sign-offs again. The commits between 2e1178a and 1193820 change no input of A0's build
+stages. R26 repeats R25's A0 figure for figure. The records are
+`runs/r22_release_1_1.rst` (R19 to R26, E24, E26), and the release notes
+(`doc/release_notes.rst`) give both releases.
 
-| figure, A0 | release 1.0 (R16) | release 1.1 (R25) | limit |
+| figure, A0 | release 1.0 (R16) | release 1.1 (R26) | limit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (A0); A1 fails electrical (R24) | every check passes |
+| sign-off | SIGNOFF PASS (A0 and A1) | SIGNOFF PASS (A0 and A1) | every check passes |
 | power, typical corner, workload | 107.42 mW | 84.68 mW | at most 92 mW |
 | setup slack, slow corner | +0.131 ns | +0.422 ns | >= 0 |
 | hold slack, fast corner | +0.071 ns | +0.075 ns | >= 0 |
@@ -43,14 +43,16 @@ release notes (`doc/release_notes.rst`) give both releases.
 | `clk` insertion delay, mean, slow / fast | 3.426 / 1.456 ns | 2.948 / 1.245 ns | reported |
 | clock slew, typical corner | 77.61 ps | 116.25 ps | 150 ps |
 | clock buffers and delay cells on `clk` | 1,820 (1,601 `buf_8`) | 961 (529 `buf_2`, 271 `buf_4`, 69 `buf_8`, 40 `buf_16`, 52 delay cells) | reported |
-| `clk` tree power (project breakdown) | 24.38 mW (W1) | 8.87 mW (R25) | reported |
+| `clk` tree power (project breakdown) | 24.38 mW (W1) | 8.87 mW (R26) | reported |
 | gated flops | 3,088 of 5,372 (57.5%) | 4,317 of 5,380 (80.2%) | reported |
 | cell area after routing | 918,620 um2 | 881,056 um2 | reported |
 
 The power figures are sign-off's estimates from the workload's activity; the tree power,
 the buffer counts and the gated flops are the project's breakdown (`make
-power-breakdown STAGE=6_final`, runs W1 and R25; the breakdown's total on R25 is
-84.85 mW against sign-off's 84.68 mW).
+power-breakdown STAGE=6_final`, runs W1 and R26; the breakdown's total on R26 is
+84.85 mW against sign-off's 84.68 mW). A1 of R26 draws 84.69 mW, with setup +0.422 ns
+and hold +0.075 ns; its XOR against A0 finds no difference below Metal1, and the changed
+masks are Metal1, Via1, Metal2, Via2 and Metal3.
 
 ### Release 1.0 figures
 
@@ -94,32 +96,30 @@ Closed:
   function check in CI, with the respin's patched RTL.
 - Release 1.0: A0 and A1 SIGNOFF PASS from a clean checkout (R15, R16) and under
   `--release` (R15r), hand-off views of both revisions.
-- Release 1.1's power goal: 84.68 mW against 92 mW (sign-off, R25). The power breakdown
-  (`make power-breakdown`) judges a stage before a full run.
-- Release 1.1's A0: SIGNOFF PASS in R25, with setup +0.422 ns and hold +0.075 ns at every
-  corner in both modes, clock slew 116.25 ps, every electrical limit, DRC, LVS, routing,
-  antennas, grid and drop; the scan flush, the reset check, the clock report (`clk` skew
-  0.258 ns, SRAM leads 1.001 ns slow and 0.407 ns fast) and the stricter antenna deck
-  pass on its layout.
+- Release 1.1's power goal: 84.68 mW against 92 mW (sign-off, R26; A1 84.69 mW). The
+  power breakdown (`make power-breakdown`) judges a stage before a full run.
+- Release 1.1's A0 and A1: SIGNOFF PASS in R26, with setup +0.422 ns and hold +0.075 ns
+  at every corner in both modes, clock slew 116.25 ps, every electrical limit, DRC, LVS,
+  routing, antennas, grid and drop; for A1 also `frozen`, `goals` and `equiv`, with the
+  XOR clean below Metal1. The scan flush, the reset check, the clock report (`clk` skew
+  0.258 ns on A0, 0.257 ns on A1; SRAM leads 1.001 ns slow and 0.407 ns fast) and the
+  stricter antenna deck pass on both layouts, and `make handoff` built both revisions'
+  views.
 - The post-route rounds swap no pins, the fourth round completes (R22), and an electrical
   round after the last one splits or drives a net that the last reroute left over a limit
-  (E24, R25).
+  (E24, R25, R26).
+- The ECO reads a patch input on an A0 net into an SRAM without loading that net: through
+  an A0 inverter that already reads it and one spare inverter beside it (change 2 reads
+  `u_decision.left_write` through the line memory's own inverter), or through a spare
+  pair near the net's driver. The line memory's `A_WEN`, 1.356 ns against 0.5952 ns in
+  R24's A1, is within its limit in R26's A1 (E26, R26).
 
 Open:
 
-- Release 1.1's A1 is not signed off: in R24, `electrical` fails on the line memory's
-  `A_WEN` (1.356 ns against 0.5952 ns at the slow corner, and over at the typical and fast
-  corners). Change 2 taps `u_decision.left_write`, which drives it, for one inverter. The ECO
-  meant to read it through a spare inverter pair beside the register, but takes spares
-  only from those judged free near the patch's anchor, and the nearest stood 500 um from
-  the register, so R24's tap hung that wire on a net that reads 0.324 ns in A0 (R22's tap
-  at the patch: 1.196 ns). Judging spares near the register as well was not done. Listed in `signoff/pending`. R22's and R24's
-  A1 sign-offs passed every other check (29 in R24), `frozen`, `goals` and `equiv` among
-  them, with the XOR clean below Metal1; R25's A1 had not ended when this was written.
-- Release 1.1's A0 figures come from R25, which resumed R24's build after its fourth
-  post-route round; no single clean `make signoff` of 2525a3b has run. The hand-off views
-  of release 1.1 were built by R25's `make signoff` (`build/mbaff/views`), and `make
-  handoff` did not run, because it follows a passing `make signoff` of both revisions.
+- R26 is not one uninterrupted `make signoff` of its final commit: A0's build stages ran
+  at 2e1178a and the sign-offs at 7a3df0d and 1193820 in the same checkout, whose commits
+  in between change no input of those stages (see the record). A single clean run of
+  the closing commit, about five hours here, has not been made.
 - The rounds' estimates still read better than their extraction
   (`runs/q7_round_estimates.rst`), so the stage keeps the best of its rounds.
 - Lever not taken: downsizing on routed slack and holding the difference lanes' operands.
@@ -133,8 +133,8 @@ Open:
   enable held at 1 (mutant 108), caught by `make select-gate-bad`. Sign-off's bench
   cannot reach inside the design (`doc/verification.rst`).
 - The block has no metal fill, and the kit's density rules were not run.
-- Sign-off's equivalence of RTL and netlist rests on 20,000 random cycles for 90 of
-  18,072 compare points (R18; R22 not read for it).
+- Sign-off's equivalence of RTL and netlist rests on 20,000 random cycles for 103 of
+  18,072 compare points on A0 and 85 of 18,075 on A1 (R26), not on a proof.
 
 ## Layout of the repository
 
