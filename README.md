@@ -172,8 +172,9 @@ predictor-unit predictor-unit-bad`) and the selection's gate testbench and its b
 global placement with its own checks (`make flow-ci`), runs the stricter antenna deck on
 its bad case (`make check-antenna-strict-bad`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
-checkout of commit ddabbdb it passed (10 passed, 0 failed) in 11 min 4 s, as root with an
-empty HOME, beside other runs; later commits change only documents and run records.
+checkout of commit 91a8863 it passed (10 passed, 0 failed) in 7 min 9 s, as root with an
+empty HOME (and on 7a3df0d in 8 min 53 s, beside the release run); later commits change
+only documents and run records.
 
 ## Building
 
