@@ -119,7 +119,8 @@ Open:
 - R26 is not one uninterrupted `make signoff` of its final commit: A0's build stages ran
   at 2e1178a and the sign-offs at 7a3df0d and 1193820 in the same checkout, whose commits
   in between change no input of those stages (see the record). A single clean run of
-  the closing commit, about five hours here, has not been made.
+  the closing commit, about three and a half hours here (R26: 106 min to A0's GDS, 107 min
+  for the sign-off target with A1), has not been made.
 - The rounds' estimates still read better than their extraction
   (`runs/q7_round_estimates.rst`), so the stage keeps the best of its rounds.
 - Lever not taken: downsizing on routed slack and holding the difference lanes' operands.
