@@ -27,7 +27,7 @@ set synth_dont_use {
 
 # FLOORPLAN
 set utilization 0.56             ;# cells, spares and ties over the core less the macros
-set core_size {1216.80 1580.04}  ;# outline of the RTL freeze, from the utilization
+set core_size {1216.80 1572.48}  ;# outline of the RTL freeze, from the utilization
 set aspect 1.3                   ;# height over width
 set core_margin {4.8 3.78}       ;# x and y, multiples of the site width and row height
 set site_width 0.48

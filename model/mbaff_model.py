@@ -391,13 +391,16 @@ class Configuration:
     """Ring registers, the ring's committed geometry and the core's holding register.
 
     Width, height and field order reach the core only through a commit (control bit 2),
-    which copies all three, the field order of the same write included, at once.
+    which copies all three, the field order of the same write included, at once. A transfer
+    carries into the holding register only the values written since the last ring reset
+    (lambda, bias and the committed geometry), so the core never takes the ring's reset values.
     """
 
     def __init__(self):
         self.ring = dict(RESET_VALUES)
         self.committed = {name: RESET_VALUES[name] for name in GEOMETRY}
         self.holding = dict(RESET_VALUES)
+        self.written = set()
         self.start = False
 
     def sent(self):
@@ -405,15 +408,27 @@ class Configuration:
         bundle.update(self.committed)
         return bundle
 
+    def transfer(self, holding):
+        bundle = self.sent()
+        for name in ("lambda", "bias"):
+            if name in self.written:
+                holding[name] = bundle[name]
+        if "geometry" in self.written:
+            for name in GEOMETRY:
+                holding[name] = bundle[name]
+        return holding
+
     def write(self, register, value):
         ring = self.ring
         if register == REG_LAMBDA:
             ring["lambda"] = value
+            self.written.add("lambda")
         elif register == REG_BIAS_LOW:
             ring["bias_low"] = value
             return
         elif register == REG_BIAS_HIGH:
             ring["bias"] = (value << 8) | ring["bias_low"]
+            self.written.add("bias")
         elif register == REG_WIDTH:
             ring["width"] = value
         elif register == REG_HEIGHT:
@@ -422,18 +437,20 @@ class Configuration:
             ring["field_order"] = value & 1
             if value & CONTROL_COMMIT:
                 self.committed = {name: ring[name] for name in GEOMETRY}
+                self.written.add("geometry")
             if value & CONTROL_START:
                 self.start = True
         elif register == REG_STATUS:
             return
-        self.holding = self.sent()
+        self.holding = self.transfer(self.holding)
 
     def ring_reset(self):
         self.ring = dict(RESET_VALUES)
         self.committed = {name: RESET_VALUES[name] for name in GEOMETRY}
+        self.written = set()
 
     def core_reset(self):
-        self.holding = self.sent()
+        self.holding = self.transfer(dict(RESET_VALUES))
         self.start = False
 
 
@@ -604,6 +621,22 @@ def self_check():
     config.write(REG_WIDTH, 3)
     config.core_reset()
     expect("resend after a core reset", config.holding["width"], 44)
+
+    # after a ring reset only values written again are sent
+    def held():
+        return tuple(config.holding[name] for name in ("lambda", "bias") + GEOMETRY)
+
+    config.write(REG_BIAS_LOW, 0x34)
+    config.write(REG_BIAS_HIGH, 0x12)
+    config.ring_reset()
+    config.write(REG_WIDTH, 2)
+    expect("transfer after a ring reset", held(), (9, 0x1234, 44, 17, 1))
+    config.write(REG_LAMBDA, 5)
+    expect("lambda written again", held(), (5, 0x1234, 44, 17, 1))
+    config.write(REG_CONTROL, CONTROL_COMMIT)
+    expect("commit after a ring reset", held(), (5, 0x1234, 2, 0x21, 0))
+    config.core_reset()
+    expect("resend after both resets", held(), (5, 0x0000, 2, 0x21, 0))
 
     for failure in failures:
         print("FAIL " + failure)

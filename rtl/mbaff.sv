@@ -117,6 +117,8 @@ module mbaff #(
   mbaff_config_sync u_config_sync (
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_rst_sync_n),
+    .ring_in            (ring_in),
+    .ring_out           (ring_out),
     .reg_lambda         (reg_lambda),
     .reg_bias           (reg_bias),
     .commit_width_m1    (commit_width_m1),

@@ -48,11 +48,15 @@ module mbaff_cur_in (
   assign cur_starved = ready_q && !valid_q;
 
   // BEAT COUNT
-  // Beat 2l + h of pair line l goes to bank l & 1, field row l >> 1, segment h.
+  // Beat 2l + h of pair line l goes to bank l & 1, field row l >> 1, segment h. The beat in
+  // this cycle is counted only when the pin's valid is high too, so that a sender that drops
+  // its valid at the last beat still sees ready. The valid pin enters at the last gates.
   logic [6:0] beats;
-  logic [6:0] beats_claimed;
+  logic [6:0] beats_seen;        // accepted, and in flight from the cycle before
+  logic       room;
 
-  assign beats_claimed = beats + {6'd0, accept} + {6'd0, cur_ready};
+  assign beats_seen = beats + {6'd0, accept};
+  assign room = beats_seen < 7'd63 || (beats_seen == 7'd63 && !(cur_ready && cur_valid));
   assign cur_done = beats[6];
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -60,7 +64,7 @@ module mbaff_cur_in (
       cur_ready <= 1'b0;
       beats <= '0;
     end else begin
-      cur_ready <= armed && refill_open && beats_claimed < 7'd64;
+      cur_ready <= armed && refill_open && room;
       if (search_start) begin
         beats <= '0;
       end else if (accept) begin

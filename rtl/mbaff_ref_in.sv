@@ -61,17 +61,21 @@ module mbaff_ref_in (
   assign ev_input_starved = (ready_q && !valid_q) || cur_starved;
 
   // BEAT COUNT
-  // Every accepted beat is written in the next cycle, so no skid storage is needed; ready stays
-  // low whenever the beat that may be in flight would complete the pair.
+  // Every accepted beat is written in the next cycle, so no skid storage is needed. The beat
+  // in this cycle is counted only when the pin's valid is high too, so that a sender that
+  // drops its valid at the last beat still sees ready. The valid pin enters at the last gates.
   logic [6:0] beats;
   logic [6:0] beats_needed;
-  logic [6:0] beats_claimed;
+  logic [6:0] beats_seen;        // accepted, and in flight from the cycle before
+  logic       room;
   logic [4:0] row;
   logic       parity;
   logic       second;                    // second column pair of a row start
 
   assign beats_needed = refill_x == '0 ? 7'd80 : 7'd40;
-  assign beats_claimed = beats + {6'd0, accept} + {6'd0, ref_ready};
+  assign beats_seen = beats + {6'd0, accept};
+  assign room = beats_seen < beats_needed - 7'd1
+                || (beats_seen == beats_needed - 7'd1 && !(ref_ready && ref_valid));
   assign ref_done = beats == beats_needed;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -82,7 +86,7 @@ module mbaff_ref_in (
       parity <= 1'b0;
       second <= 1'b0;
     end else begin
-      ref_ready <= armed && refill_open && beats_claimed < beats_needed;
+      ref_ready <= armed && refill_open && room;
       if (search_start) begin
         beats <= '0;
         row <= '0;

@@ -28,10 +28,6 @@ proc number {value what} {
 # TARGETS
 set target_utilization 0.56
 set utilization_tolerance 0.005
-# The outline is frozen with release 1.0's RTL. Release 1.1's clock gates took out the
-# enable muxes of the registers that they clock, 0.5 points of utilization at the
-# floorplan, so the cells may fill the same outline by up to a point less.
-set utilization_shortfall 0.01
 set target_aspect 1.3
 set aspect_tolerance 0.01
 set spare_reach 75.0
@@ -138,8 +134,7 @@ set free_area [expr {$core_width * $core_height - $macro_area}]
 set utilization_found [expr {$cell_area / $free_area}]
 if {$stage ne "floorplan"} {
     puts [format "note: utilization with spares %.4f after placement, not judged" $utilization_found]
-} elseif {$utilization_found > $target_utilization + $utilization_tolerance
-        || $utilization_found < $target_utilization - $utilization_shortfall} {
+} elseif {abs($utilization_found - $target_utilization) > $utilization_tolerance} {
     failed [format "utilization with spares %.4f, target %.2f" $utilization_found $target_utilization]
 } else {
     passed [format "utilization with spares %.4f" $utilization_found]

@@ -2,6 +2,8 @@
 module mbaff_config_sync (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic [7:0]  ring_in,
+  input  logic [7:0]  ring_out,
   input  logic [7:0]  reg_lambda,
   input  logic [15:0] reg_bias,
   input  logic [7:0]  commit_width_m1,
@@ -39,6 +41,7 @@ module mbaff_config_sync (
   logic        config_ack_ring;
   logic        status_request_ring;
   logic        values_due;         // a register written since the last transfer
+  logic [2:0]  written;            // lambda, bias, geometry written since the ring reset
   logic        start_queued;       // pending start not yet in a transfer
   logic [5:0]  pending_clear;
   logic        transfer_due;
@@ -53,6 +56,7 @@ module mbaff_config_sync (
   logic [7:0]  bundle_width_m1;
   logic [5:0]  bundle_height_m1;
   logic        bundle_field_order;
+  logic [2:0]  bundle_written;
   logic        bundle_start;
   logic [5:0]  bundle_clear;
   logic        status_ack;
@@ -178,6 +182,25 @@ module mbaff_config_sync (
     end
   end
 
+  // WRITTEN VALUES
+  // In the cycle of reg_written the ring node's output holds the command byte of the frame
+  // and its input the data byte. A value is marked once software writes it (the geometry by
+  // a commit) and unmarked by a ring reset, and the core loads only marked values, so that
+  // no transfer after a ring reset carries the ring's reset values into the core.
+  logic [2:0] index;
+
+  assign index = ring_out[2:0];
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      written <= 3'b111;
+    end else if (reg_written) begin
+      written[0] <= written[0] || index == 3'd0;
+      written[1] <= written[1] || index == 3'd2;
+      written[2] <= written[2] || (index == 3'd5 && ring_in[2]);
+    end
+  end
+
   // HELD BUNDLE
   // Loaded one ring cycle before the request toggles and held until the
   // transfer closes. No reset, so a ring reset that the core does not see in
@@ -189,6 +212,7 @@ module mbaff_config_sync (
       bundle_width_m1 <= commit_width_m1;
       bundle_height_m1 <= commit_height_m1;
       bundle_field_order <= commit_field_order;
+      bundle_written <= written;
       bundle_start <= start_queued;
       bundle_clear <= pending_clear;
     end
@@ -284,11 +308,17 @@ module mbaff_config_sync (
       cfg_height_m1 <= 6'h21;
       cfg_field_order <= 1'b0;
     end else if (config_load) begin
-      cfg_lambda <= bundle_lambda;
-      cfg_bias <= bundle_bias;
-      cfg_width_m1 <= bundle_width_m1;
-      cfg_height_m1 <= bundle_height_m1;
-      cfg_field_order <= bundle_field_order;
+      if (bundle_written[0]) begin
+        cfg_lambda <= bundle_lambda;
+      end
+      if (bundle_written[1]) begin
+        cfg_bias <= bundle_bias;
+      end
+      if (bundle_written[2]) begin
+        cfg_width_m1 <= bundle_width_m1;
+        cfg_height_m1 <= bundle_height_m1;
+        cfg_field_order <= bundle_field_order;
+      end
     end
   end
 
