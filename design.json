@@ -56,9 +56,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random",
       "+test=backpressure",
       "+test=core_reset",
       "+test=ring_reset",
@@ -66,7 +64,9 @@
       "+test=widths",
       "+test=extremes",
       "+test=reset_timing",
-      "+test=config"
+      "+test=config",
+      "+test=sender_valid",
+      "+test=ring_rewrite"
     ]
   },
   "spec": "doc/specification.rst",

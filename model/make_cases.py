@@ -215,6 +215,83 @@ def reset_timing():
     return plan
 
 
+# SENDER PATTERNS
+# Bits 42:40 of a picture word select how the bench offers that picture's beats.
+
+SENDER_EVEN = 1
+SENDER_ODD = 2
+SENDER_EIGHTH = 3
+SENDER_FOLLOW = 4
+
+
+def sender_picture(seed, width, height, field_order, sender):
+    return model.op_picture(seed, width, height, field_order) | (sender << 40)
+
+
+def sender_valid():
+    plan = setup(6, 20, 2, 2, 0)
+    for seed, sender in ((0x5E01, SENDER_EVEN), (0x5E02, SENDER_ODD), (0x5E03, SENDER_EIGHTH),
+                         (0x5E04, SENDER_FOLLOW)):
+        plan.append(sender_picture(seed, 2, 2, 0, sender))
+    plan += geometry(1, 1, 1, 14)
+    for seed, sender in ((0x5E05, SENDER_EVEN), (0x5E06, SENDER_EIGHTH), (0x5E07, SENDER_FOLLOW)):
+        plan.append(sender_picture(seed, 1, 1, 1, sender))
+    return plan
+
+
+# REWRITE AFTER A RING RESET
+# The core keeps each value until software writes it again after a ring reset, the geometry
+# until a commit. One pair's search starts between the first rewrite and that of bias, and
+# another's between the first rewrite and that of lambda, so a reset value reaching the core
+# would change the decision of either.
+
+REWRITE_LAMBDA = 9
+REWRITE_BIAS = -300
+
+
+def bias_writes(bias, pair, during=False):
+    bias &= 0xFFFF
+    return [model.op_write(REG_BIAS_LOW, bias & 0xFF, pair, during),
+            model.op_write(REG_BIAS_HIGH, bias >> 8, pair, during)]
+
+
+def check_reset_value(plan, extra, pair):
+    words = model.run_plan(plan + [model.op_end()])
+    changed = model.run_plan(plan + extra + [model.op_end()])
+    if words[pair] == changed[pair]:
+        raise ValueError("a reset value at pair %d leaves its decision unchanged" % pair)
+
+
+def ring_rewrite():
+    plan = setup(REWRITE_LAMBDA, REWRITE_BIAS, 2, 1, 1)
+    plan.append(model.op_picture(0xA701, 2, 1, 1))
+    plan.append(model.op_picture(0xA702, 2, 1, 1))
+
+    # the same values, lambda first, which the bench times from the search start of pair 3
+    plan.append(model.op_ring_reset(3, 30))
+    plan.append(model.op_write(REG_LAMBDA, REWRITE_LAMBDA, 3, during=True))
+    plan += bias_writes(REWRITE_BIAS, 3, during=True)
+    plan += [model.op_write(REG_WIDTH, 2 - 1, 3, during=True),
+             model.op_write(REG_HEIGHT, 1 - 1, 3, during=True),
+             model.op_write(REG_CONTROL, 1 | CONTROL_COMMIT, 3, during=True)]
+    plan.append(model.op_picture(0xA703, 2, 1, 1))
+    plan.append(model.op_picture(0xA704, 2, 1, 1))
+
+    # a new bias and width first, a new lambda at the next pair and the commit after it
+    plan.append(model.op_ring_reset(6, 10))
+    plan += bias_writes(700, 7)
+    plan += [model.op_write(REG_WIDTH, 3 - 1, 7),
+             model.op_write(REG_HEIGHT, 1 - 1, 7),
+             model.op_write(REG_LAMBDA, 14, 8),
+             model.op_write(REG_CONTROL, CONTROL_COMMIT, 9)]
+    plan.append(model.op_picture(0xA705, 2, 1, 1))
+    plan.append(model.op_picture(0xA706, 3, 1, 0))
+
+    check_reset_value(plan, bias_writes(0, 4) + bias_writes(REWRITE_BIAS, 5), 4)
+    check_reset_value(plan, [model.op_write(REG_LAMBDA, 4, 7)], 7)
+    return plan
+
+
 RUNS = {
     "workload": workload,
     "random_1": lambda: random_run(1),
@@ -228,6 +305,8 @@ RUNS = {
     "extremes": extremes,
     "reset_timing": reset_timing,
     "config": config,
+    "sender_valid": sender_valid,
+    "ring_rewrite": ring_rewrite,
 }
 
 

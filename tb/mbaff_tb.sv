@@ -37,6 +37,18 @@ module mbaff_tb;
   localparam int READY_TOGGLE = 1;
   localparam int READY_RANDOM = 2;
 
+  // SENDER PATTERNS OF A PICTURE
+  localparam int SENDER_GAPS = 0;        // the run's random gaps
+  localparam int SENDER_EVEN = 1;        // both valids high in even cycles only
+  localparam int SENDER_ODD = 2;         // both valids high in odd cycles only
+  localparam int SENDER_EIGHTH = 3;      // ref_valid high one cycle in eight, cur_valid always
+  localparam int SENDER_FOLLOW = 4;      // each valid is its ready of the cycle before, a pair's last beat one cycle late
+  localparam int PAIR_BUDGET = 800;      // clk cycles for a pair, with a beat offered in every cycle
+
+  // RUNS
+  localparam int REWRITE_DELAY = 550;    // clk cycles from a search start to the first rewrite after a ring reset
+  localparam int RANDOM_PLANS = 3;
+
   // CLOCKS, RESETS AND PORTS
   real period_ns;
   logic clk;
@@ -91,6 +103,7 @@ module mbaff_tb;
   logic [31:0] random_state;
   longint cycle;
   int errors;
+  int round;                             // plan of a run that plays several
 
   // PLAN AND EXPECTED DECISIONS
   logic [63:0] plan [PLAN_SIZE];
@@ -149,6 +162,25 @@ module mbaff_tb;
   int rx_state;
   logic [7:0] rx_bytes [3];
 
+  // SENDER PATTERNS
+  int picture_sender [PICTURE_SLOTS];
+  int sender;
+  bit ready_before [2];                  // reference, current
+  bit held_back [2];
+  int refill_picture;
+  int refill_x;
+  int refill_y;
+  int refill_reference;
+  int refill_current;
+  int refill_reference_total;
+
+  // TIMED WRITES
+  longint refill_cycle [int];            // cycle in which each pair of the session had all its beats
+  longint data_cycle;                    // clk cycle by which the last ring frame's data byte was taken
+  longint rise_after;
+  longint first_rise;
+  longint writes_done;
+
   // REPORTING
 
   task automatic error(input string message);
@@ -160,7 +192,9 @@ module mbaff_tb;
     end
   endtask
 
+  // The calling process runs on until it waits, so the count keeps a later verdict failing.
   task automatic fail(input string message);
+    errors++;
     $display("BENCH FAIL %s", message);
     $finish;
   endtask
@@ -433,6 +467,7 @@ module mbaff_tb;
       start_written = 1'b1;
     ring_in = data;
     @(negedge ring_clk);
+    data_cycle = cycle;
     ring_in = 8'h00;
     waited = 0;
     while (rx_hop.size() == received) begin
@@ -498,6 +533,7 @@ module mbaff_tb;
   // PLAN LOADING
 
   task automatic load_files();
+    int slot;
     string plan_file;
     string decision_file;
     bit ended;
@@ -530,6 +566,17 @@ module mbaff_tb;
       fail($sformatf("plan %s has no end word", plan_file));
     if (expected_count == 0 || expected[expected_count - 1] === UNWRITTEN || expected[expected_count] !== UNWRITTEN)
       fail($sformatf("%s does not hold %0d decisions", decision_file, expected_count));
+
+    // sender pattern of each picture
+    slot = 0;
+    for (int index = 0; index < plan_length; index++) begin
+      if (plan[index][63:56] == OP_PICTURE) begin
+        picture_sender[slot] = int'(plan[index][42:40]);
+        if (picture_sender[slot] > SENDER_FOLLOW)
+          fail($sformatf("picture %0d of %s has sender pattern %0d", slot, plan_file, picture_sender[slot]));
+        slot++;
+      end
+    end
   endtask
 
   // Gathers the operations of one session (up to a core reset or the end); returns the next index.
@@ -607,11 +654,19 @@ module mbaff_tb;
     end
     if (pair == burst_pair)
       repeat (2 * WRITE_SPACING) @(posedge ring_clk);
+    writes_done = cycle;
   endtask
 
   // The search of a pair starts once its refill is complete and the previous decision has
   // been accepted, so the next pair's beats are held back until these writes have landed.
+  // In test=ring_rewrite they are timed from the search start instead, with the inputs running.
   task automatic apply_writes_during(input int pair);
+    if (test_name == "ring_rewrite") begin
+      fork
+        timed_rewrite(pair);
+      join_none
+      return;
+    end
     ref_valid = 1'b0;
     cur_valid = 1'b0;
     while (decisions_seen < session_base + pair)
@@ -703,7 +758,7 @@ module mbaff_tb;
     #0.5;
     if (ring_out != 8'h00)
       error("ring_out not cleared at once by the ring reset");
-    repeat (5) @(posedge ring_clk);
+    repeat ((test_name == "ring_rewrite") ? 2 : 5) @(posedge ring_clk);
     #3.3;
     ring_rst_n = 1'b1;
     transfers = 0;
@@ -739,6 +794,140 @@ module mbaff_tb;
     transfers++;
   endtask
 
+  // REWRITE AFTER A RING RESET
+  // The writes go out one frame after another from REWRITE_DELAY cycles after the pair's search
+  // start. The run relies on the first of them reaching the core before the readies rise for
+  // the next pair, and on that pair's search starting before lambda and bias are both rewritten,
+  // so both are checked here. A transfer lands up to about 4 ring cycles after its data byte.
+  task automatic timed_rewrite(input int pair);
+    longint search_start;
+    longint first_taken;
+    longint weights_taken;
+    int crossing;
+    crossing = int'($ceil(4.0 * RING_PERIOD / period_ns));
+    while (decisions_seen < session_base + pair)
+      @(negedge clk);
+    search_start = last_decision_cycle + 3;
+    if (refill_cycle[pair] + 4 > search_start)
+      search_start = refill_cycle[pair] + 4;
+    first_rise = 0;
+    rise_after = search_start;
+    while (cycle < search_start + REWRITE_DELAY)
+      @(negedge clk);
+    first_taken = 0;
+    weights_taken = 0;
+    foreach (write_pair[index]) begin
+      if (write_pair[index] == pair && write_during[index]) begin
+        ring_write(write_register[index], 8'(write_value[index]));
+        if (first_taken == 0)
+          first_taken = data_cycle;
+        if (write_register[index] == REG_LAMBDA || write_register[index] == REG_BIAS_HIGH)
+          weights_taken = data_cycle;
+      end
+    end
+    while (!refill_cycle.exists(pair + 1))
+      @(negedge clk);
+    $display("rewrite of pair %0d: first data byte %0d cycles after its search start, readies up at %0d, next search start at %0d, lambda and bias both written at %0d",
+             pair, first_taken - search_start, first_rise - search_start, refill_cycle[pair + 1] + 4 - search_start,
+             weights_taken - search_start);
+    if (first_rise == 0 || first_taken + crossing > first_rise)
+      error($sformatf("rewrite of pair %0d: the first write may land after the readies rose for the next pair", pair));
+    if (refill_cycle[pair + 1] + 4 > weights_taken)
+      error($sformatf("rewrite of pair %0d: no search starts between the first write and the rewrite of lambda and bias", pair));
+  endtask
+
+  always @(negedge clk)
+    if (first_rise == 0 && cycle > rise_after && (ref_ready || cur_ready))
+      first_rise = cycle;
+
+  // SENDER PATTERNS
+
+  function automatic int sender_period(input int pattern);
+    case (pattern)
+      SENDER_EVEN, SENDER_ODD, SENDER_FOLLOW: return 2;
+      SENDER_EIGHTH: return 8;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic string sender_name(input int pattern);
+    case (pattern)
+      SENDER_EVEN: return "both valids high in even cycles";
+      SENDER_ODD: return "both valids high in odd cycles";
+      SENDER_EIGHTH: return "ref_valid high one cycle in eight";
+      SENDER_FOLLOW: return "each valid following its ready of the cycle before, last beats one cycle late";
+      default: return "random gaps";
+    endcase
+  endfunction
+
+  // Whether an input offers its next beat in this cycle. Index 0 is the reference input.
+  function automatic bit sender_offers(input int index, input bit last);
+    case (sender)
+      SENDER_EVEN: return cycle % 2 == 0;
+      SENDER_ODD: return cycle % 2 == 1;
+      SENDER_EIGHTH: return index == 1 || cycle % 8 == 0;
+      SENDER_FOLLOW: begin
+        if (!last)
+          held_back[index] = 1'b0;
+        if (!ready_before[index])
+          return 1'b0;
+        if (last && !held_back[index]) begin
+          held_back[index] = 1'b1;
+          return 1'b0;
+        end
+        return 1'b1;
+      end
+      default: return !chance((index == 0) ? ref_gap_percent : cur_gap_percent);
+    endcase
+  endfunction
+
+  function automatic int sender_of_pair(input int pair);
+    int first;
+    first = 0;
+    foreach (session_pictures[index]) begin
+      first += picture_width[session_pictures[index]] * picture_height[session_pictures[index]];
+      if (pair < first)
+        return picture_sender[session_pictures[index]];
+    end
+    return SENDER_GAPS;
+  endfunction
+
+  function automatic string refill_report();
+    string report;
+    report = $sformatf("pair (%0d, %0d) of picture %0d has %0d of %0d reference beats and %0d of 64 current beats accepted",
+                       refill_x, refill_y, refill_picture, refill_reference, refill_reference_total, refill_current);
+    if (refill_reference == refill_reference_total - 1)
+      report = {report, $sformatf(", its last reference beat (%0d) offered and not accepted", refill_reference)};
+    if (refill_current == 63)
+      report = {report, ", its last current beat (63) offered and not accepted"};
+    return report;
+  endfunction
+
+  // Under a sender pattern each decision must come within the pair budget, which holds with a
+  // beat offered in every cycle, plus the cycles by which the sender spaces a row start's 80
+  // beats. The time counts from the decision before, from the first ready after a reset, or
+  // from the end of writes for which the bench held the inputs.
+  bit ready_seen;
+  int bound_decisions;
+  longint bound_start;
+
+  always @(negedge clk) begin
+    int pattern;
+    int bound;
+    if (!rst_n)
+      ready_seen = 1'b0;
+    if (!ready_seen || decisions_seen != bound_decisions || writes_done > bound_start) begin
+      bound_decisions = decisions_seen;
+      bound_start = cycle;
+    end
+    ready_seen = ready_seen || ref_ready || cur_ready;
+    pattern = sender_of_pair(decisions_seen - session_base);
+    bound = PAIR_BUDGET + 80 * (sender_period(pattern) - 1);
+    if (pattern != SENDER_GAPS && cycle - bound_start > bound)
+      fail($sformatf("hang under a sender pattern (%s): no decision for pair %0d within %0d cycles; %s",
+                     sender_name(pattern), decisions_seen - session_base, bound, refill_report()));
+  end
+
   // STREAMING
 
   task automatic stream_session(output bit reset_reached);
@@ -768,6 +957,10 @@ module mbaff_tb;
     configured = 1'b0;
     for (int index = 0; index < 8; index++)
       ring_reset_started[index] = 1'b0;
+    refill_cycle.delete();
+    writes_done = 0;
+    ready_before = '{1'b0, 1'b0};
+    held_back = '{1'b0, 1'b0};
 
     // The first beats are offered at once, while the readies are still low.
     ref_valid = 1'b1;
@@ -790,6 +983,7 @@ module mbaff_tb;
 
       // next pair
       if (ref_count == ref_total && cur_count == 64) begin
+        refill_cycle[pair] = cycle;
         if (has_writes(pair, 1'b1))
           apply_writes_during(pair);
         pair++;
@@ -863,10 +1057,18 @@ module mbaff_tb;
         ref_limit = 1;
         cur_limit = 1;
       end
-      ref_valid = ref_count < ref_limit && !chance(ref_gap_percent);
+      sender = picture_sender[slot];
+      refill_picture = picture_index;
+      refill_x = x;
+      refill_y = y;
+      refill_reference = ref_count;
+      refill_current = cur_count;
+      refill_reference_total = ref_total;
+      ref_valid = ref_count < ref_limit && sender_offers(0, ref_count == ref_total - 1);
       ref_data = ref_valid ? reference_beat(slot, x, y, ref_count) : {next_random(), next_random(), next_random(), next_random()};
-      cur_valid = cur_count < cur_limit && !chance(cur_gap_percent);
+      cur_valid = cur_count < cur_limit && sender_offers(1, cur_count == 63);
       cur_data = cur_valid ? current_beat(slot, x, y, cur_count) : {next_random(), next_random()};
+      ready_before = '{ref_ready, cur_ready};
       ref_taken = ref_valid && ref_ready;
       cur_taken = cur_valid && cur_ready;
     end
@@ -969,8 +1171,23 @@ module mbaff_tb;
   endtask
 
   // MAIN
+  // test=random plays its plans one after another, each from a reset of both domains, unless
+  // +seed picks one.
 
   initial begin
+    round = 0;
+    do begin
+      run_case();
+      round++;
+    end while (errors == 0 && test_name == "random" && !$test$plusargs("seed=") && round < RANDOM_PLANS);
+    if (errors != 0)
+      $display("BENCH FAIL %0d errors", errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+  task automatic run_case();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -979,6 +1196,11 @@ module mbaff_tb;
     case_name = (test_name == "random") ? $sformatf("random_%0d", seed) : test_name;
     random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
     ref_gap_percent = 0;
+    if (round > 0) begin
+      seed = seed + round;
+      case_name = $sformatf("random_%0d", seed);
+      random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+    end
     cur_gap_percent = 0;
     ready_mode = READY_HIGH;
     ready_percent = 100;
@@ -1014,6 +1236,9 @@ module mbaff_tb;
     ring_reset_parities = 0;
     beats_taken = 0;
     rx_state = 0;
+    writes_done = 0;
+    first_rise = 0;
+    rise_after = 0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     ref_valid = 1'b0;
@@ -1077,12 +1302,7 @@ module mbaff_tb;
     if (test_name == "workload")
       $display("FIGURE pair_cycles %0d", (last_decision_cycle - first_decision_cycle + (longint'(expected_count) - 1) / 2) / (longint'(expected_count) - 1));
     $display("%0d decisions checked in %0d cycles", decisions_seen, cycle);
-    if (errors != 0)
-      $display("BENCH FAIL %0d errors", errors);
-    else
-      $display("BENCH PASS");
-    $finish;
-  end
+  endtask
 
   // dec_ready high, then toggling every cycle, then low for 2,000 cycles, then random, then toggling.
   task automatic backpressure_pattern();
@@ -1412,11 +1632,8 @@ module mbaff_tb;
     end
   end
 
-  initial begin
-    #1;
-    wait (expected_count != 0);
-    #((expected_count * 2500.0 + 60000.0) * period_ns);
-    fail($sformatf("watchdog: %0d of %0d decisions after %0d cycles", decisions_seen, expected_count, cycle));
-  end
+  always @(negedge clk)
+    if (expected_count != 0 && cycle > expected_count * 2500 + 60000)
+      fail($sformatf("watchdog: %0d of %0d decisions after %0d cycles", decisions_seen, expected_count, cycle));
 
 endmodule
