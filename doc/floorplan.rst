@@ -41,11 +41,13 @@ utilization         0.560                 measured on the floorplan database
 The core width is snapped to the 0.48 um site and the height to the 3.78 um row. Pins sit on
 the die edge; the block has no ring, because its supply pins are the TopMetal1 straps.
 
-The outline was fixed at RTL freeze (commit e4d80b5) from that revision's cell area: a
-core of 1,216.80 by 1,580.04 um and a die of 1,226.40 by 1,587.60 um (``core_size`` in
-``flow/settings.tcl``). Later flow changes that move the cell area leave it in place, and
-the floorplan check holds the utilization that results to 56% within half a point; since
-synthesis keeps the array elements' names (125 cells more) it is 0.561.
+The outline (``core_size`` in ``flow/settings.tcl``) is set from the cell area of the RTL
+that A0 is laid out from: a core of 1,216.80 by 1,572.48 um and a die of 1,226.40 by
+1,580.04 um. Its cells, spares and ties take 803,054 um2 at the floorplan (run R27), a
+utilization of 0.558. The width is that of the first freeze, so the east column and the
+channels keep their tracks, and the height is the least whole number of rows whose aspect
+(1.292) lies within 0.01 of 1.3. The floorplan check holds the utilization to 56% within
+half a point.
 
 
 Bank stack

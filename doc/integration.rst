@@ -2,7 +2,7 @@ ADRASTEA-MBAFF integration notes
 ================================
 
 ``mbaff`` is delivered as one flat hard block of IHP SG13G2, 1,226.40 um wide and
-1,587.60 um tall, with nine SRAMs of the kit inside. It runs on two asynchronous clocks
+1,580.04 um tall, with nine SRAMs of the kit inside. It runs on two asynchronous clocks
 (``clk`` at 7.52 ns, ``ring_clk`` at 40 ns) from one supply of 1.2 V nominal, and its supply
 pins are TopMetal1 straps. ``make views`` writes what the chip needs beside the GDS: the
 abstract LEF, the netlist with and without supply connections, a SPEF for each corner, the
@@ -54,7 +54,9 @@ Clocks
 ------
 
 ``clk`` and ``ring_clk`` are asynchronous to each other, and the chip needs no phase
-relation between them. In ``shift`` both run at 40 ns. Each has its own tree inside the
+relation between them. In ``func`` the function holds with ``clk`` at 7.52 ns or slower and
+``ring_clk`` at 40 ns or slower, as long as the period of ``ring_clk`` is at least four times
+that of ``clk``. In ``shift`` both run at 40 ns. Each has its own tree inside the
 block, so the chip delivers each to its pin only.
 
 The port budgets below count from the mean clock arrival at the block's registers, not
@@ -145,9 +147,10 @@ scan, chain 15      ``scan_in[15]``, ``scan_out[15]``              ``ring_clk`` 
 =================== ============================================== ============ ======== ========
 
 In ``func`` the chains are idle, but their ports stay timed at the shift budget's share
-of the period (18 of 40 ns). ``dec_ready`` is the only input that is not registered at
-once. It steers the decision register's hold and the next ``dec_valid`` directly, so its
-path inside the block is logic, not a single flop.
+of the period (18 of 40 ns). Every input is registered at once. ``dec_ready`` also steers
+the decision register's hold and the next ``dec_valid``, and ``cur_valid`` and
+``ref_valid`` their input's next ready, so their paths inside the block are logic as well
+as a flop.
 
 ``rst_n`` and ``ring_rst_n`` have no budget against a clock. The block bounds only its own
 wire from each pin to the reset synchroniser, at one core period.
@@ -168,7 +171,8 @@ While a domain is in reset, no port of it accepts or offers a transfer (``ref_re
 ``cur_ready`` and ``dec_valid`` low in a core reset, ``ring_out`` at 0x00 in a ring
 reset).
 
-When both are reset together, as at power-up, the core receives the ring's reset values.
+When both are reset together, as at power-up, the core and the ring start from the same
+reset values.
 
 A core reset alone:
 
@@ -190,8 +194,10 @@ A ring reset alone:
 * leaves the core running the current picture with its own copy of the configuration and
   its armed state;
 * never makes the core load the ring's reset values. A transfer that the reset catches is
-  applied whole or not at all, so software must write the registers again before the core
-  and the ring agree.
+  applied whole or not at all, and a transfer after the reset carries into the core only
+  the values written since (lambda, bias, and the geometry with a commit). The core keeps
+  each of the others, so software must write the registers again before the core and the
+  ring agree.
 
 The cases with their exact timing are in :doc:`specification`, section Resets, and
 :doc:`interface`, section Reset.

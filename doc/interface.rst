@@ -33,10 +33,15 @@ scan_in         in    16    (see text) scan chain inputs, chains 0 to 14 on clk,
 scan_out        out   16    (see text) scan chain outputs
 =============== ===== ===== ========== ============================================================
 
+In ``func`` mode ``clk`` may run at 7.52 ns or slower and ``ring_clk`` at 40 ns or slower,
+in any phase, as long as the period of ``ring_clk`` is at least four times that of ``clk``.
+
 Each streaming port is valid/ready: a beat or a decision moves in a cycle in which both
 are high. ``ref_ready``, ``cur_ready``, ``dec_valid``, ``dec_data`` and ``ring_out`` come
-straight from flops. Every input is registered at once, except ``dec_ready``, which steers
-the decision register's hold and the next ``dec_valid`` directly.
+straight from flops. Every input is registered at once, and three inputs also steer logic
+directly. ``dec_ready`` steers the decision register's hold and the next ``dec_valid``, and
+``cur_valid`` and ``ref_valid`` steer their input's next ready, which counts a beat in the
+cycle only when its valid is high.
 
 A sender may raise and drop its valid at any time, and may change the data while the
 beat is not accepted. The block may raise and drop its readies at any time; it never
@@ -117,7 +122,7 @@ rst_n low                       ref_ready, cur_ready and dec_valid low from the 
 ring_rst_n low                  ring_out 0x00 until the reset is released; registers and the
                                 committed geometry return to their reset values and pending
                                 commands are dropped; the core goes on with its configuration and
-                                stays armed
+                                stays armed, and keeps each value until software writes it again
 rst_n released                  status bit 0 reads 1 within about 6 ring cycles. The ring sends
                                 its registers to the core again after a reset of any length, one
                                 clk cycle included, and they have landed within 12 ring cycles.
@@ -143,9 +148,9 @@ a ring write and a pair boundary              the write lands in the core's hold
                                               after t. Which pair is first is free within the crossing's
                                               latency (up to about 4 ring cycles)
 a commit and a picture boundary               the commit lands in some cycle t; width, height and field
-                                              order apply together to every picture whose first refill
-                                              begins after t. Which picture is first is free within the
-                                              same latency
+                                              order apply together to every picture for whose pair (0, 0)
+                                              the readies rise after t. Which picture is first is free
+                                              within the same latency
 width or height written, no commit yet        the core keeps its geometry; the registers read back the
                                               written values
 width written before a picture boundary,      neither applies to any picture until a commit; the first
@@ -174,6 +179,10 @@ ring reset with a transfer in flight          the core applies the transfer whol
                                               twice
 ring reset with a picture start or status     the commands are dropped
 clear pending
+a write after a ring reset alone              the transfer carries into the core only the values written
+                                              since the reset. The core keeps its lambda, bias and
+                                              geometry until each is written again, the geometry with a
+                                              commit
 decision offered, dec_ready low               dec_valid and dec_data hold; the next search waits
 dec_ready high in the cycle dec_valid rises   the decision is accepted in that cycle
 beat in the first cycle after rst_n release   not accepted: ref_ready and cur_ready stay low until armed

@@ -254,9 +254,9 @@ accumulation.
 Pair cycle budget
 ~~~~~~~~~~~~~~~~~
 
-The search of pair n+1 starts when all of these hold: the block is armed, pair n+1's
-refill is complete, and pair n's decision has been accepted or is accepted in that cycle.
-With inputs always valid and the output always ready, a pair takes 640 search cycles, the
+Search cycle 0 of pair n+1 is the third cycle after the one in which pair n's decision is
+accepted, or the fourth after the one in which the last beat of pair n+1 is accepted,
+whichever is later, and never before the block is armed. With inputs always valid and the output always ready, a pair takes 640 search cycles, the
 refill (64 current beats in parallel with 40 reference beats) and the switch between search
 and refill, under 720 cycles in all (about 730 at a row start with 80 reference beats). The
 limit is 800, and 1080i at 29.97 pictures a second needs one pair in 1,087 cycles.
@@ -392,9 +392,12 @@ up the picture *geometry*, which changes only as a whole. Writes to width, heigh
 field order bit change the ring's registers and nothing else. A control write with the
 commit bit set copies all three into the ring's committed geometry, taking the field order
 from that same write, and transfers carry only the committed geometry. The core copies the
-geometry it holds to the active set when the refill of pair (0, 0) of a picture begins. A
-commit therefore applies from the first picture whose first refill begins after the
-transfer carrying it has landed, and no picture runs on part of a new geometry. Lambda and
+geometry it holds to the active set at the edge at which it raises its readies for pair
+(0, 0) of a picture (near the end of the previous pair's search, or on arming), before any
+beat of that pair is accepted. A commit therefore applies from the first picture whose
+readies for pair (0, 0) rise after the transfer carrying it has landed, and no picture runs
+on part of a new geometry. A commit that is to apply to the next picture must land before
+the search of the current picture's last pair ends. Lambda and
 field bias need no commit and are copied when a pair's search starts. The picture number
 (modulo 16) counts pictures since the core reset, from 0.
 
@@ -480,11 +483,16 @@ The ring keeps the registers, the committed geometry and the pending commands (p
 start and the status clear mask). A write to lambda, bias_high, width, height, control or
 status_clear marks a transfer as due. So does a pending command, and so does the core's
 *config needed* level for as long as the ring sees it high. A transfer copies lambda,
-bias, the committed geometry and the pending commands (46 bits) into a held bundle and
-toggles a request level. The ring starts no transfer while one is in flight, while it sees
+bias, the committed geometry, the pending commands and a written mark for each of the
+three values (49 bits) into a held bundle and toggles a request level. The ring starts no transfer while one is in flight, while it sees
 the core's alive level low, or in the first two ring cycles after its own alive flop is
 set. Writes in the meantime are merged into the next transfer (commands are ORed, values
 are the latest).
+
+The mark of lambda is set when lambda is written, that of bias when bias_high is written,
+and that of the geometry at a commit. Only a ring reset clears them. The core loads into
+its holding register only the values whose mark is set and keeps the others, so a transfer
+never carries into the core a value that the ring holds only because of its reset.
 
 The core synchronises the request in two stages. When it sees the request differ from its
 acknowledge, it waits three core cycles, then loads the bundle into its holding register,
@@ -504,8 +512,10 @@ command is therefore done only when the core has applied it and no core reset ha
 before the ring closed the transfer.
 
 The core's config needed level is set by the core reset, whatever its length, and cleared
-when the core applies a transfer. Every transfer carries the whole set, so the first
-transfer that the core applies after a reset restores its copy of the ring's registers.
+when the core applies a transfer. Every transfer carries the whole set with its marks. A
+value without a mark has not been written since the ring's reset and still holds its reset
+value, which is also the core's, so the first transfer that the core applies after a core
+reset restores its copy of the ring's registers.
 
 .. _picture-start:
 
@@ -530,8 +540,9 @@ Status
 ~~~~~~
 
 The core keeps a status snapshot (armed and the six sticky bits), refreshed at every
-pair's search start, after every applied transfer and whenever the armed state changes,
-and sends it by a second request-acknowledge pair, core to ring. A refresh that comes
+pair's search start, after every applied transfer, whenever the armed state changes, and
+once the core sees the ring alive after a reset of either domain (after a ring reset alone,
+within 8 ring cycles of the release). It sends it by a second request-acknowledge pair, core to ring. A refresh that comes
 while a status transfer is in flight is sent once it ends. A change of the armed state
 reaches status bit 1 within 8 ring cycles, counted from the release when a core reset made
 it.
@@ -585,7 +596,8 @@ Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 The ring's registers, its committed geometry and its pending commands return to their
-reset values, and a transfer in flight is abandoned. The core keeps its holding register
+reset values, the marks of lambda, bias and the geometry are cleared, and a transfer in
+flight is abandoned. The core keeps its holding register
 and its armed state and goes on with the picture.
 
 The ring sends nothing because of its own reset. It starts a transfer only on a write or
@@ -600,10 +612,12 @@ or applies a command twice.
 While the ring's alive level is low in the core, the core ignores the request and copies
 it into its acknowledge. It compares them again only from the cycle after it has seen the
 ring alive. The ring starts no transfer in the first two ring cycles after its alive flop
-is set, so the core has seen the ring alive before any new request. The core's holding
-register then differs from the ring's registers until software writes them, a new
-geometry with a commit as usual. When both domains are reset, as at power-up, the core
-receives the ring's reset values.
+is set, so the core has seen the ring alive before any new request. Every write after the
+reset starts a transfer as usual, but the transfer carries into the core only the values
+written since the reset. The core therefore keeps its lambda, bias and geometry until each
+is written again, the geometry with a commit, and its holding register differs from the
+ring's registers until then. When both domains are reset, as at power-up, the core and the
+ring start from the same reset values.
 
 
 Modes, scan and clock gating

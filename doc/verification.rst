@@ -86,7 +86,9 @@ line, readable by ``$readmemh``, under a comment line saying that they are gener
 code  operation    fields
 ===== ============ ===========================================================================
 0x01  picture      seed (15:0), width minus one (23:16), height minus one (29:24), field
-                   order (32)
+                   order (32), sender pattern of its beats (42:40): 0 the run's gaps, 1 and
+                   2 both valids high in even or odd cycles only, 3 ``ref_valid`` high one
+                   cycle in eight, 4 each valid equal to its ready of the cycle before
 0x02  write        register (2:0), value (15:8), during the pair's search (16), pair index
                    in the session (55:24); all ones for the writes before arming
 0x03  core reset   pair index (31:0), reference beats of that pair accepted first (47:32);
@@ -144,7 +146,9 @@ run                           what it checks                                    
                               the four rows, row starts included; activity for power; status
                               polled four times and read as 0x03 (``input starved`` and
                               ``output stalled`` never set)
-``test=random``, seeds 1 to 3 four pictures of 1 to 6 by 1 to 3 pairs with random lambda,
+``test=random``               three plans (seeds 1 to 3) one after another, each from a reset
+                              of both domains; each has four pictures of 1 to 6 by 1 to 3
+                              pairs with random lambda,
                               bias and field order each, a lambda change inside the picture,
                               a lambda write that lands during the search of one pair of
                               every picture of two or more pairs (bit 7 inverted, applied from
@@ -202,14 +206,32 @@ run                           what it checks                                    
                               start while armed at each of the 47 phases of ``ring_clk``
                               against ``clk``, each closing in the ring cycle that the
                               crossing's stages give
+``test=sender_valid``         19 pairs in seven pictures of 2 by 2 and 1 by 1 pairs, each
+                              picture under one sender pattern (both valids in even cycles,
+                              in odd cycles, ``ref_valid`` one cycle in eight, each valid
+                              following its ready of the cycle before with a pair's last
+                              beat a cycle late); every decision checked, and a pair may take
+                              at most 800 + 80 (k - 1) cycles when the sender offers a beat
+                              every k cycles
+``test=ring_rewrite``         2 by 1 pictures at lambda 9 and bias -300; a ring reset after
+                              three decisions, then the same six values written again one
+                              frame after another from 550 cycles after the search start of
+                              the picture's last pair, with the inputs running, so that the
+                              first transfer lands before the readies rise for pair (0, 0)
+                              and the next search starts before bias is written again (the
+                              bench checks both timings); then a second ring reset with a new
+                              bias and width written first, lambda at the next pair and the
+                              commit last. The plan is refused unless the reset bias in the
+                              first case, or the reset lambda in the second, would change a
+                              decision
 ============================= ================================================================= ==========
 
 Every run checks the signed difference in bits 45:30 of the decision word, which is the
 fix of finding R4. Finding R11 is held by the RTL's own assertion, which every run
 exercises.
 
-The twelve runs take about 6 s together on the RTL (Verilator 5.046, one thread, the sign-off
-bench check), 3.6 s of it in ``test=widths``. ``test=workload`` measures 708 cycles a pair in
+The twelve runs take about 5 s together on the RTL (Verilator 5.046, one thread, the
+sign-off bench check). ``test=workload`` measures 708 cycles a pair in
 RTL simulation against the specification's limit of 800.
 
 The testbench was seen to fail on changed copies of the RTL, one change at a time:
@@ -218,7 +240,8 @@ that wins over a set (``test=registers``), the picture width taken from the hold
 register at once (``test=registers``, ``test=widths``, ``test=random``), a wrong saturated
 value of the difference (``test=extremes``), and two changed entries of the neighbour
 table (``test=workload``, ``test=random``, ``test=widths``, ``test=core_reset``,
-``test=registers``).
+``test=registers``). ``test=sender_valid`` and ``test=ring_rewrite`` fail on the RTL of
+release 1.1 (record ``runs/r27_release_1_2.rst``).
 
 The sign-off mutant check, run on these twelve runs, catches all 30 mutants of its general
 draw and 19 of the 20 in control logic (100% and 95%). The survivor is listed under open
