@@ -108,13 +108,14 @@ for {set round 0} {1} {incr round} {
     # message from the tool (a segmentation fault in repair_timing in run Q6, R11's second
     # round after its late-root repair). A second stop leaves the last round's database as
     # the stage's result, and the summary and the log say so; sign-off then judges what
-    # that round left.
+    # that round left. The second try takes out no buffers (ROUND_TRY, in
+    # flow/post_route_round.tcl).
     set failed ""
     foreach try {1 2} {
         file delete $output $roots_output $changes
-        if {![catch {exec env {*}$round_env {*}$roots_env openroad -no_init -no_splash -exit flow/post_route_round.tcl > $log 2>@1} message]
+        if {![catch {exec env {*}$round_env {*}$roots_env ROUND_TRY=$try openroad -no_init -no_splash -exit flow/post_route_round.tcl > $log 2>@1} message]
                 && [file exists $roots_output] && [file exists $changes]
-                && ![catch {exec env {*}$round_env {*}$repair_env openroad -no_init -no_splash -exit flow/post_route_round.tcl >> $log 2>@1} message]
+                && ![catch {exec env {*}$round_env {*}$repair_env ROUND_TRY=$try openroad -no_init -no_splash -exit flow/post_route_round.tcl >> $log 2>@1} message]
                 && [file exists $output]} {
             set failed ""
             break

@@ -655,10 +655,17 @@ if {$phase eq "electrical"} {
     # The repair swaps no pins: on the routed database a pin swap's disconnect reaches the
     # global router's net callback, which stopped the session with a segmentation fault
     # (grt::GlobalRouter::addDirtyNet under rsz::SwapPinsMove::swapPins) in the fourth round
-    # of R18 and of R19, in both tries each time.
-    repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 -skip_pin_swap
+    # of R18 and of R19, in both tries each time. A second try also takes out no buffers:
+    # in R27's third round both tries stopped with a segmentation fault under the buffer
+    # removal's slew estimate (grt::GlobalRouter::getPinGridPositions under
+    # rsz::UnbufferMove::doMove).
+    set setup_moves [list -skip_pin_swap]
+    if {[info exists ::env(ROUND_TRY)] && $::env(ROUND_TRY) > 1} {
+        lappend setup_moves -skip_buffer_removal
+    }
+    repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 {*}$setup_moves
     if {[dict get [repair_figures] setup_slow] < 0 && [remove_rebuffer_chains]} {
-        repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 -skip_pin_swap
+        repair_timing -setup -setup_margin $post_route_setup_margin -repair_tns 100 {*}$setup_moves
     }
     # Taking buffers out leaves drivers over the fanout and slew limits, so the design
     # repair runs again before the hold repair.
