@@ -1,6 +1,31 @@
 ADRASTEA-MBAFF release notes
 ============================
 
+After release 1.1 (not released)
+--------------------------------
+
+Main repairs two faults of release 1.1's RTL, which both revisions of release 1.1 carry,
+and lays A0 out again. It is not signed off: the layout misses setup (below).
+
+* A sender that drops its valid at a pair's last beat could leave that beat unaccepted
+  for ever, because each input counted the beat of every cycle with ready high. An input
+  now counts it only when its pin's valid is high too, so ``cur_valid`` and ``ref_valid``
+  steer their next ready directly (:doc:`interface`, Ports).
+* After a ring reset alone, the first transfer carried the ring's reset geometry, lambda
+  and bias into the core. The crossing now marks each value when software writes it (the
+  geometry at a commit), a ring reset clears the marks, and the core loads only marked
+  values (:doc:`specification`, Configuration and Ring reset alone).
+* The outline is 1,216.80 by 1,572.48 um (die 1,226.40 by 1,580.04 um), two rows less,
+  for a utilization of 0.558 with spares at the floorplan (run R27). The floorplan check
+  holds 56% within half a point, which release 1.1's outline (0.5549) misses.
+* The function, throughput (708 cycles a pair), decision latency and limits are those of
+  release 1.1. A1's changes apply to the repaired sources unchanged.
+
+In runs R27, R28 and R27b the post-route stage's third round stops twice with a
+segmentation fault of OpenROAD, and the stage keeps round 2 at -0.289 ns, with one failing
+endpoint (record ``runs/r27_repaired_rtl.rst``). A1's ECO routes on that layout with its
+XOR clean below Metal1.
+
 Release 1.1
 -----------
 

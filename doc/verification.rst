@@ -241,7 +241,7 @@ register at once (``test=registers``, ``test=widths``, ``test=random``), a wrong
 value of the difference (``test=extremes``), and two changed entries of the neighbour
 table (``test=workload``, ``test=random``, ``test=widths``, ``test=core_reset``,
 ``test=registers``). ``test=sender_valid`` and ``test=ring_rewrite`` fail on the RTL of
-release 1.1 (record ``runs/r27_release_1_2.rst``).
+release 1.1 (record ``runs/r27_repaired_rtl.rst``).
 
 The sign-off mutant check, run on these twelve runs, catches all 30 mutants of its general
 draw and 19 of the 20 in control logic (100% and 95%). The survivor is listed under open

@@ -123,6 +123,11 @@ E24   R24's round 4, electrical round      post-route 5    +0.250    0         +
 R25   2525a3b on R24's build with E24      A1 sign-off     +0.422    0         +0.075    0         0      803,454
 E26   ECO change 2 on R26's 5_route        A1 change 2     n/a       n/a       n/a       n/a       0      803,454
 R26   clean 2e1178a to 1193820, release    A1 sign-off     +0.422    0         +0.075    0         0      803,454
+R27   clean A0 stages of d59b0b0           post-route 2    -0.289    -0.289    +0.052    0         0      803,054
+R28   clean make signoff of ac44152        A0 sign-off     -0.289    -0.289    +0.052    0         0      803,054
+P27   R27's round 3, second try alone      post-route 3    n/a       n/a       n/a       n/a       n/a    803,054
+R27b  R27 at 34c8473, make signoff         A0 sign-off     -0.289    -0.289    +0.052    0         0      803,054
+P27b  P27 with the estimate read again     post-route 3    n/a       n/a       n/a       n/a       n/a    803,054
 E9    R10's change 2, change 1 again       A1 change 1     n/a       n/a       n/a       n/a       0      812,494
 E10   R10's A0, ECO of 0233a5d             A1 XOR          -0.673    -2.385    +0.196    n/a       0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
@@ -136,7 +141,7 @@ route after the tree (GR) is the tree stage's own figure on placement parasitics
 :doc:`t1_zone_clock_trunk` (T1 to T5), :doc:`r5_zone_tree_routed` (R4 and R5),
 :doc:`g6_strip_split`, :doc:`t6_tree_splits` (T6 and T7), :doc:`q1_post_route` (Q1 to Q4),
 :doc:`r6_post_route_stage` (R6, Q5, Q6), :doc:`r7_corner_parasitics` (R7 to R7f),
-:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y), :doc:`r11_calibrated_rounds` (R10z to R13), :doc:`e9_spare_access` (E9, E10), :doc:`r14_closing_rounds` (G14, R13x to R13t, R14, R14s), :doc:`r16_release` (R15, R15r, R16, R16c2, R16b), :doc:`w1_power_baseline`, :doc:`t20_balanced_tree` (T20, T21), :doc:`w2_tree_stage_power` (R17, W2, T22), :doc:`q7_round_estimates`, :doc:`r18_power_release`, :doc:`t23_tree_legalization` (T23 to T30), :doc:`q8_round_phases` (Q8, Q9), :doc:`r22_release_1_1` (R19 to R26, E24, E26). P4 to P19c were run on copies of the flow with the settings
+:doc:`g7_mouth_capacity` (G7, G8), :doc:`t8_leaf_copies` (T8b, T8, T9, T10), :doc:`r8_clean_route`, :doc:`r9_clean_tree`, :doc:`r10_clean_signoff` (R10, R10b, R10x, R10y), :doc:`r11_calibrated_rounds` (R10z to R13), :doc:`e9_spare_access` (E9, E10), :doc:`r14_closing_rounds` (G14, R13x to R13t, R14, R14s), :doc:`r16_release` (R15, R15r, R16, R16c2, R16b), :doc:`w1_power_baseline`, :doc:`t20_balanced_tree` (T20, T21), :doc:`w2_tree_stage_power` (R17, W2, T22), :doc:`q7_round_estimates`, :doc:`r18_power_release`, :doc:`t23_tree_legalization` (T23 to T30), :doc:`q8_round_phases` (Q8, Q9), :doc:`r22_release_1_1` (R19 to R26, E24, E26), :doc:`r27_repaired_rtl` (R27, R28, R27b, P27, P27b). P4 to P19c were run on copies of the flow with the settings
 their records give. R1 and R2 ran P19b's flow with the settings of ``flow/first_pass.tcl``;
 R2 is ``make signoff`` from a clean checkout. P21 to P25 ran on copies of the flow from
 synthesis. R3 is ``make signoff`` with the flow of P24 and the rows 2.88 um from the
@@ -239,3 +244,11 @@ rounds, in a build of its own; its row has no slack, and DRC is the router's cou
 is the release run: A0's stages from a clean checkout of 2e1178a, then ``make signoff``
 in the same checkout at 7a3df0d and again at 1193820 (the commits between change no input
 of A0's stages), and ``make handoff``; its slack is sign-off's, A0's and A1's alike.
+R27 to P27 lay out A0 from the repaired RTL on the outline of 1,216.80 by 1,572.48 um.
+R27 is ``make build/mbaff/6_final.gds`` on a clean checkout of d59b0b0, and R28 ``make
+signoff`` on a clean checkout of ac44152, stopped in A0's sign-off; their A0 stages are
+equal, and their rows are the post-route stage's own timing of the round that it kept
+(round 2, the third round having stopped twice). R27b is ``make signoff`` in R27's
+checkout taken forward to 34c8473 (the post-route stage again); its row is the same
+round 2. P27 and P27b ran the repair phase of round 3 alone on R27's round-3 database,
+and both stopped too.

@@ -10,28 +10,43 @@ kit, built with 12 candidates per engine.
 ![routed layout](runs/6_final.png)
 
 A0's routed layout of release 1.1 from run R26 (byte for byte the picture of R25), drawn
-by `flow/image.py` from the final DEF.
+by `flow/image.py` from the final DEF. A0 of the repaired RTL, not signed off, is in
+`runs/r27_6_final.png` (R27b, 1,226.40 by 1,580.04 um).
 
-Release 1.0 is the signed-off release. A0, the base revision, and A1, its metal-only
-respin with the decision tie-break and the search range edge flag, both give **SIGNOFF
-PASS** from `signoff` in runs R15 and R16 (`make signoff` on clean checkouts of 76255fd
-and 595d99b beside the locked limits of the time). Commit 8ede7b2 holds release 1.0 with
-its records: `git checkout 8ede7b2`, link `build/` and run `make signoff` then `make
-handoff`. Its `lock` check compares against the locked limits of release 1.0, which did
-not yet hold the power goal.
+**The current main is not signed off.** It repairs two faults of release 1.1's RTL and
+lays A0 out again on a smaller outline, and that layout does not yet meet setup:
 
-Release 1.1 brings the workload's power from 107.42 mW to **84.68 mW** at the typical
-corner, under the goal of 92 mW, at the same clock, outline, pins, function and limits.
-**A0 and A1 of release 1.1 give SIGNOFF PASS** in run R26, on one clean checkout and one
-build: A0 was built from a clean checkout of 2e1178a up to its GDS, the checkout was then
-taken forward to 7a3df0d (the ECO's reading of A0 nets into an SRAM) for `make signoff
-SIGNOFF_FLAGS="-j 7 --record"`, where A1's only miss was its pending row, with nothing
-left under it, and then to 1193820 (that row removed) for `make signoff` and `make
-handoff`, which found every build stage up to date and ran the project checks and both
-sign-offs again. The commits between 2e1178a and 1193820 change no input of A0's build
-stages. R26 repeats R25's A0 figure for figure. The records are
-`runs/r22_release_1_1.rst` (R19 to R26, E24, E26), and the release notes
-(`doc/release_notes.rst`) give both releases.
+- An input counts the beat of a cycle only when its pin's valid is high, so a sender that
+  drops its valid at a pair's last beat is still accepted (release 1.1 could hang there).
+- The configuration crossing marks lambda, bias and the committed geometry when software
+  writes them, a ring reset clears the marks, and the core loads only marked values, so no
+  transfer after a ring reset alone carries the ring's reset values into the core.
+- The top-level testbench has two new runs, `test=sender_valid` and `test=ring_rewrite`,
+  which fail on release 1.1's RTL (32bffdb) and pass on the repaired RTL (d59b0b0, and CI
+  on ac44152).
+- The outline is 1,216.80 by 1,572.48 um (die 1,226.40 by 1,580.04 um), a utilization of
+  0.5582 with spares at the floorplan, and the floorplan check holds it to 56% within half
+  a point again.
+
+Runs R27, R28 and R27b laid A0 out from the repaired RTL. The post-route stage's third
+round stops with a segmentation fault of OpenROAD in both its tries (in the global
+router's callbacks under the setup repair), so the stage keeps round 2, at -0.289 ns on
+its own timing at the slow corner with one failing endpoint. A1's ECO builds on that
+layout (R28: both changes routed, XOR clean below Metal1). The records are in
+`runs/r27_repaired_rtl.rst`, and the misses stand in `signoff/pending`.
+
+Release 1.0 and release 1.1 are signed off. A0 and A1 of release 1.0 give **SIGNOFF
+PASS** in runs R15 and R16, and commit 8ede7b2 holds release 1.0 with its records: `git
+checkout 8ede7b2`, link `build/` and run `make signoff` then `make handoff`. Its `lock`
+check compares against the locked limits of release 1.0, which did not yet hold the power
+goal. Release 1.1 (commit 32bffdb) brings the workload's power from 107.42 mW to
+**84.68 mW** at the typical corner, under the goal of 92 mW, and **A0 and A1 of release
+1.1 give SIGNOFF PASS** in run R26, with the same outline, pins, function and limits as
+release 1.0. R26 ran on one clean checkout: A0's build stages at 2e1178a, and the
+sign-offs at 7a3df0d and 1193820, whose commits between change no input of those stages.
+Its records are `runs/r22_release_1_1.rst` (R19 to R26, E24, E26), and the release notes
+(`doc/release_notes.rst`) give both releases. Release 1.1's RTL has the two faults above,
+and its outline gives 0.5549, under the floorplan check of today.
 
 | figure, A0 | release 1.0 (R16) | release 1.1 (R26) | limit |
 |---|---|---|---|
@@ -82,12 +97,20 @@ masks are Metal1, Via1, Metal2, Via2 and Metal3.
 ## Status
 
 Release 1.0's RTL was frozen at commit e4d80b5, and A1's changes are patches on it in
-`eco/`. Release 1.1 adds ten clock gates to that RTL (3a46e0d). Its standard-cell area at
-the floorplan is 803,454 um2: 680,592 um2 of cells and ties, 74,681 um2 more for the scan
-flops and 48,181 um2 of spare groups (the kit has no tap cells), in release 1.0's outline.
+`eco/`. Release 1.1 added ten clock gates (3a46e0d), and d59b0b0 repairs the inputs' ready
+logic and the configuration crossing. The standard-cell area at the floorplan is
+803,054 um2 (R27): 680,104 um2 of cells and ties, 74,768 um2 more for the scan flops and
+48,181 um2 of spare groups (the kit has no tap cells), in a core of 1,216.80 by 1,572.48 um.
 
 Closed:
 
+- The two faults of release 1.1's RTL are repaired (d59b0b0) with the model, and the
+  top-level testbench's `test=sender_valid` and `test=ring_rewrite` fail on release 1.1's
+  RTL (32bffdb) and pass on the repaired RTL. The configuration crossing's unit testbench
+  passes on it, and its bad input still fails. CI passed on ac44152 (10 passed, 0 failed,
+  11 min 22 s), with mutants 30 of 30 and 18 of 20 in control logic.
+- The floorplan check holds 56% within half a point again; it fails release 1.1's
+  floorplan (0.5549) and passes the new outline (0.5582).
 - Specification, interface, unit interfaces, floorplan and clocking, design review tables
   (R1 to R12, S1 to S4, the respin's C1 to C3 and the power recovery's P1 to P3),
   verification plan, integration notes and release notes (`doc/`).
@@ -105,9 +128,9 @@ Closed:
   0.258 ns on A0, 0.257 ns on A1; SRAM leads 1.001 ns slow and 0.407 ns fast) and the
   stricter antenna deck pass on both layouts, and `make handoff` built both revisions'
   views.
-- The post-route rounds swap no pins, the fourth round completes (R22), and an electrical
-  round after the last one splits or drives a net that the last reroute left over a limit
-  (E24, R25, R26).
+- On release 1.1's layout the post-route rounds swap no pins, the fourth round completes
+  (R22), and an electrical round after the last one splits or drives a net that the last
+  reroute left over a limit (E24, R25, R26).
 - The ECO reads a patch input on an A0 net into an SRAM without loading that net: through
   an A0 inverter that already reads it and one spare inverter beside it (change 2 reads
   `u_decision.left_write` through the line memory's own inverter), or through a spare
@@ -116,11 +139,14 @@ Closed:
 
 Open:
 
-- R26 is not one uninterrupted `make signoff` of its final commit: A0's build stages ran
-  at 2e1178a and the sign-offs at 7a3df0d and 1193820 in the same checkout, whose commits
-  in between change no input of those stages (see the record). A single clean run of
-  the closing commit, about three and a half hours here (R26: 106 min to A0's GDS, 107 min
-  for the sign-off target with A1), has not been made.
+- A0 of the repaired RTL does not meet setup: the post-route stage's third round stops with
+  a segmentation fault of OpenROAD in both tries (R27, R28, R27b; a probe of the second try
+  alone, P27, stops too), and the stage keeps round 2 at -0.289 ns. Its sign-off and A1's
+  are in `runs/r27_repaired_rtl.rst`, and the misses stand in `signoff/pending`. No single
+  `make signoff` of one commit has given SIGNOFF PASS since the repairs, and `make
+  handoff` has not been run on the new layout.
+- A single clean run takes about three and a half hours here (R26: 106 min to A0's GDS,
+  107 min for the sign-off target with A1; R27: 113 min to A0's GDS).
 - The rounds' estimates still read better than their extraction
   (`runs/q7_round_estimates.rst`), so the stage keeps the best of its rounds.
 - Lever not taken: downsizing on routed slack and holding the difference lanes' operands.
@@ -130,8 +156,8 @@ Open:
   `make signoff A1_CHANGES=change2` builds A1 with change 2 alone, which gave SIGNOFF
   PASS from R16's A0 (run R16c2).
 - Sign-off's mutant check counts two control mutants as survivors: the predictor's
-  `step[2]` stuck at 1, caught by `make predictor-unit-bad`, and the selection's gate
-  enable held at 1 (mutant 108), caught by `make select-gate-bad`. Sign-off's bench
+  `step[2]` stuck at 1 (mutant 107 on ac44152), caught by `make predictor-unit-bad`, and
+  the selection's gate enable held at 1 (mutant 109), caught by `make select-gate-bad`. Sign-off's bench
   cannot reach inside the design (`doc/verification.rst`).
 - The block has no metal fill, and the kit's density rules were not run.
 - Sign-off's equivalence of RTL and netlist rests on 20,000 random cycles for 103 of
@@ -173,9 +199,8 @@ predictor-unit predictor-unit-bad`) and the selection's gate testbench and its b
 global placement with its own checks (`make flow-ci`), runs the stricter antenna deck on
 its bad case (`make check-antenna-strict-bad`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
-checkout of commit 91a8863 it passed (10 passed, 0 failed) in 7 min 9 s, as root with an
-empty HOME (and on 7a3df0d in 8 min 53 s, beside the release run); later commits change
-only documents and run records.
+checkout of commit ac44152 it passed (10 passed, 0 failed) in 11 min 22 s, as root with an
+empty HOME, beside a layout run.
 
 ## Building
 
