@@ -22,9 +22,10 @@ and lays A0 out again. It is not signed off: the layout misses setup (below).
   release 1.1. A1's changes apply to the repaired sources unchanged.
 
 In runs R27, R28 and R27b the post-route stage's third round stops twice with a
-segmentation fault of OpenROAD, and the stage keeps round 2 at -0.289 ns, with one failing
-endpoint (record ``runs/r27_repaired_rtl.rst``). A1's ECO routes on that layout with its
-XOR clean below Metal1.
+segmentation fault of OpenROAD, and the stage keeps round 2. In R27b's sign-off that
+layout passes every check but ``slack``: one endpoint misses setup by 0.111 ns at the slow
+corner (record ``runs/r27_repaired_rtl.rst``). A1's ECO routes on it with its XOR clean
+below Metal1, and A1 misses on the same path.
 
 Release 1.1
 -----------

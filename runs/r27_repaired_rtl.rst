@@ -166,14 +166,34 @@ change that the repair makes, whichever move makes it. R18's and R19's pin-swap 
 callback. Rounds 1 and 2 of the same session code changed cells without a stop; what
 differs in round 3 has not been found.
 
+R27b's sign-off (``make signoff`` at 34c8473, A1 built and signed off in parallel):
+
+.. code-block:: text
+
+   A0  FAIL  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.11087 ns (at least 0), u_frame_engine.current[39]$_DFF_P_/Q
+              to u_frame_engine.pair_sum[60]$_DFF_P_/D; 1 of 11170 endpoints miss, by 0.1109 ns in all
+   A0  SIGNOFF FAIL mbaff (not signed off): 28 passed; failed: slack
+   A0  power_mw=84.543 setup_slack_ns=-0.11087 hold_slack_ns=0.070222 cell_area_um2=8.8144e+05 wire_length_um=3.789e+06
+   A0  scan flush 16 chains, 1238 bits; reset 510 samples; clock report PASS (clk skew 0.289 slow, 0.136 fast)
+   A1  XOR PASS 34 layers compared, no layer below Metal1 differs; xor-bad fails as it must
+   A1  FAIL  slack        38 of 39 items passed (the same path, -0.11087 ns)
+
+Every other check of A0 passes, electrical (19 of 19), clocks, drc, lvs, ir, power,
+equiv, bench, mutants and coverage among them. The one miss is the endpoint that round 3
+was to repair, 0.111 ns short at sign-off against -0.289 ns on the stage's own estimate.
+``runs/signoff.csv`` keeps release 1.1's figures, since R27b's would record a failing
+layout. A0 and A1 stand in ``signoff/pending`` with this miss.
+
 Not done
 --------
 
-- No layout of the repaired RTL meets setup: A0 stands at -0.289 ns (flow timing) after
-  round 2. Sign-off was not run to its end on it.
+- No layout of the repaired RTL meets setup: A0 stands at -0.111 ns at sign-off (one
+  endpoint), -0.289 ns on the stage's own timing, after round 2.
 - A1 has not been built from a passing A0, and no ``make signoff`` of one commit has
   given SIGNOFF PASS since the repairs.
-- The cause of round 3's stop is open. The next steps are a round that opens a fresh
-  session before its setup repair, with the global router left uninitialised, and, if the
-  stop stays, an ECO stage on the kept round's routed database that repairs the one
-  endpoint without the global router's callbacks.
+- The cause of round 3's stop is open. The global-route guides stored in each database do
+  not explain it alone: rounds 1 and 2, which completed, read databases with guides on
+  59,524 and 59,578 nets, as round 3 does. The next step is an ECO stage on the kept
+  round's routed database that resizes the failing path's cells in a session that has not
+  started the global router, then routes the changed nets, as a scripted stage.

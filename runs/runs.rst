@@ -126,7 +126,7 @@ R26   clean 2e1178a to 1193820, release    A1 sign-off     +0.422    0         +
 R27   clean A0 stages of d59b0b0           post-route 2    -0.289    -0.289    +0.052    0         0      803,054
 R28   clean make signoff of ac44152        A0 sign-off     -0.289    -0.289    +0.052    0         0      803,054
 P27   R27's round 3, second try alone      post-route 3    n/a       n/a       n/a       n/a       n/a    803,054
-R27b  R27 at 34c8473, make signoff         A0 sign-off     -0.289    -0.289    +0.052    0         0      803,054
+R27b  R27 at 34c8473, make signoff         A1 sign-off     -0.111    -0.111    +0.070    0         0      803,054
 P27b  P27 with the estimate read again     post-route 3    n/a       n/a       n/a       n/a       n/a    803,054
 E9    R10's change 2, change 1 again       A1 change 1     n/a       n/a       n/a       n/a       0      812,494
 E10   R10's A0, ECO of 0233a5d             A1 XOR          -0.673    -2.385    +0.196    n/a       0      812,494
@@ -249,6 +249,6 @@ R27 is ``make build/mbaff/6_final.gds`` on a clean checkout of d59b0b0, and R28 
 signoff`` on a clean checkout of ac44152, stopped in A0's sign-off; their A0 stages are
 equal, and their rows are the post-route stage's own timing of the round that it kept
 (round 2, the third round having stopped twice). R27b is ``make signoff`` in R27's
-checkout taken forward to 34c8473 (the post-route stage again); its row is the same
-round 2. P27 and P27b ran the repair phase of round 3 alone on R27's round-3 database,
+checkout taken forward to 34c8473 (the post-route stage again, which kept round 2 as
+well); its slack is sign-off's, A0's and A1's alike. P27 and P27b ran the repair phase of round 3 alone on R27's round-3 database,
 and both stopped too.

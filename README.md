@@ -30,9 +30,11 @@ lays A0 out again on a smaller outline, and that layout does not yet meet setup:
 
 Runs R27, R28 and R27b laid A0 out from the repaired RTL. The post-route stage's third
 round stops with a segmentation fault of OpenROAD in both its tries (in the global
-router's callbacks under the setup repair), so the stage keeps round 2, at -0.289 ns on
-its own timing at the slow corner with one failing endpoint. A1's ECO builds on that
-layout (R28: both changes routed, XOR clean below Metal1). The records are in
+router's callbacks under the setup repair), so the stage keeps round 2. In R27b's
+sign-off every check of A0 passes but `slack`: one endpoint,
+`u_frame_engine.pair_sum[60]`, misses setup by 0.111 ns at the slow corner (power
+84.54 mW, hold +0.070 ns). A1's ECO builds on that layout with its XOR clean below
+Metal1, and A1 misses on the same path. The records are in
 `runs/r27_repaired_rtl.rst`, and the misses stand in `signoff/pending`.
 
 Release 1.0 and release 1.1 are signed off. A0 and A1 of release 1.0 give **SIGNOFF
@@ -141,8 +143,9 @@ Open:
 
 - A0 of the repaired RTL does not meet setup: the post-route stage's third round stops with
   a segmentation fault of OpenROAD in both tries (R27, R28, R27b; a probe of the second try
-  alone, P27, stops too), and the stage keeps round 2 at -0.289 ns. Its sign-off and A1's
-  are in `runs/r27_repaired_rtl.rst`, and the misses stand in `signoff/pending`. No single
+  alone, P27, stops too), and the stage keeps round 2, which misses setup by 0.111 ns at
+  one endpoint in sign-off (R27b). Its sign-off and A1's are in
+  `runs/r27_repaired_rtl.rst`, and the misses stand in `signoff/pending`. No single
   `make signoff` of one commit has given SIGNOFF PASS since the repairs, and `make
   handoff` has not been run on the new layout.
 - A single clean run takes about three and a half hours here (R26: 106 min to A0's GDS,
