@@ -178,6 +178,7 @@ R27b's sign-off (``make signoff`` at 34c8473, A1 built and signed off in paralle
    A0  scan flush 16 chains, 1238 bits; reset 510 samples; clock report PASS (clk skew 0.289 slow, 0.136 fast)
    A1  XOR PASS 34 layers compared, no layer below Metal1 differs; xor-bad fails as it must
    A1  FAIL  slack        38 of 39 items passed (the same path, -0.11087 ns)
+   A1  SIGNOFF FAIL mbaff_a1 (not signed off): 29 passed; failed: slack
 
 Every other check of A0 passes, electrical (19 of 19), clocks, drc, lvs, ir, power,
 equiv, bench, mutants and coverage among them. The one miss is the endpoint that round 3

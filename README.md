@@ -202,8 +202,9 @@ predictor-unit predictor-unit-bad`) and the selection's gate testbench and its b
 global placement with its own checks (`make flow-ci`), runs the stricter antenna deck on
 its bad case (`make check-antenna-strict-bad`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
-checkout of commit ac44152 it passed (10 passed, 0 failed) in 11 min 22 s, as root with an
-empty HOME, beside a layout run.
+checkout of commit 15d3640 it passed (10 passed, 0 failed) in 9 min 41 s, as root with an
+empty HOME, beside a sign-off run (and on ac44152 in 11 min 22 s); the commit after it
+changes only run records and this file.
 
 ## Building
 
