@@ -646,6 +646,42 @@ if {$mouth_buffers || $drive_buffers || $late_roots || $path_cells} {
 set clocked_masters [clocked_masters]
 set_dont_use $clocked_masters
 
+# THE REPAIR WORKS ON ESTIMATES, NOT ON GLOBAL ROUTES
+# repair_timing treats a design in which every signal net has a wire as routed: it then
+# takes its parasitics as the router's, builds its buffer trees from global routes and
+# follows its changes in the global router, none of which this session has set up, and
+# OpenROAD stops with a segmentation fault (grt::GlobalRouter::getPinGridPositions under
+# the buffer removal, grt::GlobalRouter::addDirtyNet under an upsizing). A round whose
+# earlier steps added no cell leaves every net routed, so the nets of the worst path
+# lose their wires here; the route below routes them again with the changed nets, and
+# the repair keeps to the placement estimates that this session has calibrated.
+proc unroute_worst_path {} {
+    set nets {}
+    set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path_end eq ""} {
+        fail "no path found to take out of the routed state"
+    }
+    foreach pin [[$path_end path] pins] {
+        if {[catch {sta::sta_to_db_pin $pin} term] || $term eq "NULL" || $term eq ""} continue
+        if {[catch {$term getNet} net] || $net eq "NULL"} continue
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        dict set nets [$net getName] $net
+    }
+    dict for {name net} $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    return [dict keys $nets]
+}
+set unrouted {}
+if {[design_is_routed]} {
+    set unrouted [unroute_worst_path]
+}
+if {[design_is_routed]} {
+    fail "the design still counts as routed before the repair"
+}
+puts $summary "round $round: [llength $unrouted] nets of the worst path unrouted before the repair[expr {[llength $unrouted] ? ": [join $unrouted {, }]" : ""}]"
+flush $summary
+
 set_dont_use $delay_cells
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 if {$phase eq "electrical"} {
