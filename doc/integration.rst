@@ -118,8 +118,17 @@ the slow corner and 1.245 ns (1.197 to 1.309 ns) at the fast corner, and ``ring_
 1.276 ns and 0.520 ns (0.134 ns of skew at the slow corner). Sign-off's mean at the port
 registers at the typical corner is 1.751 ns on ``clk`` and 0.748 ns on ``ring_clk``, and
 its port register skew 0.096 ns. A1's clock report reads the same means to within 1 ps
-(2.948 ns slow, 1.246 ns fast) and A1's sign-off 0.096 ns of port register skew. A chip
-that integrates release 1.1 must take these insertion delays instead of the table's.
+(2.948 ns slow, 1.246 ns fast) and A1's sign-off 0.096 ns of port register skew.
+
+Release 1.2 (A0 and A1 signed off in run R30), the current release, keeps release 1.1's
+tree on the new outline. Its clock report gives ``clk`` a mean of 2.994 ns (2.803 to
+3.092 ns) at the slow corner and 1.265 ns (1.175 to 1.311 ns) at the fast corner, and
+``ring_clk`` 1.430 ns and 0.578 ns (0.172 ns of skew at the slow corner). Sign-off's mean
+at the port registers at the typical corner is 1.778 ns on ``clk`` and 0.838 ns on
+``ring_clk``, and its port register skew at the slow corner 0.147 ns on ``clk`` and
+0.076 ns on ``ring_clk``. A1's clock report reads the same means to within 3 ps (2.995 ns
+slow, 1.266 ns fast on ``clk``) and A1's sign-off 0.149 ns of port register skew. A chip
+that integrates release 1.2 must take these insertion delays instead of the table's.
 
 
 Port budgets
@@ -298,6 +307,8 @@ whole TopMetal1 straps (run R3)             0.270% (3.23 mV)      0.263% (3.15 m
 
 Release 1.1 draws 84.68 mW on the same workload (run R26; A1 84.69 mW), and its drop is
 0.141% on the worse rail (VSS; VDD 0.126%), on both revisions.
+Release 1.2 draws 84.55 mW (run R30, A0 and A1), and its drop is 0.152% on the worse rail
+(VSS, 1.82 mV; VDD 0.146%, 1.75 mV), on both revisions.
 
 The limit is 3% on each rail. R15 and A1's sign-off read the same drop as R16. In R16
 the worst instances are ``fanout23028`` at (433.4, 476.1) um for VDD, between two VDD

@@ -1,11 +1,17 @@
 ADRASTEA-MBAFF release notes
 ============================
 
-After release 1.1 (not released)
---------------------------------
+Release 1.2
+-----------
 
-Main repairs two faults of release 1.1's RTL, which both revisions of release 1.1 carry,
-and lays A0 out again. It is not signed off: the layout misses setup (below).
+Release 1.2 repairs two faults of release 1.1's RTL, which both revisions of release 1.1
+carry, and lays A0 out again on a smaller outline. A0 and A1 give SIGNOFF PASS in run R30:
+``make signoff SIGNOFF_FLAGS="-j 7 --record"`` from a clean checkout of 0c266cb, with
+effa09d (which only empties ``signoff/pending``) taken in before the sign-off, then ``make
+handoff``. The commits after effa09d change only run records, documents and
+``runs/signoff.csv``, which holds R30's figures (record ``runs/r30_release_1_2.rst``).
+
+What changed:
 
 * A sender that drops its valid at a pair's last beat could leave that beat unaccepted
   for ever, because each input counted the beat of every cycle with ready high. An input
@@ -15,17 +21,54 @@ and lays A0 out again. It is not signed off: the layout misses setup (below).
   and bias into the core. The crossing now marks each value when software writes it (the
   geometry at a commit), a ring reset clears the marks, and the core loads only marked
   values (:doc:`specification`, Configuration and Ring reset alone).
+* The top-level testbench has two new runs, ``test=sender_valid`` and
+  ``test=ring_rewrite``, which fail on release 1.1's RTL and pass on release 1.2's.
 * The outline is 1,216.80 by 1,572.48 um (die 1,226.40 by 1,580.04 um), two rows less,
-  for a utilization of 0.558 with spares at the floorplan (run R27). The floorplan check
-  holds 56% within half a point, which release 1.1's outline (0.5549) misses.
-* The function, throughput (708 cycles a pair), decision latency and limits are those of
-  release 1.1. A1's changes apply to the repaired sources unchanged.
+  for a utilization of 0.558 with spares at the floorplan. The floorplan check holds 56%
+  within half a point, which release 1.1's outline (0.5549) misses.
+* A post-route round whose earlier steps leave every net routed takes the wires off the
+  worst path's nets before its repair, so that the repair works on the placement
+  estimates; R30's third round repaired the last setup miss so.
+* The function, throughput (708 cycles a pair), decision latency (7 cycles), pins, macro
+  placement, spare groups, scan chains and limits are those of release 1.1. A1's changes
+  apply to the repaired sources unchanged.
 
-In runs R27, R28 and R27b the post-route stage's third round stops twice with a
-segmentation fault of OpenROAD, and the stage keeps round 2. In R27b's sign-off that
-layout passes every check but ``slack``: one endpoint misses setup by 0.111 ns at the slow
-corner (record ``runs/r27_repaired_rtl.rst``). A1's ECO routes on it with its XOR clean
-below Metal1, and A1 misses on the same path.
+=================================== ==================== ==================== ==============
+figure (R30)                        A0                   A1                   limit
+=================================== ==================== ==================== ==============
+verdict                             SIGNOFF PASS         SIGNOFF PASS         every check
+                                                                              passes
+power, typical corner               84.55 mW             84.55 mW             92 mW
+setup slack, slow corner            +0.417 ns            +0.415 ns            >= 0
+hold slack, fast corner             +0.070 ns            +0.070 ns            >= 0
+``clk`` skew, slow corner           0.289 ns             0.284 ns             0.35 ns
+``clk`` insertion, slow / fast      2.994 / 1.265 ns     2.995 / 1.266 ns     reported
+clock slew, typical corner          118.29 ps            118.29 ps            150 ps
+port register skew                  0.147 ns             0.149 ns             0.5 ns
+IR drop, worse rail                 0.152% (VSS)         0.152% (VSS)         3%
+gated flops                         80.2%                not measured         reported
+cell area after routing             881,533 um2          881,533 um2          reported
+=================================== ==================== ==================== ==============
+
+The power and the drop are sign-off's estimates from the workload's activity. The skews
+and insertion delays are the clock report's on the extracted parasitics, and the port
+register skew is sign-off's at the slow corner. On the project's breakdown (``make
+power-breakdown STAGE=6_final``, R30) the ``clk`` tree has 1,015 buffers and delay cells
+and draws 8.95 mW. A1's XOR against A0 is clean below Metal1 (Metal1, Via1, Metal2, Via2
+and Metal3 changed), and it uses 63 spare gates.
+
+Open in release 1.2:
+
+* R30 is not one untouched checkout of the closing commit (see above).
+* The post-route rounds still rest on the best of four; each round's estimate reads
+  better than its extraction (record ``runs/q7_round_estimates.rst``).
+* Cells are not yet downsized on routed slack, and the difference lanes' operands are not
+  held while their engine is idle.
+* The predictor and the configuration crossing have no clock gates, because their locked
+  unit testbenches have no scan enable port.
+* Sign-off's mutant check has two control survivors, the predictor's ``step[2]`` (mutant
+  107) and the selection's gate enable (mutant 109); the unit testbenches catch both
+  (``make predictor-unit-bad``, ``make select-gate-bad``).
 
 Release 1.1
 -----------

@@ -128,6 +128,8 @@ R28   clean make signoff of ac44152        A0 sign-off     -0.289    -0.289    +
 P27   R27's round 3, second try alone      post-route 3    n/a       n/a       n/a       n/a       n/a    803,054
 R27b  R27 at 34c8473, make signoff         A1 sign-off     -0.111    -0.111    +0.070    0         0      803,054
 P27b  P27 with the estimate read again     post-route 3    n/a       n/a       n/a       n/a       n/a    803,054
+P30   R27's round 3, worst path unrouted   post-route 3    +0.250    0         +0.052    0         0      803,054
+R30   clean make signoff of 0c266cb        A1 sign-off     +0.417    0         +0.070    0         0      803,054
 E9    R10's change 2, change 1 again       A1 change 1     n/a       n/a       n/a       n/a       0      812,494
 E10   R10's A0, ECO of 0233a5d             A1 XOR          -0.673    -2.385    +0.196    n/a       0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
@@ -151,7 +153,7 @@ the finish stage, at the slow corner.
 R1's hold figure is the slow corner's -0.908 ns; the fast corner's -0.555 ns stood here
 before.
 
-``6_final.png`` is the routed layout of run R26, byte for byte R25's (release 1.0's, of R14 to R16, is in commit 8ede7b2) and ``3_place.png`` the placed layout of run
+``6_final.png`` is the routed layout of run R30 (release 1.1's, of R25 and R26, is in commit 32bffdb, and release 1.0's, of R14 to R16, in commit 8ede7b2) and ``3_place.png`` the placed layout of run
 P3, both written by ``flow/image.py``.
 T1 to T5 ran the tree stage on R3's stitched database. R4 and R5 are ``make signoff`` on
 clean checkouts (R4 of 73cd124, R5 of 73cd124 with the routing stage of 89fa553), both
@@ -252,3 +254,9 @@ equal, and their rows are the post-route stage's own timing of the round that it
 checkout taken forward to 34c8473 (the post-route stage again, which kept round 2 as
 well); its slack is sign-off's, A0's and A1's alike. P27 and P27b ran the repair phase of round 3 alone on R27's round-3 database,
 and both stopped too.
+P30 ran the repair phase of 0c266cb's round 3 alone on R27's round-3 input, then routed
+and timed it; its row is ``flow/post_route_timing.tcl``'s in ``func``, hold at the fast
+corner. R30 is ``make signoff SIGNOFF_FLAGS="-j 7 --record"`` on a clean checkout of
+0c266cb, with effa09d (which only empties ``signoff/pending``) taken in before its
+sign-off, and ``make handoff``; its slack is sign-off's, A0's (A1 +0.415 ns), and A0
+and A1 gave SIGNOFF PASS.

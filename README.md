@@ -9,12 +9,16 @@ kit, built with 12 candidates per engine.
 
 ![routed layout](runs/6_final.png)
 
-A0's routed layout of release 1.1 from run R26 (byte for byte the picture of R25), drawn
-by `flow/image.py` from the final DEF. A0 of the repaired RTL, not signed off, is in
-`runs/r27_6_final.png` (R27b, 1,226.40 by 1,580.04 um).
+A0's routed layout of release 1.2 from run R30, drawn by `flow/image.py` from the final
+DEF (die 1,226.40 by 1,580.04 um).
 
-**The current main is not signed off.** It repairs two faults of release 1.1's RTL and
-lays A0 out again on a smaller outline, and that layout does not yet meet setup:
+**Release 1.2 is signed off: A0 and A1 give SIGNOFF PASS in run R30**, one `make signoff
+SIGNOFF_FLAGS="-j 7 --record"` from a clean checkout of 0c266cb, with effa09d (which only
+empties `signoff/pending`) taken in before its sign-off, followed by `make handoff`, which
+built both revisions' views. The commits after effa09d change only run records,
+`runs/signoff.csv` (R30's, written by that run) and documents. The run's record is
+`runs/r30_release_1_2.rst`. Release 1.2 repairs two faults of release 1.1's RTL and lays
+A0 out again on a smaller outline:
 
 - An input counts the beat of a cycle only when its pin's valid is high, so a sender that
   drops its valid at a pair's last beat is still accepted (release 1.1 could hang there).
@@ -22,86 +26,75 @@ lays A0 out again on a smaller outline, and that layout does not yet meet setup:
   writes them, a ring reset clears the marks, and the core loads only marked values, so no
   transfer after a ring reset alone carries the ring's reset values into the core.
 - The top-level testbench has two new runs, `test=sender_valid` and `test=ring_rewrite`,
-  which fail on release 1.1's RTL (32bffdb) and pass on the repaired RTL (d59b0b0, and CI
-  on ac44152).
+  which fail on release 1.1's RTL (32bffdb) and pass on release 1.2's.
 - The outline is 1,216.80 by 1,572.48 um (die 1,226.40 by 1,580.04 um), a utilization of
   0.5582 with spares at the floorplan, and the floorplan check holds it to 56% within half
-  a point again.
+  a point.
+- A post-route round whose earlier steps leave every net routed takes the wires off the
+  worst path's nets before its repair, which then works on the placement estimates; R30's
+  third round repaired the last setup miss that way.
 
-Runs R27, R28 and R27b laid A0 out from the repaired RTL. The post-route stage's third
-round stops with a segmentation fault of OpenROAD in both its tries (in the global
-router's callbacks under the setup repair), so the stage keeps round 2. In R27b's
-sign-off every check of A0 passes but `slack`: one endpoint,
-`u_frame_engine.pair_sum[60]`, misses setup by 0.111 ns at the slow corner (power
-84.54 mW, hold +0.070 ns). A1's ECO builds on that layout with its XOR clean below
-Metal1, and A1 misses on the same path. The records are in
-`runs/r27_repaired_rtl.rst`, and the misses stand in `signoff/pending`.
+Release 1.0 (commit 8ede7b2; runs R15, R16) and release 1.1 (commit 32bffdb; run R26) are
+signed off too, and each builds from its commit with `make signoff` then `make handoff`.
+Their records are `runs/r16_release.rst` and `runs/r22_release_1_1.rst`, and the release
+notes (`doc/release_notes.rst`) give all three. Release 1.1's RTL has the two faults
+above, and its outline gives 0.5549, under the floorplan check of today.
 
-Release 1.0 and release 1.1 are signed off. A0 and A1 of release 1.0 give **SIGNOFF
-PASS** in runs R15 and R16, and commit 8ede7b2 holds release 1.0 with its records: `git
-checkout 8ede7b2`, link `build/` and run `make signoff` then `make handoff`. Its `lock`
-check compares against the locked limits of release 1.0, which did not yet hold the power
-goal. Release 1.1 (commit 32bffdb) brings the workload's power from 107.42 mW to
-**84.68 mW** at the typical corner, under the goal of 92 mW, and **A0 and A1 of release
-1.1 give SIGNOFF PASS** in run R26, with the same outline, pins, function and limits as
-release 1.0. R26 ran on one clean checkout: A0's build stages at 2e1178a, and the
-sign-offs at 7a3df0d and 1193820, whose commits between change no input of those stages.
-Its records are `runs/r22_release_1_1.rst` (R19 to R26, E24, E26), and the release notes
-(`doc/release_notes.rst`) give both releases. Release 1.1's RTL has the two faults above,
-and its outline gives 0.5549, under the floorplan check of today.
-
-| figure, A0 | release 1.0 (R16) | release 1.1 (R26) | limit |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS (A0 and A1) | SIGNOFF PASS (A0 and A1) | every check passes |
-| power, typical corner, workload | 107.42 mW | 84.68 mW | at most 92 mW |
-| setup slack, slow corner | +0.131 ns | +0.422 ns | >= 0 |
-| hold slack, fast corner | +0.071 ns | +0.075 ns | >= 0 |
-| `clk` skew, slow corner (clock report) | 0.281 ns | 0.258 ns | 0.35 ns |
-| `clk` insertion delay, mean, slow / fast | 3.426 / 1.456 ns | 2.948 / 1.245 ns | reported |
-| clock slew, typical corner | 77.61 ps | 116.25 ps | 150 ps |
-| clock buffers and delay cells on `clk` | 1,820 (1,601 `buf_8`) | 961 (529 `buf_2`, 271 `buf_4`, 69 `buf_8`, 40 `buf_16`, 52 delay cells) | reported |
-| `clk` tree power (project breakdown) | 24.38 mW (W1) | 8.87 mW (R26) | reported |
-| gated flops | 3,088 of 5,372 (57.5%) | 4,317 of 5,380 (80.2%) | reported |
-| cell area after routing | 918,620 um2 | 881,056 um2 | reported |
+| figure, A0 | release 1.0 (R16) | release 1.1 (R26) | release 1.2 (R30) | limit |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS (A0 and A1) | SIGNOFF PASS (A0 and A1) | SIGNOFF PASS (A0 and A1) | every check passes |
+| power, typical corner, workload | 107.42 mW | 84.68 mW | 84.55 mW | at most 92 mW |
+| setup slack, slow corner | +0.131 ns | +0.422 ns | +0.417 ns | >= 0 |
+| hold slack, fast corner | +0.071 ns | +0.075 ns | +0.070 ns | >= 0 |
+| `clk` skew, slow corner (clock report) | 0.281 ns | 0.258 ns | 0.289 ns | 0.35 ns |
+| `clk` insertion delay, mean, slow / fast | 3.426 / 1.456 ns | 2.948 / 1.245 ns | 2.994 / 1.265 ns | reported |
+| clock slew, typical corner | 77.61 ps | 116.25 ps | 118.29 ps | 150 ps |
+| clock buffers and delay cells on `clk` | 1,820 (1,601 `buf_8`) | 961 (529 `buf_2`, 271 `buf_4`, 69 `buf_8`, 40 `buf_16`, 52 delay cells) | 1,015 (588 `buf_2`, 268 `buf_4`, 64 `buf_8`, 42 `buf_16`, 53 delay cells) | reported |
+| `clk` tree power (project breakdown) | 24.38 mW (W1) | 8.87 mW (R26) | 8.95 mW (R30) | reported |
+| gated flops | 3,088 of 5,372 (57.5%) | 4,317 of 5,380 (80.2%) | 4,317 of 5,386 (80.2%) | reported |
+| cell area after routing | 918,620 um2 | 881,056 um2 | 881,533 um2 | reported |
 
 The power figures are sign-off's estimates from the workload's activity; the tree power,
 the buffer counts and the gated flops are the project's breakdown (`make
-power-breakdown STAGE=6_final`, runs W1 and R26; the breakdown's total on R26 is
-84.85 mW against sign-off's 84.68 mW). A1 of R26 draws 84.69 mW, with setup +0.422 ns
-and hold +0.075 ns; its XOR against A0 finds no difference below Metal1, and the changed
+power-breakdown STAGE=6_final`, runs W1, R26 and R30; the breakdown's total on R30 is
+84.69 mW against sign-off's 84.55 mW). A1 of R30 draws 84.55 mW, with setup +0.415 ns
+and hold +0.070 ns; its XOR against A0 finds no difference below Metal1, and the changed
 masks are Metal1, Via1, Metal2, Via2 and Metal3.
 
-### Release 1.0 figures
+### Release 1.2 figures
 
-| target | limit | A0 | A1 | run |
-|---|---|---|---|---|
-| core clock, setup | 7.52 ns at the slow corner, slack >= 0 in both modes at every corner | +0.131 ns (`u_ref_in.refill_x[1]` to channel 1's bank `u_ref_bank_p1_b1` `A_MEN`) | +0.131 ns | R15, R16 |
-| hold, recovery, removal | slack >= 0 in both modes at every corner | hold +0.071 ns (fast corner); recovery +3.971 ns, removal +1.413 ns | hold +0.071 ns | R15, R16 |
-| port register skew | 0.5 ns from the mean | 0.117 ns on `clk`, 0.148 ns on `ring_clk` (slow corner) | 0.117 ns, 0.147 ns | R16 |
-| clock slew | 150 ps at the typical corner | 77.61 ps | 77.61 ps | R16 |
-| `clk` skew | 0.35 ns between any two flops, slow corner | 0.281 ns (clock report, extracted) | 0.281 ns | R15, R16 |
-| SRAM clock lead | about 0.85 ns slow, at least 0.35 ns fast | 0.990 ns and more slow, 0.413 ns and more fast | same | R15, R16 |
-| electrical | Liberty's slew, capacitance and fanout limits | no miss; worst `A_DIN[25]` slew 0.553 ns against 0.595 ns (slow) | no miss | R16 |
-| antennas | no net over the ratio | none at sign-off; the kit's stricter deck marks 2 gates, worst ratio 200.18, none over the allowance of 220 | the same on A1's GDS | R16 |
-| throughput | at most 800 cycles a pair | 708 cycles | 708 cycles | bench |
-| decision latency | at most 8 cycles after the last accumulation | 7 cycles, held by an RTL assertion | 7 cycles | bench |
-| size | 62,000 cells at most | 49,215 cells after synthesis (46,614 logic cells) | 49,272 (46,683) | R16 |
-| outline, utilization | die at most 1,947,033 um2, height 1.3 x width; 56% with spares | 1,226.40 x 1,587.60 um, core aspect 1.299; 56.1% at the floorplan | same outline | CI, R16 |
-| spares | at least 4% of cell area, every cell within 75 um | 235 groups, 5.93%, every row position within 69.4 um | 63 spare gates used | CI, R16 |
-| scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 151 in chain 15; the flush passes (1,252 bits compared) | the flush passes on A1's netlist | R16 |
-| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no detailed-route violation; sign-off's routing check passes | ECO routes on Metal2 and Metal3, clean | R16 |
-| static IR drop | 3% a rail, fed where TopMetal2 pairs cross the straps | 0.165% VDD, 0.226% VSS (estimate, typical-corner power) | same | R16 |
-| power | reported | 107.42 mW at the typical corner (estimate from the workload's activity) | 107.43 mW | R16 |
-| DRC, LVS | clean | the kit's deck finds nothing (862 rules; density not checked); LVS matches | clean, matches | R16 |
-| function | bench, mutants, coverage | bench passes; mutants 30 of 30 and 19 of 20 caught; lines 100%, branches 99.73% | same on the patched RTL | R16, CI |
-| metal-only respin | nothing below Metal1 changes; no cell added, moved or resized | | XOR clean below Metal1; changed masks Metal1, Via1, Metal2, Via2, Metal3; frozen and goals pass; netlist proved equal to the patched RTL | R15, R16 |
+All figures are from run R30 (sign-off's report of each revision, and the project checks
+of `make signoff`), at 0c266cb and effa09d.
+
+| target | limit | A0 | A1 |
+|---|---|---|---|
+| core clock, setup | 7.52 ns at the slow corner, slack >= 0 in both modes at every corner | +0.417 ns (`ref_valid` to `u_ref_in.ref_ready`); shift +4.517 ns | +0.415 ns (the same path) |
+| hold, recovery, removal | slack >= 0 in both modes at every corner | hold +0.070 ns (fast corner); recovery +3.741 ns, removal +0.529 ns | hold +0.070 ns |
+| port register skew | 0.5 ns from the mean | 0.147 ns on `clk`, 0.076 ns on `ring_clk` (slow corner) | 0.149 ns, 0.078 ns |
+| clock slew | 150 ps at the typical corner | 118.29 ps | 118.29 ps |
+| `clk` skew | 0.35 ns between any two flops, slow corner | 0.289 ns (clock report, extracted) | 0.284 ns |
+| SRAM clock lead | about 0.85 ns slow, at least 0.35 ns fast | 1.083 ns and more slow, 0.444 ns and more fast | the clock report passes |
+| electrical | Liberty's slew, capacitance and fanout limits | no miss; worst `A_DIN[37]` slew 0.583 ns against 0.595 ns (slow) | no miss |
+| antennas | no net over the ratio | none at sign-off; the kit's stricter deck marks no gate | the same on A1's GDS |
+| throughput | at most 800 cycles a pair | 708 cycles | 708 cycles |
+| decision latency | at most 8 cycles after the last accumulation | 7 cycles, held by an RTL assertion | 7 cycles |
+| size | 62,000 cells at most | 47,922 cells after synthesis (45,421 logic cells) | 47,951 (45,450) |
+| outline, utilization | die at most 1,947,033 um2, height 1.3 x width; 56% with spares | 1,226.40 x 1,580.04 um (1,937,761 um2), core aspect 1.292; 55.8% at the floorplan | same outline |
+| spares | at least 4% of cell area, every cell within 75 um | 235 groups, 6.00%, every row position within 69.4 um | 63 spare gates used |
+| scan | 16 chains, 0 to 14 on `clk` balanced | 348 or 349 flops in chains 0 to 14, 157 on `ring_clk` in chain 15; the flush passes (1,238 bits compared) | the flush passes on A1's netlist |
+| routing | Metal1 to Metal5, no overflow, no violation | no overflow, no detailed-route violation; sign-off's routing check passes | ECO routes on Metal2 and Metal3, clean |
+| static IR drop | 3% a rail, fed where TopMetal2 pairs cross the straps | 0.146% VDD, 0.152% VSS (estimate, typical-corner power) | same |
+| power | at most 92 mW | 84.55 mW at the typical corner (estimate from the workload's activity) | 84.55 mW |
+| DRC, LVS | clean | the kit's deck finds nothing (862 rules; density not checked); LVS matches | clean, matches |
+| function | bench, mutants, coverage | bench 16 of 16 items; mutants 30 of 30 and 18 of 20 caught; lines 100%, branches 99.74% | same on the patched RTL |
+| metal-only respin | nothing below Metal1 changes; no cell added, moved or resized | | XOR clean below Metal1; changed masks Metal1, Via1, Metal2, Via2, Metal3; frozen and goals pass; netlist proved equal to the synthesised netlist |
 
 ## Status
 
 Release 1.0's RTL was frozen at commit e4d80b5, and A1's changes are patches on it in
 `eco/`. Release 1.1 added ten clock gates (3a46e0d), and d59b0b0 repairs the inputs' ready
 logic and the configuration crossing. The standard-cell area at the floorplan is
-803,054 um2 (R27): 680,104 um2 of cells and ties, 74,768 um2 more for the scan flops and
+803,054 um2 (R27, R30): 680,104 um2 of cells and ties, 74,768 um2 more for the scan flops and
 48,181 um2 of spare groups (the kit has no tap cells), in a core of 1,216.80 by 1,572.48 um.
 
 Closed:
@@ -109,10 +102,20 @@ Closed:
 - The two faults of release 1.1's RTL are repaired (d59b0b0) with the model, and the
   top-level testbench's `test=sender_valid` and `test=ring_rewrite` fail on release 1.1's
   RTL (32bffdb) and pass on the repaired RTL. The configuration crossing's unit testbench
-  passes on it, and its bad input still fails. CI passed on ac44152 (10 passed, 0 failed,
-  11 min 22 s), with mutants 30 of 30 and 18 of 20 in control logic.
+  passes on it, and its bad input still fails.
 - The floorplan check holds 56% within half a point again; it fails release 1.1's
-  floorplan (0.5549) and passes the new outline (0.5582).
+  floorplan (0.5549) and passes the new outline (0.5582, R27 and R30).
+- Release 1.2's A0 and A1: SIGNOFF PASS in R30, one `make signoff` from a clean checkout
+  (0c266cb, with effa09d taken in before the sign-off), with setup +0.417 ns (A1
+  +0.415 ns) and hold +0.070 ns at every corner in both modes, power 84.55 mW, clock slew
+  118.29 ps, every electrical limit, DRC, LVS, routing, antennas, grid and drop; for A1
+  also `frozen`, `goals` and `equiv`, with the XOR clean below Metal1. The scan flush, the
+  reset check, the clock report (`clk` skew 0.289 ns on A0, 0.284 ns on A1) and the
+  stricter antenna deck pass on both layouts, and `make handoff` built both revisions'
+  views. `runs/signoff.csv` holds R30's figures.
+- The post-route rounds repair on placement estimates in every round: a round whose
+  earlier steps leave every net routed takes the wires off the worst path's nets first
+  (0c266cb; probe P30 and R30's third round).
 - Specification, interface, unit interfaces, floorplan and clocking, design review tables
   (R1 to R12, S1 to S4, the respin's C1 to C3 and the power recovery's P1 to P3),
   verification plan, integration notes and release notes (`doc/`).
@@ -141,15 +144,13 @@ Closed:
 
 Open:
 
-- A0 of the repaired RTL does not meet setup: the post-route stage's third round stops with
-  a segmentation fault of OpenROAD in both tries (R27, R28, R27b; a probe of the second try
-  alone, P27, stops too), and the stage keeps round 2, which misses setup by 0.111 ns at
-  one endpoint in sign-off (R27b). Its sign-off and A1's are in
-  `runs/r27_repaired_rtl.rst`, and the misses stand in `signoff/pending`. No single
-  `make signoff` of one commit has given SIGNOFF PASS since the repairs, and `make
-  handoff` has not been run on the new layout.
-- A single clean run takes about three and a half hours here (R26: 106 min to A0's GDS,
-  107 min for the sign-off target with A1; R27: 113 min to A0's GDS).
+- A single clean run takes about two hours and three quarters here (R30: 161 min for
+  `make signoff` from synthesis, A1 included; `make handoff` then takes seconds).
+- R30 is not one untouched checkout of the closing commit: its build stages ran at
+  0c266cb and its sign-off at effa09d, which only empties `signoff/pending`, and the
+  commits after effa09d change only run records, documents and `runs/signoff.csv` (the
+  figures that R30 itself wrote). A repeat of R30 from a clean checkout of the closing
+  commit has not been run.
 - The rounds' estimates still read better than their extraction
   (`runs/q7_round_estimates.rst`), so the stage keeps the best of its rounds.
 - Lever not taken: downsizing on routed slack and holding the difference lanes' operands.
@@ -163,8 +164,8 @@ Open:
   the selection's gate enable held at 1 (mutant 109), caught by `make select-gate-bad`. Sign-off's bench
   cannot reach inside the design (`doc/verification.rst`).
 - The block has no metal fill, and the kit's density rules were not run.
-- Sign-off's equivalence of RTL and netlist rests on 20,000 random cycles for 103 of
-  18,072 compare points on A0 and 85 of 18,075 on A1 (R26), not on a proof.
+- Sign-off's equivalence of RTL and netlist rests on 20,000 random cycles for 90 of
+  18,090 compare points on A0 and 98 of 18,093 on A1 (R30), not on a proof.
 
 ## Layout of the repository
 
