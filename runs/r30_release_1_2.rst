@@ -126,6 +126,22 @@ checkout) gives 84.69 mW in all against sign-off's 84.55 mW: the ``clk`` tree's 
 buffers and delay cells (588 ``buf_2``, 268 ``buf_4``, 64 ``buf_8``, 42 ``buf_16``, 53
 delay cells) draw 8.95 mW, and 4,317 of 5,386 flops (80.2%) are behind a gate.
 
+R30c
+----
+
+R30c is ``signoff run signoff/mbaff.toml -j 7`` (no ``--record``, output in a folder of its
+own) in R30's checkout taken forward to cdfe3b3, on R30's build: the committed
+``runs/signoff.csv`` now counts, so the record check runs.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS mbaff: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 25 min 23 s, beside the CI run of cdfe3b3 (10 passed, 0 failed, 10 min 20 s).
+A1's sign-off was not run again, since ``make signoff-a1`` records A1's figures on every
+run and has no record check to add.
+
 Not done
 --------
 

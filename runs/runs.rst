@@ -130,6 +130,7 @@ R27b  R27 at 34c8473, make signoff         A1 sign-off     -0.111    -0.111    +
 P27b  P27 with the estimate read again     post-route 3    n/a       n/a       n/a       n/a       n/a    803,054
 P30   R27's round 3, worst path unrouted   post-route 3    +0.250    0         +0.052    0         0      803,054
 R30   clean make signoff of 0c266cb        A1 sign-off     +0.417    0         +0.070    0         0      803,054
+R30c  A0 sign-off of cdfe3b3 on R30        A0 sign-off     +0.417    0         +0.070    0         0      803,054
 E9    R10's change 2, change 1 again       A1 change 1     n/a       n/a       n/a       n/a       0      812,494
 E10   R10's A0, ECO of 0233a5d             A1 XOR          -0.673    -2.385    +0.196    n/a       0      812,494
 ===== ==================================== =============== ========= ========= ========= ========= ====== ============
@@ -259,4 +260,6 @@ and timed it; its row is ``flow/post_route_timing.tcl``'s in ``func``, hold at t
 corner. R30 is ``make signoff SIGNOFF_FLAGS="-j 7 --record"`` on a clean checkout of
 0c266cb, with effa09d (which only empties ``signoff/pending``) taken in before its
 sign-off, and ``make handoff``; its slack is sign-off's, A0's (A1 +0.415 ns), and A0
-and A1 gave SIGNOFF PASS.
+and A1 gave SIGNOFF PASS. R30c is A0's sign-off alone, without ``--record``, in R30's
+checkout taken forward to cdfe3b3, on R30's build; it gave SIGNOFF PASS with the record
+check (16 of 16).

@@ -149,8 +149,9 @@ Open:
 - R30 is not one untouched checkout of the closing commit: its build stages ran at
   0c266cb and its sign-off at effa09d, which only empties `signoff/pending`, and the
   commits after effa09d change only run records, documents and `runs/signoff.csv` (the
-  figures that R30 itself wrote). A repeat of R30 from a clean checkout of the closing
-  commit has not been run.
+  figures that R30 itself wrote). A0's sign-off alone, run again at cdfe3b3 on R30's build
+  (R30c), gave SIGNOFF PASS with the record check (16 of 16); a repeat of the whole of R30
+  from a clean checkout of the closing commit has not been run.
 - The rounds' estimates still read better than their extraction
   (`runs/q7_round_estimates.rst`), so the stage keeps the best of its rounds.
 - Lever not taken: downsizing on routed slack and holding the difference lanes' operands.
@@ -203,9 +204,9 @@ predictor-unit predictor-unit-bad`) and the selection's gate testbench and its b
 global placement with its own checks (`make flow-ci`), runs the stricter antenna deck on
 its bad case (`make check-antenna-strict-bad`), and runs
 `signoff run signoff/mbaff.toml --early` on the globally placed database. On a clean
-checkout of commit 15d3640 it passed (10 passed, 0 failed) in 9 min 41 s, as root with an
-empty HOME, beside a sign-off run (and on ac44152 in 11 min 22 s); the commit after it
-changes only run records and this file.
+checkout of commit cdfe3b3 it passed (10 passed, 0 failed) in 10 min 20 s, as root with
+an empty HOME, beside a sign-off run; the commit after it changes only run records and
+this file.
 
 ## Building
 
